@@ -1,0 +1,519 @@
+burrow-rhe specification
+========================
+
+burrow-rhe estimates the height of the road surface, and of whatever stands on
+it, from one forward camera. For every point of a half-resolution grid it warps
+the previous frame onto the current one with a road-plane homography, searches
+the residual parallax along the epipolar line, converts the parallax to a height
+and filters the result over frames. The block is one flat macro (``burrow_rhe``)
+with eight two-port SRAM banks, clocked by ``core_clk`` at 1.0625 GHz (941 ps)
+at the SS corner (0.63 V, 100 C).
+
+This document is the reference for the RTL, the bit-exact model in ``model/``
+and the testbench. The ports, packets and result word are tabulated in the
+interface description (``doc/interface.rst``). Where the two differ, this
+document is wrong and must be corrected.
+
+Notation
+--------
+
+All arithmetic is two's complement. ``sN`` is a signed N-bit value and ``uN``
+an unsigned one. Every intermediate value is exact unless a rule below narrows
+it.
+
+``rnd(x, k)``
+   Round to nearest with ties up: ``floor((x + 2^(k-1)) / 2^k)`` for ``k > 0``.
+   In hardware this is an arithmetic right shift of ``x + 2^(k-1)``.
+
+``sat(x, N)``
+   Clamp ``x`` to the range of ``sN``. The result is *saturated* when the clamp
+   changed the value.
+
+``floor(a / b)``
+   Rounds toward minus infinity. Both reciprocals below divide a power of two by
+   a positive number, so floor and truncation agree.
+
+Grid and frame
+--------------
+
+An image is sent as *strips* of 80 pixels width, left to right. Each strip is
+sent in raster order within its 80 columns, four 8-bit pixels per beat (pixel
+``4b`` in bits 7:0 up to ``4b+3`` in bits 31:24), so a pixel row of a strip is
+20 beats.
+
+The grid is the image at half resolution. Grid value ``g(xl, y)`` of a strip is
+the average of a 2x2 pixel block, ``(p00 + p01 + p10 + p11 + 2) >> 2``, which is
+``rnd(sum, 2)``. A strip therefore has 40 grid columns (local column ``xl`` 0 to
+39) and ``R`` grid rows. The frame column of a point is ``x = 40 j + xl`` for
+strip ``j`` (0 to ``S - 1``), so the frame is ``W = 40 S`` grid columns wide.
+
+The frame geometry comes from the GEOMETRY packet:
+
+===========  =====================================  ================
+Value        Range                                  Reset value
+===========  =====================================  ================
+``S``        strips per frame, 1 to 16              1
+``R``        grid rows per strip, 8 to 511          8
+``s``        band offset in grid rows, -15 to 15    0
+===========  =====================================  ================
+
+A frame is ``S x 2R x 20`` pixel beats.
+
+Configuration packets
+---------------------
+
+Packets travel on the luma stream between frames. The first beat of a packet is
+its header:
+
+========  ===============================================
+Bits      Field
+========  ===============================================
+31:16     sync pattern, ``16'hA5C3``
+15:8      type
+7:0       length, the number of payload beats that follow
+========  ===============================================
+
+The packet types and their payloads (unlisted bits are ignored):
+
+=====  ============  ======  ==============================================
+Type   Name          Length  Contents
+=====  ============  ======  ==============================================
+0x00   START         0       the pixel beats of one frame follow
+0x01   GEOMETRY      1       ``S``, ``R``, ``s``
+0x02   HOMOGRAPHY    6       ``h00`` to ``h22``
+0x03   EPIPOLE       1       ``ex``, ``ey``
+0x04   SCALE         1       ``kscale``, ``hscale``
+0x05   FILTER        9       ``gain[0]`` to ``gain[15]``, ``conf_min``
+=====  ============  ======  ==============================================
+
+========================  ======================================================
+Payload beat              Bits
+========================  ======================================================
+GEOMETRY 0                4:0 ``S`` (u5), 16:8 ``R`` (u9), 28:24 ``s`` (s5)
+HOMOGRAPHY 0              15:0 ``h00``, 31:16 ``h01``
+HOMOGRAPHY 1              15:0 ``h10``, 31:16 ``h11``
+HOMOGRAPHY 2              23:0 ``h02``
+HOMOGRAPHY 3              23:0 ``h12``
+HOMOGRAPHY 4              15:0 ``h20``, 31:16 ``h21``
+HOMOGRAPHY 5              15:0 ``h22``
+EPIPOLE 0                 15:0 ``ex``, 31:16 ``ey``
+SCALE 0                   15:0 ``kscale``, 31:16 ``hscale``
+FILTER 0 to 7             8:0 ``gain[2i]``, 24:16 ``gain[2i+1]`` for beat ``i``
+FILTER 8                  7:0 ``conf_min``
+========================  ======================================================
+
+A payload beat of a good header is written into the shadow set as it arrives.
+GEOMETRY to FILTER write the *shadow set* of coefficients. START copies the
+shadow set into the frame's own set, which every result of that frame uses, and
+then counts the frame's ``S x 2R x 20`` pixel beats. After the last pixel beat
+the next beat is again a header. Packets that arrive while the previous frame's
+points are still in the pipeline change only the shadow set, so that frame
+finishes with its own coefficients.
+
+A header is *good* when its sync pattern matches, its type is known and its
+length is the one in the table. A packet error is one of the following:
+
+* **Bad sync.** The beat is discarded, and so is every following beat until one
+  carries the sync pattern in bits 31:16. That beat is taken as a header.
+* **Unknown type** or **wrong length** with a good sync. The header and its
+  ``length`` payload beats are discarded, and the shadow set is not changed.
+  The stream stays in step because the length field is trusted.
+* **GEOMETRY out of range** (``S`` outside 1 to 16, ``R`` below 8, ``s`` equal
+  to -16). The payload is discarded and the shadow geometry is not changed.
+
+Every packet error sets the *packet error* bit of the next frame: the bit is
+collected from the previous START (or from reset) to the next START, and every
+result of the frame that this START begins carries it in flag bit 3. A block that
+has lost step (a frame sent with no START, or a corrupted length) stays out of
+step until a beat with the sync pattern arrives or ``core_rst_n`` is asserted.
+Any pixel beat whose bits 31:16 equal the sync pattern can be taken as a header
+while hunting, which is why the integration notes ask the sources to restart at
+a frame boundary after every reset.
+
+Reset values of the shadow set are: identity homography (``h00 = h11 = h22 =
+16384``, others 0), ``ex = ey = 0``, ``kscale = 4096``, ``hscale = 4096``,
+``gain[i] = 128`` for every ``i``, ``conf_min = 64``, and the geometry above.
+
+Warp
+----
+
+The warp maps current grid point ``(x, y)`` to the previous frame. The
+homography coefficients have these formats (value = integer x scale):
+
+=====================  ======  ========
+Coefficient            Format  Scale
+=====================  ======  ========
+h00, h01, h10, h11     s16     2^-14
+h02, h12               s24     2^-14
+h20, h21               s16     2^-24
+h22                    s16     2^-14
+ex, ey (epipole)       s16     2^-4
+=====================  ======  ========
+
+Numerators and denominator::
+
+   u     = h00 x + h01 y + h02                    (s28, scale 2^-14)
+   v     = h10 x + h11 y + h12                    (s28, scale 2^-14)
+   wraw  = h20 x + h21 y + h22 * 2^10             (s28, scale 2^-24)
+   wq    = rnd(wraw, 10)                          (scale 2^-14)
+
+The warp is *valid* when ``4096 <= wq <= 65535``, that is when the denominator
+lies in [0.25, 4). Outside that range the point has no match and its flag
+``saturated`` is set; the values below are then not used.
+
+Reciprocal of the denominator, exact floor::
+
+   rw    = floor(2^28 / wq)                       (u17, 4096 to 65536)
+
+Warped position, in sixteenths of a grid step, and the integer row::
+
+   xw    = sat(rnd(u * rw, 24), 16)               (s16, scale 2^-4)
+   yw    = sat(rnd(v * rw, 24), 16)               (s16, scale 2^-4)
+   yi    = rnd(yw, 4)                             (integer row)
+
+Row distance to the epipole and its reciprocal, exact floor::
+
+   d     = yw - ey                                (s17, scale 2^-4)
+   dmag  = min(max(|d|, 1), 65535)
+   rd    = floor(2^20 / dmag)                     (u21, 16 to 2^20)
+   rds   = -rd if d < 0, else rd
+
+``rds`` is the reciprocal row distance used by the slope, the triangulation and
+the height.
+
+Epipolar slope, in columns per row::
+
+   slope = sat(rnd((xw - ex) * rds, 12), 12)      (s12, scale 2^-8)
+
+Candidates
+----------
+
+With search half-range ``H`` (``SEARCH_HALF_RANGE``, planned 3) there are
+``2H + 1`` candidates, ``k = -H`` to ``H``. Candidate ``k`` lies at::
+
+   row(k) = yi + k
+   col(k) = rnd(16 xw + k * slope, 8)
+
+Candidate ``k`` is valid when all of these hold:
+
+* the warp is valid;
+* ``0 <= row(k) <= R - 1``;
+* ``row(k)`` lies in the band window of the point (see *Band*);
+* ``0 <= col(k) <= W - 1``;
+* ``40 j - 4 <= col(k) <= 40 j + 43``, the band's columns for strip ``j``.
+
+Census
+------
+
+The census of a point compares the 16 grid values on the ring of its 5x5 window
+with the centre value ``g(xl, y)``. Bit ``i`` is 1 when ring value ``i`` is
+greater than the centre. The ring is walked clockwise from the top left corner,
+as offsets ``(dx, dy)``:
+
+===  ========  ===  ========  ===  ========  ===  ========
+Bit  Offset    Bit  Offset    Bit  Offset    Bit  Offset
+===  ========  ===  ========  ===  ========  ===  ========
+0    (-2,-2)   4    (2,-2)    8    (2,2)     12   (-2,2)
+1    (-1,-2)   5    (2,-1)    9    (1,2)     13   (-2,1)
+2    (0,-2)    6    (2,0)     10   (0,2)     14   (-2,0)
+3    (1,-2)    7    (2,1)     11   (-1,2)    15   (-2,-1)
+===  ========  ===  ========  ===  ========  ===  ========
+
+A window that reaches past the strip or the frame uses the nearest grid value
+inside the strip: the column is clamped to 0 to 39 and the row to 0 to
+``R - 1``. Such a point has flag ``edge`` set (``xl < 2``, ``xl > 37``, ``y < 2``
+or ``y > R - 3``).
+
+Search
+------
+
+The band holds, for every grid point of the previous frame, a 32-bit entry:
+census (bits 31:16), ratio ``r`` (s12, bits 15:4) and weight ``w`` (u4, bits
+3:0). Candidate ``k`` reads the entry at ``(row(k), col(k))``.
+
+Cost of candidate ``k``, the Hamming distance of the two census codes::
+
+   cost(k) = popcount(census ^ census_prev(k))    if candidate k is valid
+   cost(k) = 17                                   otherwise
+
+The best candidate ``kb`` has the least cost. Ties go to the centre: among equal
+costs the smallest ``|k|`` wins, and between ``-k`` and ``k`` the negative one
+wins. The point has a match when ``cost(kb) <= 16``. With no match, see
+*No match* below.
+
+Neighbour costs ``cm = cost(kb - 1)`` and ``cp = cost(kb + 1)`` are 17 where
+``kb - 1 < -H`` or ``kb + 1 > H``. With ``c0 = cost(kb)``, ``a = min(cm - c0, 7)``
+and ``b = min(cp - c0, 7)``, the sub-row offset ``t`` in sixteenths comes from
+this table (row ``a``, column ``b``), which is
+``floor((16 (a - b) + (a + b)) / (2 (a + b)))``, or 0 for ``a = b = 0``:
+
+====  ===  ===  ===  ===  ===  ===  ===  ===
+a\\b  0    1    2    3    4    5    6    7
+====  ===  ===  ===  ===  ===  ===  ===  ===
+0     0    -8   -8   -8   -8   -8   -8   -8
+1     8    0    -3   -4   -5   -5   -6   -6
+2     8    3    0    -2   -3   -3   -4   -4
+3     8    4    2    0    -1   -2   -3   -3
+4     8    5    3    1    0    -1   -2   -2
+5     8    5    3    2    1    0    -1   -1
+6     8    6    4    3    2    1    0    -1
+7     8    6    4    3    2    1    1    0
+====  ===  ===  ===  ===  ===  ===  ===  ===
+
+Parallax, in sixteenths of a row::
+
+   p = 16 kb + t                                  (s8)
+
+Confidence, with ``c2`` the least cost over all ``k != kb``::
+
+   conf = 8 (16 - c0) + 8 min(c2 - c0, 15)        (0 to 248)
+
+Triangulation and filter
+------------------------
+
+Measured height ratio, scale 2^-10::
+
+   m = sat(rnd(p * rds * kscale, 22), 12)         (s12)
+
+``kscale`` is u16 with scale 2^-12 (the depth scale of the SCALE packet).
+
+The filter reads the previous state ``r0``, ``w0`` of the best candidate's entry.
+``gain[i]`` is u9, and values above 256 count as 256::
+
+   geff = (gain[w0] * conf + 128) >> 8            (u9)
+   r1   = sat(r0 + rnd((m - r0) * geff, 8), 12)   (s12)
+   w1   = min(w0 + 1, 15)   if conf >= conf_min
+   w1   = max(w0 - 1, 0)    otherwise
+
+Height above the road in millimetres, from the filtered ratio::
+
+   h = sat(rnd(r1 * rds * hscale, 21), 16)        (s16)
+
+``hscale`` is u16, an integer (the height scale of the SCALE packet).
+
+No match
+--------
+
+A point whose candidates are all invalid, or whose warp is invalid, has no
+match. Its own previous state may not be in the band, so it gets a defined
+start state: ``conf = 0``, ``r1 = 0`` (the road plane), ``w1 = 0`` and therefore
+``h = 0``. Its census is still computed and sent.
+
+Result word
+-----------
+
+Each point gives one 64-bit result, sent in the order of the input (strip by
+strip, row by row, column by column). Its low 32 bits have the band format, so
+that the next frame's band is the list of these words:
+
+=====  =====================================================================
+Bits   Field
+=====  =====================================================================
+63:48  ``h``, height in millimetres (s16)
+47:40  ``conf`` (u8)
+39:32  flags: bit 0 match, bit 1 edge, bit 2 saturated, bit 3 packet error,
+       bits 7:4 zero
+31:16  census of the point
+15:4   ``r1`` (s12)
+3:0    ``w1`` (u4)
+=====  =====================================================================
+
+Flag ``saturated`` is set when the warp is invalid, or when ``xw``, ``yw`` or
+``slope`` saturated; when the point has a match and ``m`` or ``r1`` saturated;
+or when ``h`` saturated.
+
+Band
+----
+
+The banks hold ``5 B`` rows of the previous frame's band, 48 grid columns wide,
+where ``B = 2H + 2`` is the number of banks (8 at ``H = 3``). Each bank is a
+128-word by 64-bit two-port memory, and a word holds two neighbouring entries:
+bits 31:0 the even band column and 63:32 the odd one. A band row is 24 words.
+
+The DMA sends the previous frame's band for each strip, in row order, 24 beats
+a row (``R`` rows per strip), strip after strip and frame after frame. Beat
+``i`` of a row carries band columns ``2i`` and ``2i + 1``, which are frame
+columns ``40 j - 4 + 2i`` and ``40 j - 3 + 2i``. Entries outside the frame are
+sent but never read.
+
+The block numbers the band rows it receives with a *running row count* ``n``
+that starts at 0 after reset and runs on across strips and frames. Row ``n``
+goes to bank ``n mod B``, slot ``(n div B) mod 5``, word address
+``24 slot + i``. The first row of strip ``j`` of a frame has count ``base(j)``,
+the count that follows the previous strip's last row, so frame row ``r`` of that
+strip has count ``base(j) + r``.
+
+The *band window* of a point in row ``y`` holds frame rows
+``y + s - V`` to ``y + s + V`` with ``V = (5 B - 2) / 2`` (19 at ``H = 3``), of
+which only rows 0 to ``R - 1`` exist. The window is one row smaller than the
+storage, so one slot is always free for the row being written. Two rules govern
+the band:
+
+* **Residency.** A point is issued only when every row of its window that exists
+  is written, that is when the row with count ``base(j) + min(R - 1, y + s + V)``
+  has been received completely.
+* **Retirement.** Row ``n`` is accepted only when
+  ``n <= floor + 5 B - 1``, where ``floor`` is ``base(j) + max(0, y + s - V)``
+  for the next point to be issued. When that point belongs to a frame whose
+  START has not been taken yet, ``floor`` is the count of that frame's first
+  band row (0 after reset). Row ``n`` then
+  replaces row ``n - 5B``, which no point still to be issued can read.
+
+Within one issue cycle the ``2H + 1`` candidate rows are consecutive, so they
+fall in ``2H + 1`` different banks. A band write always goes to the free slot,
+so it never meets a read of the same word. If a read and a write meet on one
+word of one bank in the same cycle, the read returns the word as it was before
+the write. The design never does this; the bank model and the reference model
+both implement it.
+
+Throughput and schedule
+-----------------------
+
+Nothing in the core pipeline stalls. Points are *issued* one per cycle at most,
+in order. The edges below are counted on ``core_clk``. A transfer on a port
+happens at the edge at which its valid and ready are both high.
+
+For point ``i`` of strip ``j``, row ``y``, local column ``xl``:
+
+``C(i)``
+   The edge at which the luma beat completing its census window is taken: pixel
+   row ``2 min(y + 2, R - 1) + 1`` of strip ``j``, beat ``min(xl + 2, 39) div 2``
+   of that pixel row.
+
+``B(i)``
+   The edge at which the last beat of band row ``base(j) + min(R - 1, y + s + V)``
+   is taken.
+
+``T(i)``
+   The edge at which the point's result is taken on the result port.
+
+While ``res_ready`` is held high, every result follows this schedule exactly::
+
+   T(i) = max(C(i) + 16, B(i) + 18, T(i - 1) + 1)
+
+The first term is the core pipeline: a point is issued at the earliest two edges
+after its window completes and leaves 14 edges after issue. The second is the
+band residency, and the third the result port's one point per cycle. The warp
+unit runs ahead of issue and never delays it. When ``res_ready`` is low the
+results wait in the output buffer, and issue stops only when the buffer has no
+free entry; results then come out later than the schedule but in order.
+
+At one point per cycle a grid row of 40 points completes in 20 beats and leaves
+in 40 cycles, so points of one row cannot share a latency. The latency
+``T(i) - C(i)`` is at least 16 cycles. With both streams at full rate it grows to
+about 37 cycles along a grid row and to about 140 cycles at the bottom of a
+strip, where the last odd pixel row completes three grid rows (120 points) at
+once. The requirements' latency target of at most 17 cycles, constant, cannot be
+met by any design at this throughput. The measured minimum and maximum are
+reported by the workload run and listed as a miss in the sign-off pending list.
+
+With both inputs always valid and ``res_ready`` high, the luma stream is never
+stopped inside a frame and results leave at one per cycle: 40 beats of a grid
+row bring 40 points. The workload run measures this as
+``points_per_kcycle``, the result beats times 1000 divided by the cycles from
+the first result beat to the last of a window of at least ten whole grid rows
+that includes a strip boundary.
+
+Flow control
+------------
+
+``luma_ready``, ``prev_ready`` and ``res_valid`` come from flip-flops.
+
+* ``luma_ready`` is low when the next pixel beat would start a grid row whose
+  row buffer still holds a grid row that an unissued point reads, after the last
+  pixel beat of a frame while that frame's first point has not yet left the
+  pipeline, and during reset.
+* ``prev_ready`` is low when the next band beat would start a row that the
+  retirement rule does not yet accept, and during reset.
+* ``res_valid`` is high while the output buffer holds a result.
+
+The ready outputs are computed one cycle ahead on the assumption that a beat
+offered now is taken; they may therefore be low for one cycle more than needed
+when the source was idle. They never accept a beat that cannot be stored.
+
+Census buffering
+----------------
+
+The census is computed when a point issues, from a circular buffer of eight grid
+rows (320 bits each) and a buffer of one pixel row's pair sums (40 x 9 bits).
+Grid row ``g`` (counted on from reset across strips) goes to row buffer
+``g mod 8``. A point of row ``y`` reads grid rows ``max(0, y - 2)`` to
+``min(R - 1, y + 2)`` of its strip.
+
+Eight row buffers are enough for full rate. Along a strip, while row ``y``
+issues its 40 points it reads rows ``y - 2`` to ``y + 2``, and row ``y + 3`` is
+being written: six buffers. At the bottom of a strip the three last rows
+(``R - 3`` to ``R - 1``, 120 points) issue in one burst that reads rows
+``R - 5`` to ``R - 1``, while the next strip's rows 0 to 2 arrive in the same
+120 beats: eight buffers. The next strip's row 3 starts 120 beats after the
+strip's first beat, when row ``R - 3`` has issued and rows ``R - 5`` and
+``R - 4`` are free. So no grid row is overwritten before its last window issues.
+The ``luma_ready`` rule above enforces the same bound when the result port or
+the band stall issue.
+
+Band sizing
+-----------
+
+Along a strip, row ``y`` issues in 40 cycles while its window moves by one row,
+so one band row of 24 beats must arrive every 40 cycles. The window is
+``5 B - 1`` rows, one less than the storage, so row ``y + s + V + 1`` can be
+written while row ``y`` issues. At a strip boundary the window of the next
+strip's row 0 starts at that strip's row 0; its rows are accepted while the
+current strip's last rows issue, because the running count gives them slots
+that those rows no longer read. At a frame boundary with a larger band offset
+(``s`` grows by ``k``), ``k`` more rows must arrive before the new frame's first
+point can issue, which shows in the schedule through ``B(i)``.
+
+Reset
+-----
+
+``core_rst_n`` is asynchronous at the pin and passes a two-flop synchroniser.
+Each unit keeps a registered copy of the synchronised reset and resets its
+control registers synchronously from it. Datapath registers have no reset. The
+three handshake flip-flops (``luma_ready``, ``prev_ready``, ``res_valid``) are
+reset straight from the synchroniser and are held low while any unit copy is
+asserted.
+
+Counting edges from the first edge ``a`` at which the synchroniser samples the
+pin low:
+
+=========  ==========================================================
+Edge       Event
+=========  ==========================================================
+a + 1      synchroniser output asserted
+a + 2      handshake outputs low; no transfer is taken from a + 3 on
+a + 3      every unit is in reset (its copy is asserted)
+=========  ==========================================================
+
+and from the first edge ``c`` at which the synchroniser samples the pin high:
+
+=========  ==========================================================
+Edge       Event
+=========  ==========================================================
+c + 1      synchroniser output released
+c + 2      unit copies released; units run from edge c + 3
+c + 3      ``luma_ready`` and ``prev_ready`` high
+c + 4      the first transfer can be taken
+=========  ==========================================================
+
+A reset discards every point in flight, the band and the census buffers, and
+clears the packet error bit and the shadow set to their reset values. After
+reset the block expects a packet header on the luma stream and the first word
+of the first strip's band on the previous-band stream.
+
+Scan and test
+-------------
+
+The block has ten scan chains (``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en``)
+stitched in layout. In the RTL ``scan_out`` is tied low and ``scan_in`` is
+unread. ``scan_en`` drives the test enable of every clock gate, so that shift
+reaches every register. ``scan_en`` must be low in functional operation.
+
+Clock gating
+------------
+
+``rhe_clock_gate`` wraps the kit's integrated clock gate (latch and AND) with a
+test enable. It gates the unit coefficient copies, the census row buffers, the
+output buffer entries and the warp queue. Each bank gates its own read and write
+clocks with its read and write enables, since a free-running bank clock costs
+about 5.7 mW a bank in the bank's Liberty model.
