@@ -126,6 +126,12 @@ def test_warp_identity_and_range():
     assert not rm.warp_point(co, 0, 2).valid
     assert rm.warp_point(co, 0, 2).saturated
 
+    # upper limit, beyond the frame sizes a stream can carry
+    co = rm.Coefficients(h20=1024, h21=32767, h22=32767)
+    assert rm.warp_point(co, 1, 1024).wq == 65535 and rm.warp_point(co, 1, 1024).valid
+    assert rm.warp_point(co, 1, 1024).rw == 4096
+    assert rm.warp_point(co, 2, 1024).wq == 65536 and not rm.warp_point(co, 2, 1024).valid
+
     # epipole on the point row
     co = rm.Coefficients(strips=2, rows=12, ey=80, ex=0)
     warp = rm.warp_point(co, 10, 5)
