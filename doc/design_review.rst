@@ -1,0 +1,107 @@
+burrow-rhe design review
+========================
+
+The plan of burrow-rhe was reviewed once, before any design work, from the
+requirements and the plan alone. Concrete cases were worked through it step by
+step, and only faults that could be shown with a failing case were kept. The
+table gives each finding with its severity, the change made to the plan (or
+the reason why none is possible), and the test or run that covers it. A finding
+stays open until that test or run passes. Later changes to the architecture
+are reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A beat of an odd pixel row completes two census windows, and the last
+       pixel row of a strip completes 120, while results leave one per cycle.
+       The latency from the completing beat therefore cannot be constant or
+       stay within 17 cycles.
+     - high
+     - None is possible at one point per cycle. Issue to result is a constant
+       14 cycles, the schedule ``T(i)`` is specified exactly, and the target
+       is a listed miss.
+     - The testbench's schedule check of every point, and the workload's
+       latency figures, listed as a miss in the sign-off pending list.
+     - open: test written, not yet passing
+   * - R2
+     - The band window filled the whole storage, so each grid row waited for
+       its band row (about 615 points per 1000 cycles at range 3). At range 2
+       the fixed 40-row window deadlocked or overwrote rows in use.
+     - high
+     - The window is ``5 B - 1`` rows, so one slot is always free, and the
+       window, fill and retirement rules follow the bank count.
+     - The workload's ``points_per_kcycle`` (locked goal 1000), and the
+       workload at ``SEARCH_HALF_RANGE`` 2 and 4 (``tests/cases/h2_workload``,
+       ``tests/cases/h4_workload``).
+     - open: test written, not yet passing
+   * - R3
+     - Slots taken from the frame row put the next strip's row 0 on a slot
+       that the current strip's last rows still read. The block either
+       corrupted results or idled about 480 cycles a strip, and a new band
+       offset came too late for the next frame's fill.
+     - high
+     - Bank and slot come from a row count that runs on across strips and
+       frames, rows retire by slot, and the current and next band offsets are
+       both held across a frame boundary.
+     - The workload across a strip boundary, and the testbench run ``frame``
+       (band offset change at full rate).
+     - open: test written, not yet passing
+   * - R4
+     - The last beat of a pixel row completes four windows, and the last pixel
+       row of a strip completes 120 in 20 beats (12 on one beat). A census
+       taken at completion would need 12 census units and a queue of about
+       100 codes.
+     - medium
+     - The census is computed at issue from eight grid row buffers, and the
+       specification shows that no row is overwritten before its last window
+       issues.
+     - The testbench run ``strip_bottom`` and the workload.
+     - open: test written, not yet passing
+   * - R5
+     - Every luma beat is also four legal pixels and the prev stream has no
+       header. A mid-frame reset, a frame without START or a wrong length put
+       the block out of step with every later frame.
+     - high
+     - The sources restart at a frame boundary after every reset. The header
+       has a sync pattern, and bad sync, unknown type and wrong length have
+       defined outcomes that set the packet error flag.
+     - The testbench runs ``reset`` and ``packet_errors``.
+     - open: test written, not yet passing
+   * - R6
+     - With the handshake flops reset from the unit copies, the ports closed
+       one edge after the units entered reset, so a beat taken at that edge
+       was lost.
+     - medium
+     - The handshake flops are reset straight from the synchroniser and held
+       low while any unit copy is asserted. The edge counts are specified.
+     - The testbench run ``reset`` (no transfer while any unit is in reset,
+       and a transfer in the first cycle after the ports open).
+     - open: test written, not yet passing
+   * - R7
+     - Near a frame edge in a turn, all candidates can lie outside the band,
+       the centre one included, so the point's own previous state is not read
+       although its output state feeds the next band.
+     - medium
+     - Such a point outputs a defined start state (weight 0, road-plane ratio
+       0) with confidence 0.
+     - The testbench run ``out_of_band``.
+     - open: test written, not yet passing
+   * - R8
+     - The bank's Liberty charges 1.345 pJ on each edge of each clock pin,
+       about 5.7 mW a bank with free-running clocks, against the
+       specification's 1.5 mW a bank.
+     - medium
+     - Each bank gates its clocks with its enables. The power run counts each
+       bank at its Liberty figure plus 1.5 mW, which overstates the drop, and
+       every power figure states its basis.
+     - The sign-off power and IR checks, with the per-bank figure quoted in
+       the run record.
+     - open: run not yet made

@@ -1,0 +1,173 @@
+burrow-rhe integration notes
+============================
+
+burrow-rhe is a flat ASAP7 macro that estimates road height for the forward
+camera. It takes pixels and configuration packets from the ISP line store on
+its west edge, takes the previous frame's band from the DMA on the same edge,
+and sends one result word per grid point from its east edge. The low half of
+each result word is the band entry of that point for the next frame, so the
+DMA stores the results and sends them back one frame later. The block runs on
+one clock, ``core_clk``, at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+Every port, packet and result field, the handshake, the reset edges and the
+latency schedule are given in *burrow-rhe interface*. These notes add what you
+need to place the block in the SoC.
+
+Stream connections
+------------------
+
+=======  ========================  =============  ================================
+Stream   Ports                     Peer           Content
+=======  ========================  =============  ================================
+luma     ``luma_valid``,           ISP            packets and pixels, 32 bits
+         ``luma_data``,
+         ``luma_ready``
+prev     ``prev_valid``,           DMA            previous band, two entries a beat
+         ``prev_data``,
+         ``prev_ready``
+result   ``res_valid``,            fusion block   one result per grid point
+         ``res_data``,             and DMA
+         ``res_ready``
+=======  ========================  =============  ================================
+
+Neither input stream carries framing. The block finds packet, strip and frame
+boundaries by counting beats with the geometry of the last START, and it counts
+band rows from reset on. The fusion block cannot align results to its object
+lists by a constant cycle count, because the latency is not constant. It can
+use the schedule in *burrow-rhe interface*, section *Schedule and latency*,
+or count results, which come strictly in input order.
+
+Restart after reset
+-------------------
+
+The ISP and the DMA must restart at a frame boundary whenever ``core_rst_n`` is
+asserted. The first luma beat taken after reset must be a packet header, and
+the first prev beat must be the first word of the first strip's band.
+Whatever a source had not finished sending when reset came is dropped, and the
+source starts again with a new frame.
+
+A reset in mid-frame discards the points in flight, so the results of that
+frame are incomplete. The band of the first frame after reset therefore cannot
+come from them, and you must choose its contents at the system level. A band
+of zero words carries weight 0 and ratio 0, the start state that a point
+without a match also gets.
+
+The prev stream has no header, and only a reset brings it back in step. When
+the luma stream loses a frame (a frame sent with no START, or a START with a
+wrong length), the band rows no longer match the frames. Results with the
+packet error flag show that this may have happened, and you should then reset
+the block and restart both sources.
+
+Band order
+----------
+
+For every frame, the DMA sends the previous frame's results as a band in this
+order:
+
+* strip after strip, ``j`` = 0 to ``S - 1``
+* within a strip, ``R`` rows in row order
+* within a row, 24 beats, beat ``i`` carrying frame columns ``40 j - 4 + 2i``
+  (bits 31:0) and ``40 j - 3 + 2i`` (bits 63:32)
+
+A strip's band thus covers frame columns ``40 j - 4`` to ``40 j + 43``. The
+four columns on each side belong to the neighbouring strips, and those that
+lie outside the frame are sent with any value. Frames follow one another with
+no gap in the count. The band must have the geometry (``S`` and ``R``) of the
+frame that reads it, because the block numbers its rows with that geometry.
+
+The block can accept the first rows of a frame's band while the previous
+frame's last strip is still being issued. In a frame of one strip, those rows
+can depend on results that have not left the block yet, so the DMA must accept
+results without waiting for its own band stream to advance.
+
+Pins and outline
+----------------
+
+============  =========================================================
+Edge          Pins
+============  =========================================================
+west          ``luma_valid``, ``luma_data``, ``luma_ready``,
+              ``prev_valid``, ``prev_data``, ``prev_ready``,
+              ``core_clk`` (in the middle of the edge), ``core_rst_n``
+east          ``res_valid``, ``res_data``, ``res_ready``
+south         ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+north         none
+============  =========================================================
+
+The outline is a rectangle of 2.2:1 with its long axis east-west, so the
+block fits the strip between the ISP and the DMA. Its size is planned from a
+first estimate of 50,000 cells and eight banks at 53% starting utilization,
+a core of about 191 x 87 um, and is fixed at RTL freeze. Signals route on M1
+to M7 and the power mesh uses M8 and M9, so top-level signals must go around
+the block. The exact pin positions will be in the abstract LEF.
+
+Every stream port is registered next to its pin except ``res_ready``, which
+enables the output register in the same cycle. The port budgets assume that
+the ISP line store abuts the west edge and that the DMA sits across the
+vision cluster.
+
+Clock
+-----
+
+``core_clk`` is the only clock. It enters in the middle of the west edge and
+feeds one balanced tree, which also clocks the banks. The block generates no
+clock. Clock gates (``rhe_clock_gate``, around the kit's integrated clock
+gate) take their test enable from ``scan_en``, so every register shifts in
+scan mode. Each bank gates its own read and write clocks with its enables.
+The clock insertion delay will be given by the block's Liberty models.
+
+Reset
+-----
+
+``core_rst_n`` is active low and asynchronous at the pin. It is synchronised
+inside the block by a two-flop synchroniser, and the path from the pin to the
+synchroniser has a maximum delay of 941 ps. Every register that needs a reset
+has a synchronous one, so ``core_clk`` must run while ``core_rst_n`` is low.
+The edge counts from the pin to the ports are given in *burrow-rhe
+interface*, section *Reset*.
+
+Scan
+----
+
+The block has ten scan chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``,
+whose lengths match within 10%. They are stitched by location after the first
+global placement. ``scan_en`` must be held at 0 in functional operation and at
+1 during shift. Shift runs at 100 MHz (10 ns), with 4 ns of input and output
+delay on every port. The chain lengths will be known once the chains are
+stitched.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on the top straps of the M9 mesh. You
+connect the SoC grid to them from above. Inside the block the grid uses the M1
+and M2 rails, straps on M5 and M6, and the M8 and M9 mesh.
+
+The block's own static IR drop is held to 3% of each rail at the workload's
+power, with each bank counted at its Liberty figure plus the specification's
+1.5 mW. The drop in the SoC grid up to the M9 straps adds to it, so the two
+levels must share the budget. The block's power and drop figures will come
+from the sign-off power and IR checks, which have not been run yet.
+
+Hand-off views
+--------------
+
+Each view will be built by a target of the Makefile from the block's routed
+database. None of them has been produced yet, and the block is not signed
+off.
+
+=====================  ==========================================  ==================
+View                   Content                                     Status
+=====================  ==========================================  ==================
+GDS                    merged layout of the macro                  not yet produced
+abstract LEF           outline, pins and obstructions              not yet produced
+Liberty SS, TT, FF     timing of the ports at each corner          not yet produced
+netlist                routed netlist, scan chains included        not yet produced
+SPEF                   parasitics of the routed block              not yet produced
+SDC                    constraints of the func and shift modes     not yet produced
+=====================  ==========================================  ==================
+
+The bank memory has one Liberty view, which serves as typical only. Timing
+figures of the block that depend on the banks, at SS and FF included, are
+therefore estimates. The specification goes with the views, together with the
+measured latency from the workload run.
