@@ -9,10 +9,9 @@ and filters the result over frames. The block is one flat macro (``burrow_rhe``)
 with eight two-port SRAM banks, clocked by ``core_clk`` at 1.0625 GHz (941 ps)
 at the SS corner (0.63 V, 100 C).
 
-This document is the reference for the RTL, the bit-exact model in ``model/``
-and the testbench. The ports, packets and result word are tabulated in the
-interface description (``doc/interface.rst``). Where the two differ, this
-document is wrong and must be corrected.
+This document is the reference for the RTL, the bit-exact reference model and
+the testbench. The ports, packets and result word are tabulated again in the
+interface description, which must agree with it.
 
 Notation
 --------
@@ -278,7 +277,7 @@ Measured height ratio, scale 2^-10::
 ``kscale`` is u16 with scale 2^-12 (the depth scale of the SCALE packet).
 
 The filter reads the previous state ``r0``, ``w0`` of the best candidate's entry.
-``gain[i]`` is u9, and values above 256 count as 256::
+``gain[i]`` is u9 with scale 2^-8, and values above 256 count as 256::
 
    geff = (gain[w0] * conf + 128) >> 8            (u9)
    r1   = sat(r0 + rnd((m - r0) * geff, 8), 12)   (s12)
@@ -382,7 +381,8 @@ For point ``i`` of strip ``j``, row ``y``, local column ``xl``:
 
 ``B(i)``
    The edge at which the last beat of band row ``base(j) + min(R - 1, y + s + V)``
-   is taken.
+   is taken. When ``y + s + V < 0`` the window holds no row of the frame, and
+   the term is left out.
 
 ``T(i)``
    The edge at which the point's result is taken on the result port.
@@ -401,7 +401,7 @@ free entry; results then come out later than the schedule but in order.
 At one point per cycle a grid row of 40 points completes in 20 beats and leaves
 in 40 cycles, so points of one row cannot share a latency. The latency
 ``T(i) - C(i)`` is at least 16 cycles. With both streams at full rate it grows to
-about 37 cycles along a grid row and to about 140 cycles at the bottom of a
+about 37 cycles along a grid row and to about 117 cycles at the bottom of a
 strip, where the last odd pixel row completes three grid rows (120 points) at
 once. The requirements' latency target of at most 17 cycles, constant, cannot be
 met by any design at this throughput. The measured minimum and maximum are
@@ -426,6 +426,13 @@ Flow control
 * ``prev_ready`` is low when the next band beat would start a row that the
   retirement rule does not yet accept, and during reset.
 * ``res_valid`` is high while the output buffer holds a result.
+
+``res_ready`` is a standard ready: a result is taken at an edge where
+``res_valid`` and ``res_ready`` are both high. Because ``res_valid`` and
+``res_data`` come from flip-flops, ``res_ready`` enables the output register
+directly through one level of hold logic, and is also registered for the credit
+count. It is the only input that reaches logic other than its own input
+register.
 
 The ready outputs are computed one cycle ahead on the assumption that a beat
 offered now is taken; they may therefore be low for one cycle more than needed
@@ -482,7 +489,7 @@ Edge       Event
 =========  ==========================================================
 a + 1      synchroniser output asserted
 a + 2      handshake outputs low; no transfer is taken from a + 3 on
-a + 3      every unit is in reset (its copy is asserted)
+a + 3      every unit is in reset (its copy was asserted at a + 2)
 =========  ==========================================================
 
 and from the first edge ``c`` at which the synchroniser samples the pin high:
