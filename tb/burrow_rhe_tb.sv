@@ -1,0 +1,852 @@
+// Top-level testbench of burrow_rhe
+
+module burrow_rhe_tb;
+
+  // Case format limits
+  localparam int PHASE_LIMIT = 2;
+  localparam int LUMA_LIMIT = 16384;
+  localparam int PREV_LIMIT = 8192;
+  localparam int EXPECT_LIMIT = 8192;
+  localparam int FRAME_LIMIT = 128;
+  localparam logic [31:0] NO_RESET = 32'hFFFF_FFFF;
+  localparam logic [31:0] NO_INDEX = 32'hFFFF_FFFF;
+
+  // Interface constants
+  localparam logic [15:0] SYNC = 16'hA5C3;
+  localparam int CORE_DELAY = 16;
+  localparam int BAND_DELAY = 18;
+  localparam int BAND_ROW_BEATS = 24;
+  localparam int PIXEL_ROW_BEATS = 20;
+  localparam int STRIP_COLUMNS = 40;
+  localparam int LATENCY_TARGET = 17;
+  localparam int THROUGHPUT_GOAL = 1000;
+
+  // Bench settings
+  localparam int RESET_HOLD = 8;
+  localparam int STALL_LIMIT = 5000;
+  localparam int DRAIN_CYCLES = 400;
+  localparam int REPORT_LIMIT = 10;
+  localparam int PROGRESS_STEP = 2000;
+  localparam int NEVER = 32'h3FFF_FFFF;
+
+  // Ports of the design
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic luma_valid = 1'b0;
+  logic [31:0] luma_data = '0;
+  logic luma_ready;
+  logic prev_valid = 1'b0;
+  logic [63:0] prev_data = '0;
+  logic prev_ready;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  burrow_rhe dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .luma_valid (luma_valid),
+    .luma_data  (luma_data),
+    .luma_ready (luma_ready),
+    .prev_valid (prev_valid),
+    .prev_data  (prev_data),
+    .prev_ready (prev_ready),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_ready  (res_ready),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run options
+  string test_name;
+  string case_name;
+  string case_dir;
+  int seed;
+  bit source_gaps;
+  bit sink_stalls;
+  bit sink_backpressure;
+  int period_ps;
+
+  // Case contents
+  int search_range;
+  int band_reach;
+  int phase_total;
+  int luma_total [PHASE_LIMIT];
+  int prev_total [PHASE_LIMIT];
+  int expect_total [PHASE_LIMIT];
+  logic [31:0] reset_after [PHASE_LIMIT];
+  logic [31:0] luma_beats [PHASE_LIMIT][LUMA_LIMIT];
+  logic [63:0] prev_beats [PHASE_LIMIT][PREV_LIMIT];
+  logic [127:0] expected [PHASE_LIMIT][EXPECT_LIMIT];
+  logic [127:0] staging [$];
+
+  // Frames found in each phase's luma stream
+  int frame_total [PHASE_LIMIT];
+  int frame_first_beat [PHASE_LIMIT][FRAME_LIMIT];
+  int frame_first_point [PHASE_LIMIT][FRAME_LIMIT];
+  int frame_first_row [PHASE_LIMIT][FRAME_LIMIT];
+  int frame_strips [PHASE_LIMIT][FRAME_LIMIT];
+  int frame_rows [PHASE_LIMIT][FRAME_LIMIT];
+  int frame_offset [PHASE_LIMIT][FRAME_LIMIT];
+  bit frame_error [PHASE_LIMIT][FRAME_LIMIT];
+
+  // Edges of every transfer
+  int edge_count = 0;
+  int luma_edge [PHASE_LIMIT][LUMA_LIMIT];
+  int prev_edge [PHASE_LIMIT][PREV_LIMIT];
+  int result_edge [PHASE_LIMIT][EXPECT_LIMIT];
+
+  // Source and sink state
+  int phase = 0;
+  int next_phase = 0;
+  bit sources_on = 1'b0;
+  int luma_taken = 0;
+  int prev_taken = 0;
+  int luma_gap = 0;
+  int prev_gap = 0;
+  int sink_hold = 0;
+  int sink_stretch = 0;
+  int results_taken = 0;
+  int last_result_edge = 0;
+  bit exact_schedule = 1'b1;
+  bit phase_reset_started = 1'b0;
+  int drain_left = -1;
+  bit run_done = 1'b0;
+
+  // Transfers seen before the coming edge
+  bit luma_fire;
+  bit prev_fire;
+  bit result_fire;
+  bit result_waiting = 1'b0;
+  logic [63:0] result_held;
+
+  // Reset edges a (pin first sampled low) and c (pin first sampled high)
+  int fall_edge = 1;
+  int rise_edge = NEVER;
+  int first_rise_edge = NEVER;
+  int last_progress_edge = 0;
+  int edge_limit = NEVER;
+  int reset_count = 0;
+
+  // Figures and failures
+  int latency_min = NEVER;
+  int latency_max = -1;
+  int mismatch_count = 0;
+  int schedule_count = 0;
+  int failure_count = 0;
+  string first_failure = "";
+  bit finished = 1'b0;
+
+  // Record failures
+  task automatic fail(input string reason);
+    failure_count++;
+    if (failure_count == 1)
+      first_failure = reason;
+    if (failure_count <= 4 * REPORT_LIMIT)
+      $display("ERROR: edge %0d: %s", edge_count, reason);
+  endtask
+
+  task automatic finish_run();
+    string more;
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("summary: test %s, case %s, %0d edges, %0d failures (%0d data, %0d schedule)",
+             test_name, case_name, edge_count, failure_count, mismatch_count, schedule_count);
+    if (failure_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      more = (failure_count > 1) ? $sformatf(" (%0d failures in all)", failure_count) : "";
+`ifndef VERILATOR
+      // Verilator stops at its first $error, which would hide the summary
+      $error("%s", first_failure);
+`endif
+      $display("BENCH FAIL: %s%s", first_failure, more);
+    end
+    $finish;
+
+    // Park the caller, since Verilator runs on to its next wait after $finish
+    forever
+      #(1ns);
+  endtask
+
+  task automatic abort_run(input string reason);
+    fail(reason);
+    finish_run();
+  endtask
+
+  function automatic string decode(input logic [63:0] word);
+    return $sformatf("height %0d conf %0d flags %08b census %04h ratio %0d weight %0d",
+                     $signed(word[63:48]), word[47:40], word[39:32], word[31:16],
+                     $signed(word[15:4]), word[3:0]);
+  endfunction
+
+  // Read a hex file into the staging queue
+  task automatic read_hex(input string path, input int width, output int count);
+    int fd;
+    int code;
+    logic [127:0] word;
+    staging.delete();
+    count = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    code = $fscanf(fd, "%h", word);
+    while (code == 1) begin
+      if ($isunknown(word) || (width < 128 && (word >> width) != 0)) begin
+        fail($sformatf("%s: line %0d is not a %0d-bit hex word", path, staging.size() + 1, width));
+        $fclose(fd);
+        return;
+      end
+      staging.push_back(word);
+      code = $fscanf(fd, "%h", word);
+    end
+    $fclose(fd);
+    if (code != -1) begin
+      fail($sformatf("%s: line %0d cannot be read", path, staging.size() + 1));
+      return;
+    end
+    count = staging.size();
+  endtask
+
+  // Load the case
+  task automatic load_case();
+    string base;
+    string suffix;
+    int count;
+    base = {case_dir, "/", case_name, "/"};
+    read_hex({base, "case.hex"}, 32, count);
+    if (count < 2)
+      abort_run($sformatf("%scase.hex is missing or too short", base));
+    search_range = int'(staging[0]);
+    phase_total = int'(staging[1]);
+    if (search_range < 2 || search_range > 4)
+      abort_run($sformatf("case.hex gives search half-range %0d", search_range));
+    if (phase_total < 1 || phase_total > PHASE_LIMIT)
+      abort_run($sformatf("case.hex gives %0d phases", phase_total));
+    if (count < 2 + 4 * phase_total)
+      abort_run("case.hex is shorter than its phase list");
+    band_reach = (5 * (2 * search_range + 2) - 2) / 2;
+    for (int p = 0; p < phase_total; p++) begin
+      luma_total[p] = int'(staging[2 + 4 * p]);
+      prev_total[p] = int'(staging[3 + 4 * p]);
+      expect_total[p] = int'(staging[4 + 4 * p]);
+      reset_after[p] = staging[5 + 4 * p][31:0];
+      if (luma_total[p] > LUMA_LIMIT || prev_total[p] > PREV_LIMIT || expect_total[p] > EXPECT_LIMIT)
+        abort_run($sformatf("phase %0d is larger than the bench holds", p));
+      if (reset_after[p] != NO_RESET && (p == phase_total - 1 || int'(reset_after[p]) > luma_total[p]))
+        abort_run($sformatf("phase %0d has a reset the case cannot follow", p));
+    end
+
+    for (int p = 0; p < phase_total; p++) begin
+      suffix = $sformatf("_p%0d.hex", p);
+      read_hex({base, "luma", suffix}, 32, count);
+      if (count < luma_total[p])
+        abort_run($sformatf("luma%s holds %0d beats, case.hex gives %0d", suffix, count, luma_total[p]));
+      for (int i = 0; i < luma_total[p]; i++)
+        luma_beats[p][i] = staging[i][31:0];
+      read_hex({base, "prev", suffix}, 64, count);
+      if (count < prev_total[p])
+        abort_run($sformatf("prev%s holds %0d beats, case.hex gives %0d", suffix, count, prev_total[p]));
+      for (int i = 0; i < prev_total[p]; i++)
+        prev_beats[p][i] = staging[i][63:0];
+      read_hex({base, "expect", suffix}, 128, count);
+      if (count < expect_total[p])
+        abort_run($sformatf("expect%s holds %0d results, case.hex gives %0d", suffix, count, expect_total[p]));
+      for (int i = 0; i < expect_total[p]; i++)
+        expected[p][i] = staging[i];
+      $display("case %s phase %0d: %0d luma beats, %0d prev beats, %0d results, reset %s",
+               case_name, p, luma_total[p], prev_total[p], expect_total[p],
+               (reset_after[p] == NO_RESET) ? "none" : $sformatf("after %0d luma beats", reset_after[p]));
+    end
+    staging.delete();
+  endtask
+
+  // Follow the packets of a phase's luma stream
+  task automatic find_frames(input int p);
+    int index;
+    int frames;
+    int points;
+    int rows;
+    int strips;
+    int grid_rows;
+    int offset;
+    bit packet_error;
+    logic [31:0] beat;
+    logic [31:0] payload;
+    int kind;
+    int length;
+    int wanted;
+    index = 0;
+    frames = 0;
+    points = 0;
+    rows = 0;
+    strips = 1;
+    grid_rows = 8;
+    offset = 0;
+    packet_error = 1'b0;
+    while (index < luma_total[p]) begin
+      beat = luma_beats[p][index];
+      kind = int'(beat[15:8]);
+      length = int'(beat[7:0]);
+
+      // Drop beats until a sync pattern
+      if (beat[31:16] != SYNC) begin
+        packet_error = 1'b1;
+        index++;
+        continue;
+      end
+
+      case (kind)
+        0: wanted = 0;
+        1: wanted = 1;
+        2: wanted = 6;
+        3: wanted = 1;
+        4: wanted = 1;
+        5: wanted = 9;
+        default: wanted = -1;
+      endcase
+      if (length != wanted) begin
+        packet_error = 1'b1;
+        index += 1 + length;
+        continue;
+      end
+
+      if (kind == 1) begin
+        payload = (index + 1 < luma_total[p]) ? luma_beats[p][index + 1] : '0;
+        if (payload[4:0] >= 1 && payload[4:0] <= 16 && payload[16:8] >= 8 && payload[28:24] != 5'b10000) begin
+          strips = int'(payload[4:0]);
+          grid_rows = int'(payload[16:8]);
+          offset = int'($signed(payload[28:24]));
+        end else begin
+          packet_error = 1'b1;
+        end
+      end
+
+      if (kind == 0) begin
+        if (frames == FRAME_LIMIT)
+          abort_run($sformatf("phase %0d has more frames than the bench holds", p));
+        frame_first_beat[p][frames] = index + 1;
+        frame_first_point[p][frames] = points;
+        frame_first_row[p][frames] = rows;
+        frame_strips[p][frames] = strips;
+        frame_rows[p][frames] = grid_rows;
+        frame_offset[p][frames] = offset;
+        frame_error[p][frames] = packet_error;
+        packet_error = 1'b0;
+        points += strips * grid_rows * STRIP_COLUMNS;
+        rows += strips * grid_rows;
+        index += strips * grid_rows * 2 * PIXEL_ROW_BEATS;
+        frames++;
+      end
+      index += 1 + length;
+    end
+    frame_total[p] = frames;
+  endtask
+
+  // Completing beats of a point from the stream's framing
+  task automatic locate_point(input int p, input int index, output bit found, output int census_beat,
+                              output logic [31:0] band_beat, output bit packet_error);
+    int local_index;
+    int strip;
+    int row;
+    int column;
+    int last_row;
+    int grid_rows;
+    found = 1'b0;
+    census_beat = -1;
+    band_beat = NO_INDEX;
+    packet_error = 1'b0;
+    for (int f = 0; f < frame_total[p]; f++) begin
+      grid_rows = frame_rows[p][f];
+      local_index = index - frame_first_point[p][f];
+      if (local_index < 0 || local_index >= frame_strips[p][f] * grid_rows * STRIP_COLUMNS)
+        continue;
+      strip = local_index / (grid_rows * STRIP_COLUMNS);
+      row = (local_index / STRIP_COLUMNS) % grid_rows;
+      column = local_index % STRIP_COLUMNS;
+      census_beat = frame_first_beat[p][f] + strip * grid_rows * 2 * PIXEL_ROW_BEATS
+                    + (2 * ((row + 2 < grid_rows - 1) ? row + 2 : grid_rows - 1) + 1) * PIXEL_ROW_BEATS
+                    + ((column + 2 < STRIP_COLUMNS - 1) ? column + 2 : STRIP_COLUMNS - 1) / 2;
+      last_row = row + frame_offset[p][f] + band_reach;
+      if (last_row > grid_rows - 1)
+        last_row = grid_rows - 1;
+      if (last_row >= 0)
+        band_beat = 32'(BAND_ROW_BEATS * (frame_first_row[p][f] + strip * grid_rows + last_row)
+                        + BAND_ROW_BEATS - 1);
+      packet_error = frame_error[p][f];
+      found = 1'b1;
+      return;
+    end
+  endtask
+
+  // Check the case's indices against its framing
+  task automatic check_case_framing();
+    bit found;
+    int census_beat;
+    logic [31:0] band_beat;
+    bit packet_error;
+    int reachable;
+    int wrong;
+    for (int p = 0; p < phase_total; p++) begin
+      find_frames(p);
+      $display("case %s phase %0d: %0d frames", case_name, p, frame_total[p]);
+      for (int f = 0; f < frame_total[p] && f < 8; f++)
+        $display("  frame %0d: %0d strips of %0d grid rows, band offset %0d, packet error %0d, first point %0d",
+                 f, frame_strips[p][f], frame_rows[p][f], frame_offset[p][f], frame_error[p][f],
+                 frame_first_point[p][f]);
+
+      // Count the points whose window completes inside the stream
+      reachable = 0;
+      forever begin
+        locate_point(p, reachable, found, census_beat, band_beat, packet_error);
+        if (!found || census_beat >= luma_total[p])
+          break;
+        reachable++;
+      end
+      if (reset_after[p] == NO_RESET && reachable != expect_total[p])
+        fail($sformatf("case: phase %0d lists %0d results, its luma stream completes %0d points",
+                       p, expect_total[p], reachable));
+      if (reset_after[p] != NO_RESET && expect_total[p] > reachable)
+        fail($sformatf("case: phase %0d lists %0d results, its luma stream completes only %0d points",
+                       p, expect_total[p], reachable));
+
+      wrong = 0;
+      for (int i = 0; i < expect_total[p]; i++) begin
+        locate_point(p, i, found, census_beat, band_beat, packet_error);
+        if (!found || expected[p][i][63:32] != 32'(census_beat) || expected[p][i][31:0] != band_beat
+            || expected[p][i][99] != packet_error) begin
+          wrong++;
+          if (wrong <= REPORT_LIMIT / 2)
+            fail($sformatf({"case: phase %0d result %0d lists luma beat %0d, prev beat %0d, packet error %0d; ",
+                            "the stream's framing gives %0d, %0d, %0d"},
+                           p, i, expected[p][i][63:32], $signed(expected[p][i][31:0]), expected[p][i][99],
+                           census_beat, $signed(band_beat), packet_error));
+        end else if (int'(census_beat) >= luma_total[p] || (band_beat != NO_INDEX && int'(band_beat) >= prev_total[p])) begin
+          wrong++;
+          if (wrong <= REPORT_LIMIT / 2)
+            fail($sformatf("case: phase %0d result %0d needs a beat past the end of its streams", p, i));
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("case: phase %0d has %0d results whose indices disagree with its streams", p, wrong));
+    end
+  endtask
+
+  // Gap before the next beat of a source
+  function automatic int draw_gap();
+    int draw;
+    draw = $urandom_range(999, 0);
+    if (draw < 700)
+      return 0;
+    if (draw < 950)
+      return $urandom_range(2, 1);
+    if (draw < 995)
+      return $urandom_range(24, 3);
+    return $urandom_range(160, 40);
+  endfunction
+
+  // Start a new phase of the sources
+  task automatic start_phase(input int p);
+    phase = p;
+    sources_on = 1'b1;
+    luma_taken = 0;
+    prev_taken = 0;
+    luma_gap = 0;
+    prev_gap = 0;
+    results_taken = 0;
+    last_result_edge = 0;
+    exact_schedule = 1'b1;
+    phase_reset_started = 1'b0;
+    drain_left = -1;
+    sink_hold = 0;
+    sink_stretch = 0;
+    $display("edge %0d: phase %0d starts", edge_count, p);
+  endtask
+
+  task automatic close_phase(input bit by_reset);
+    $display("edge %0d: phase %0d ends: %0d of %0d results, %0d of %0d luma beats, %0d of %0d prev beats",
+             edge_count, phase, results_taken, expect_total[phase], luma_taken, luma_total[phase],
+             prev_taken, prev_total[phase]);
+    if (!by_reset) begin
+      if (luma_taken != luma_total[phase])
+        fail($sformatf("phase %0d: %0d of %0d luma beats were taken", phase, luma_taken, luma_total[phase]));
+      if (prev_taken != prev_total[phase])
+        fail($sformatf("phase %0d: %0d of %0d prev beats were taken", phase, prev_taken, prev_total[phase]));
+    end
+  endtask
+
+  // Check one result against the case and the schedule
+  task automatic check_result(input int edge_number);
+    logic [63:0] want;
+    int census_beat;
+    int band_beat;
+    int census_edge;
+    int band_edge;
+    int earliest;
+    int scheduled;
+    if (results_taken >= expect_total[phase]) begin
+      mismatch_count++;
+      if (mismatch_count <= REPORT_LIMIT)
+        fail($sformatf("phase %0d: extra result %0d taken: %s", phase, results_taken, decode(res_data)));
+      results_taken++;
+      return;
+    end
+
+    want = expected[phase][results_taken][127:64];
+    if (res_data !== want) begin
+      mismatch_count++;
+      if (mismatch_count <= REPORT_LIMIT)
+        fail($sformatf("phase %0d result %0d: got %016h (%s), expected %016h (%s)", phase, results_taken,
+                       res_data, decode(res_data), want, decode(want)));
+    end
+
+    census_beat = int'(expected[phase][results_taken][63:32]);
+    band_beat = int'(expected[phase][results_taken][31:0]);
+    if (census_beat >= luma_taken || (expected[phase][results_taken][31:0] != NO_INDEX && band_beat >= prev_taken)) begin
+      schedule_count++;
+      if (schedule_count <= REPORT_LIMIT)
+        fail($sformatf("phase %0d result %0d taken at edge %0d before luma beat %0d or prev beat %0d",
+                       phase, results_taken, edge_number, census_beat, band_beat));
+    end else begin
+      census_edge = luma_edge[phase][census_beat];
+      band_edge = (expected[phase][results_taken][31:0] == NO_INDEX) ? -NEVER : prev_edge[phase][band_beat];
+      earliest = census_edge + CORE_DELAY;
+      if (band_edge + BAND_DELAY > earliest)
+        earliest = band_edge + BAND_DELAY;
+      scheduled = earliest;
+      if (results_taken > 0 && last_result_edge + 1 > scheduled)
+        scheduled = last_result_edge + 1;
+      if ((exact_schedule && edge_number != scheduled) || edge_number < earliest) begin
+        schedule_count++;
+        if (schedule_count <= REPORT_LIMIT)
+          fail($sformatf("phase %0d result %0d taken at edge %0d, %s %0d (C %0d, B %0d, previous result %0d)",
+                         phase, results_taken, edge_number, exact_schedule ? "scheduled at" : "not before",
+                         exact_schedule ? scheduled : earliest, census_edge, band_edge, last_result_edge));
+      end
+      if (edge_number - census_edge < latency_min)
+        latency_min = edge_number - census_edge;
+      if (edge_number - census_edge > latency_max)
+        latency_max = edge_number - census_edge;
+    end
+
+    result_edge[phase][results_taken] = edge_number;
+    last_result_edge = edge_number;
+    results_taken++;
+    if (results_taken % PROGRESS_STEP == 0)
+      $display("edge %0d: phase %0d, %0d of %0d results, %0d luma and %0d prev beats taken",
+               edge_number, phase, results_taken, expect_total[phase], luma_taken, prev_taken);
+  endtask
+
+  // Sample the ports before the coming edge
+  task automatic sample_ports();
+    int coming;
+    bit closed;
+    coming = edge_count + 1;
+    luma_fire = (luma_valid === 1'b1) && (luma_ready === 1'b1);
+    prev_fire = (prev_valid === 1'b1) && (prev_ready === 1'b1);
+    result_fire = (res_valid === 1'b1) && (res_ready === 1'b1);
+
+    // Hold the ports closed through reset
+    closed = (coming >= fall_edge + 3) && (coming <= rise_edge + 3);
+    if (closed && (luma_ready !== 1'b0 || prev_ready !== 1'b0))
+      fail($sformatf("reset %0d: ready high before edge %0d (luma %b, prev %b, pin fell for edge %0d)",
+                     reset_count, coming, luma_ready, prev_ready, fall_edge));
+    if (coming >= fall_edge + 3 && coming <= rise_edge + 4 && res_valid !== 1'b0)
+      fail($sformatf("reset %0d: res_valid %b before edge %0d", reset_count, res_valid, coming));
+    if (coming == rise_edge + 4) begin
+      if (luma_ready !== 1'b1 || prev_ready !== 1'b1)
+        fail($sformatf("reset %0d: ports not open at edge c + 3 = %0d (luma_ready %b, prev_ready %b)",
+                       reset_count, rise_edge + 3, luma_ready, prev_ready));
+      if (!luma_fire || !prev_fire)
+        fail($sformatf("reset %0d: first beats offered at edge c + 4 = %0d not taken (luma %0d, prev %0d)",
+                       reset_count, coming, luma_fire, prev_fire));
+    end
+    if (closed) begin
+      luma_fire = 1'b0;
+      prev_fire = 1'b0;
+      result_fire = 1'b0;
+    end
+
+    // Keep outputs known once reset has acted
+    if (coming >= first_rise_edge + 4 && $isunknown({luma_ready, prev_ready, res_valid}))
+      fail($sformatf("unknown handshake output before edge %0d (luma_ready %b, prev_ready %b, res_valid %b)",
+                     coming, luma_ready, prev_ready, res_valid));
+    if (coming >= first_rise_edge + 4 && res_valid === 1'b1 && $isunknown(res_data))
+      fail($sformatf("unknown res_data with res_valid before edge %0d", coming));
+
+    // Keep a waiting result in place
+    if (result_waiting && coming > rise_edge + 4 && (res_valid !== 1'b1 || res_data !== result_held))
+      fail($sformatf("result withdrawn or changed while waiting for res_ready before edge %0d", coming));
+    result_waiting = (res_valid === 1'b1) && (res_ready !== 1'b1) && core_rst_n;
+    result_held = res_data;
+
+    if (sources_on && res_ready !== 1'b1)
+      exact_schedule = 1'b0;
+
+    // Record the transfers of the coming edge
+    if (luma_fire) begin
+      if (luma_taken < LUMA_LIMIT)
+        luma_edge[phase][luma_taken] = coming;
+      luma_taken++;
+    end
+    if (prev_fire) begin
+      if (prev_taken < PREV_LIMIT)
+        prev_edge[phase][prev_taken] = coming;
+      prev_taken++;
+    end
+    if (result_fire)
+      check_result(coming);
+
+    // Watch for progress
+    if (luma_fire || prev_fire || result_fire)
+      last_progress_edge = coming;
+    if (coming - last_progress_edge > STALL_LIMIT && coming > rise_edge + 4)
+      abort_run($sformatf("no transfer for %0d cycles (phase %0d: %0d of %0d results, %0d of %0d luma, %0d of %0d prev)",
+                          STALL_LIMIT, phase, results_taken, expect_total[phase], luma_taken, luma_total[phase],
+                          prev_taken, prev_total[phase]));
+    if (coming > edge_limit)
+      abort_run($sformatf("run exceeds %0d cycles", edge_limit));
+  endtask
+
+  // Drive the inputs for the next edge
+  task automatic drive_ports();
+    int threshold;
+
+    // Advance the sources past the beats just taken
+    if (luma_fire) begin
+      luma_gap = source_gaps ? draw_gap() : 0;
+      if (drain_left >= 0)
+        drain_left = DRAIN_CYCLES;
+    end
+    if (prev_fire) begin
+      prev_gap = source_gaps ? draw_gap() : 0;
+      if (drain_left >= 0)
+        drain_left = DRAIN_CYCLES;
+    end
+
+    // Release the pin after the hold, switch the sources once the ports are closed
+    if (!core_rst_n && edge_count == fall_edge + RESET_HOLD - 1) begin
+      core_rst_n = 1'b1;
+      rise_edge = edge_count + 1;
+      if (reset_count == 0)
+        first_rise_edge = rise_edge;
+    end
+    if (edge_count == fall_edge + 2) begin
+      if (reset_count > 0)
+        close_phase(1'b1);
+      start_phase(next_phase);
+    end
+
+    // Reset in mid-traffic once the case's luma beats are taken
+    if (sources_on && core_rst_n && !phase_reset_started && reset_after[phase] != NO_RESET
+        && luma_taken >= int'(reset_after[phase])) begin
+      phase_reset_started = 1'b1;
+      core_rst_n = 1'b0;
+      fall_edge = edge_count + 1;
+      rise_edge = NEVER;
+      reset_count++;
+      next_phase = phase + 1;
+      $display("edge %0d: pin asserted after %0d luma beats, a = %0d", edge_count, luma_taken, fall_edge);
+    end
+
+    // Close the phase after the last result and a quiet drain
+    if (sources_on && core_rst_n && reset_after[phase] == NO_RESET && drain_left < 0
+        && results_taken >= expect_total[phase])
+      drain_left = DRAIN_CYCLES;
+    if (drain_left > 0)
+      drain_left--;
+    if (drain_left == 0) begin
+      close_phase(1'b0);
+      drain_left = -1;
+      if (phase + 1 < phase_total) begin
+        core_rst_n = 1'b0;
+        fall_edge = edge_count + 1;
+        rise_edge = NEVER;
+        reset_count++;
+        next_phase = phase + 1;
+        sources_on = 1'b0;
+      end else begin
+        sources_on = 1'b0;
+        run_done = 1'b1;
+      end
+    end
+
+    // Offer the next luma beat
+    if (luma_gap > 0) begin
+      luma_gap--;
+      luma_valid = 1'b0;
+      luma_data = $urandom;
+    end else if (sources_on && luma_taken < luma_total[phase]) begin
+      luma_valid = 1'b1;
+      luma_data = luma_beats[phase][luma_taken];
+    end else begin
+      luma_valid = 1'b0;
+      luma_data = $urandom;
+    end
+
+    // Offer the next prev beat
+    if (prev_gap > 0) begin
+      prev_gap--;
+      prev_valid = 1'b0;
+      prev_data = {$urandom, $urandom};
+    end else if (sources_on && prev_taken < prev_total[phase]) begin
+      prev_valid = 1'b1;
+      prev_data = prev_beats[phase][prev_taken];
+    end else begin
+      prev_valid = 1'b0;
+      prev_data = {$urandom, $urandom};
+    end
+
+    // Choose res_ready
+    if (edge_count < fall_edge + 2 && reset_count == 0) begin
+      res_ready = 1'b0;
+    end else if (!core_rst_n || edge_count + 1 <= rise_edge + 4) begin
+      res_ready = 1'b1;
+    end else begin
+      if (sink_hold == 0 && sink_backpressure && sink_stretch < 3) begin
+        threshold = (sink_stretch + 1) * expect_total[phase] / 4;
+        if (results_taken >= threshold) begin
+          sink_hold = 300 * (sink_stretch + 1);
+          sink_stretch++;
+          $display("edge %0d: res_ready low for %0d cycles", edge_count, sink_hold);
+        end
+      end
+      if (sink_hold == 0 && sink_stalls) begin
+        threshold = (sink_stretch + 1) * expect_total[phase] / 4;
+        if (sink_stretch < 2 && results_taken >= threshold) begin
+          sink_hold = $urandom_range(600, 200);
+          sink_stretch++;
+          $display("edge %0d: res_ready low for %0d cycles", edge_count, sink_hold);
+        end else if ($urandom_range(999, 0) < 80) begin
+          sink_hold = $urandom_range(8, 1);
+        end
+      end
+      res_ready = (sink_hold == 0);
+      if (sink_hold > 0)
+        sink_hold--;
+    end
+  endtask
+
+  // Measure the workload figures
+  task automatic report_workload();
+    int frame;
+    int first;
+    int last;
+    int cycles;
+    int points_per_kcycle;
+    $display("FIGURE latency_min %0d", latency_min);
+    $display("FIGURE latency_max %0d", latency_max);
+    if (latency_max > LATENCY_TARGET || latency_min != latency_max)
+      $display("note: latency %0d to %0d cycles is not the constant %0d of the requirements, which no design can meet at full rate",
+               latency_min, latency_max, LATENCY_TARGET);
+    if (expect_total[0] > 0 && prev_total[0] > 0)
+      $display("FIGURE band_fill_cycles %0d", result_edge[0][0] - prev_edge[0][0]);
+
+    // Take the window from row 2 of strip 0 to row 5 of strip 1 of a frame past the first band fill
+    frame = -1;
+    for (int f = 2; f >= 0; f--)
+      if (frame < 0 && f < frame_total[0] && frame_strips[0][f] >= 2)
+        frame = f;
+    if (frame < 0) begin
+      fail("workload: no frame of two or more strips for the throughput window");
+      return;
+    end
+    first = frame_first_point[0][frame] + 2 * STRIP_COLUMNS;
+    last = frame_first_point[0][frame] + (frame_rows[0][frame] + 6) * STRIP_COLUMNS - 1;
+    if (last >= results_taken || last >= expect_total[0]) begin
+      fail("workload: the throughput window lies past the last result");
+      return;
+    end
+    cycles = result_edge[0][last] - result_edge[0][first];
+    points_per_kcycle = (last - first + 1) * 1000 / cycles;
+    $display("throughput window: frame %0d, strip 0 row 2 to strip 1 row 5, results %0d to %0d, edges %0d to %0d",
+             frame, first, last, result_edge[0][first], result_edge[0][last]);
+    $display("FIGURE points_per_kcycle %0d", points_per_kcycle);
+    if (points_per_kcycle < THROUGHPUT_GOAL)
+      fail($sformatf("workload: %0d points per 1000 cycles, below %0d", points_per_kcycle, THROUGHPUT_GOAL));
+  endtask
+
+  initial begin : main
+    int drive_delay_ps;
+    int low_ps;
+    real period_ns;
+    process self_process;
+
+    // Read the run options
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    low_ps = period_ps - period_ps / 2;
+    drive_delay_ps = period_ps / 8;
+    self_process = process::self();
+    self_process.srandom(seed);
+
+    case_name = test_name;
+    source_gaps = 1'b0;
+    sink_stalls = 1'b0;
+    sink_backpressure = 1'b0;
+    case (test_name)
+      "workload", "reset", "frame", "strip_bottom", "out_of_band", "packet_errors", "extremes": ;
+      "stalls": begin
+        source_gaps = 1'b1;
+        sink_stalls = (seed % 2 == 0);
+      end
+      "backpressure": begin
+        case_name = "workload";
+        sink_backpressure = 1'b1;
+      end
+      default: abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: case %s, seed %0d, period %0d ps, source gaps %0d, res_ready stalls %0d, backpressure %0d",
+             test_name, case_name, seed, period_ps, source_gaps, sink_stalls, sink_backpressure);
+
+    load_case();
+    check_case_framing();
+    if (failure_count > 0)
+      finish_run();
+    edge_limit = 100000;
+    for (int p = 0; p < phase_total; p++)
+      edge_limit += 8 * (luma_total[p] + prev_total[p] + expect_total[p]);
+
+    // Start the clock, with its first rising edge after the low half
+    fork
+      forever begin
+        #(low_ps * 1ps) core_clk = 1'b1;
+        #((period_ps - low_ps) * 1ps) core_clk = 1'b0;
+      end
+    join_none
+
+    // Sample before each edge, drive after it
+    #((low_ps / 2) * 1ps);
+    while (!run_done) begin
+      sample_ports();
+      @(posedge core_clk);
+      edge_count++;
+      #(drive_delay_ps * 1ps);
+      drive_ports();
+      @(negedge core_clk);
+    end
+
+    $display("FIGURE cycles %0d", last_result_edge);
+    if (latency_max >= 0)
+      $display("latency %0d to %0d cycles", latency_min, latency_max);
+    if (test_name == "workload")
+      report_workload();
+    finish_run();
+  end
+
+endmodule

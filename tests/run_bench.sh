@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Build and run the top-level testbench in Verilator
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/tb/bench}
+time_limit=40
+period_ns=0.941
+default_runs=(
+  "+test=workload"
+  "+test=stalls +seed=1"
+  "+test=stalls +seed=2"
+  "+test=reset"
+  "+test=frame"
+  "+test=strip_bottom"
+  "+test=out_of_band"
+  "+test=packet_errors"
+  "+test=extremes"
+  "+test=backpressure"
+)
+
+# Read the design description when it exists
+design_field() {
+  python3 - "$1" <<'EOF'
+import json, sys
+design = json.load(open("design.json"))
+field = sys.argv[1]
+if field == "files":
+    print(" ".join(design["files"]))
+elif field == "runs":
+    print(";".join(design["bench"]["plusargs"]))
+elif field == "period":
+    print(design["clocks"][0]["period_ns"])
+EOF
+}
+
+# Collect the sources
+if [ -n "${RTL_FILES:-}" ]; then
+  rtl_files=$RTL_FILES
+elif [ -f design.json ]; then
+  rtl_files=$(design_field files) || { echo "cannot read design.json"; exit 1; }
+  period_ns=$(design_field period) || { echo "cannot read design.json"; exit 1; }
+else
+  rtl_files="rtl/rhe_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rhe_pkg.sv$' | tr '\n' ' ')"
+fi
+
+if [ -n "${BENCH_RUNS:-}" ]; then
+  IFS=';' read -r -a runs <<< "$BENCH_RUNS"
+elif [ -f design.json ]; then
+  IFS=';' read -r -a runs <<< "$(design_field runs)"
+else
+  runs=("${default_runs[@]}")
+fi
+
+for file in $rtl_files tb/burrow_rhe_tb.sv; do
+  [ -f "$file" ] || { echo "missing source $file"; echo "0 passed, ${#runs[@]} failed"; exit 1; }
+done
+
+# Build the bench
+mkdir -p "$build/logs"
+echo "building the bench in $build"
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module burrow_rhe_tb \
+    -Mdir "$build/obj" -j 4 -o burrow_rhe_tb $rtl_files tb/burrow_rhe_tb.sv > "$build/logs/build.log" 2>&1; then
+  tail -20 "$build/logs/build.log"
+  echo "build failed, see $build/logs/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Run every entry
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for entry in "${runs[@]}"; do
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/burrow_rhe_tb" $entry ${BENCH_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+  # Judge by the last line of the bench, past the simulator's own closing report
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS  %-26s %6.2f s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-26s %6.2f s  exit %d: %s\n' "$name" "$seconds" "$status" "$last"
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/      /'
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+
+printf 'runs took %.1f s together (limit %d s)\n' "$total" "$time_limit"
+if [ "$(echo "$total > $time_limit" | bc)" = 1 ]; then
+  echo "the runs exceed the time limit"
+  failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
