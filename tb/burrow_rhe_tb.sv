@@ -679,6 +679,12 @@ module burrow_rhe_tb;
       end
     end
 
+    // Withdraw a waiting beat now and then, which the interface allows
+    if (source_gaps && luma_gap == 0 && luma_valid && !luma_fire && $urandom_range(99, 0) < 2)
+      luma_gap = $urandom_range(4, 1);
+    if (source_gaps && prev_gap == 0 && prev_valid && !prev_fire && $urandom_range(99, 0) < 2)
+      prev_gap = $urandom_range(4, 1);
+
     // Offer the next luma beat
     if (luma_gap > 0) begin
       luma_gap--;
