@@ -24,10 +24,18 @@ default_runs=(
 design_field() {
   python3 - "$1" <<'EOF'
 import json, sys
+import glob, os, tomllib
 design = json.load(open("design.json"))
 field = sys.argv[1]
 if field == "files":
-    print(" ".join(design["files"]))
+    # Add the macros' models from the sign-off configuration, then the other simulation models
+    files = list(design["files"])
+    configuration = f"signoff/{design['top']}.toml"
+    if os.path.exists(configuration):
+        for macro in tomllib.load(open(configuration, "rb")).get("macro", []):
+            files += [model for model in macro.get("model", []) if model not in files]
+    files += [model for model in sorted(glob.glob("tests/models/*.sv")) if model not in files]
+    print(" ".join(files))
 elif field == "runs":
     print(";".join(design["bench"]["plusargs"]))
 elif field == "period":
@@ -42,7 +50,7 @@ elif [ -f design.json ]; then
   rtl_files=$(design_field files) || { echo "cannot read design.json"; exit 1; }
   period_ns=$(design_field period) || { echo "cannot read design.json"; exit 1; }
 else
-  rtl_files="rtl/rhe_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rhe_pkg.sv$' | tr '\n' ' ')"
+  rtl_files="rtl/rhe_pkg.sv $(ls rtl/*.sv tests/models/*.sv 2>/dev/null | grep -v '^rtl/rhe_pkg.sv$' | tr '\n' ' ')"
 fi
 
 if [ -n "${BENCH_RUNS:-}" ]; then
