@@ -1,0 +1,40 @@
+# Road-height estimator: sign-off of the flat block
+
+include = "signoff/burrow_rhe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/burrow_rhe.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# Functional mode first, as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/burrow_rhe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/burrow_rhe_shift.sdc"]
+
+# The kit's view of the bank has the wrong ports, so the project's model stands in
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the ten chains are stitched after the first global placement"
+
+# Shift needs no entry: scan_en selects the scan input of every flop there, and
+# a mode that only shifts is not searched, so an entry would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset pin enters the two-flop synchroniser and nothing else"
+
+[power]
+workload = "test=workload"
