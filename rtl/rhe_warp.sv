@@ -1,0 +1,810 @@
+// Warp unit
+
+module rhe_warp
+  import rhe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_sync,
+  input  logic scan_en,
+  input  logic frame_start,
+  input  coeff_t frame_set,
+  input  logic pop,
+  output logic head_valid,
+  output warp_entry_t head
+);
+
+  localparam int H = SEARCH_HALF_RANGE;
+  localparam int RECIP_STEP = 2;
+  localparam int RW_STAGES = (17 + RECIP_STEP - 1) / RECIP_STEP;
+  localparam int RD_STAGES = (21 + RECIP_STEP - 1) / RECIP_STEP;
+  localparam int SIDE_STAGES = RD_STAGES - 1;
+  localparam int COUNT_BITS = $clog2(BAND_ROWS);
+
+  // Step from the previous point: column, row, row 1 of a strip, strip
+  localparam logic [1:0] STEP_COLUMN = 2'b00;
+  localparam logic [1:0] STEP_ROW = 2'b01;
+  localparam logic [1:0] STEP_ROW_ONE = 2'b11;
+  localparam logic [1:0] STEP_STRIP = 2'b10;
+
+  // Band column origin and strip pitch in 1/256 column, with the rounding half of rnd(., 8)
+  localparam logic signed [18:0] COLUMN_ORIGIN = -19'sd1152;
+  localparam logic signed [18:0] STRIP_PITCH = 19'sd10240;
+
+  typedef struct packed {
+    logic saturated;
+    logic first_strip;
+    logic last_strip;
+    logic negative;
+    logic signed [16:0] distance;
+    logic signed [15:0] column_base;
+    logic [CANDIDATES-1:0] row_valid;
+    logic [BANK_INDEX_BITS-1:0] rotation;
+    logic [3:0] slot_offset;
+    logic [3:0] wrap_offset;
+  } side_t;
+
+  // Reset copy
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_sync;
+  end
+
+  // Pipeline clock, stopped while the queue is full
+  logic queue_second;
+  logic advance;
+  logic gate_enable;
+  logic gated_clk;
+
+  assign advance = !queue_second;
+  assign gate_enable = advance || rst_q;
+
+  rhe_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Point generator
+
+  logic pending;
+  logic point_valid;
+  logic point_mark;
+  logic [1:0] point_step;
+  logic [5:0] point_column;
+  logic [8:0] point_row;
+  logic [3:0] point_strip;
+  logic [8:0] point_rows;
+  logic [4:0] point_strips;
+  logic point_row_end;
+  logic point_last_row;
+  logic point_last_strip;
+  logic point_frame_end;
+  logic point_start;
+  logic point_continue;
+  logic [1:0] point_step_next;
+  logic signed [27:0] point_w;
+  logic signed [27:0] point_w_origin;
+  logic point_inside;
+
+  assign point_row_end = point_column == 6'd39;
+  assign point_last_row = point_row + 9'd1 == point_rows;
+  assign point_last_strip = {1'b0, point_strip} + 5'd1 == point_strips;
+  assign point_frame_end = point_row_end && point_last_row && point_last_strip;
+  assign point_start = pending && (!point_valid || point_frame_end);
+  assign point_continue = point_valid && !point_frame_end;
+
+  // Hold a frame start until the previous frame is generated
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pending <= 1'b0;
+    end else if (frame_start) begin
+      pending <= 1'b1;
+    end else if (advance && point_start) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // Choose the step to the next point
+  always_comb begin
+    if (point_start) begin
+      point_step_next = STEP_STRIP;
+    end else if (!point_row_end) begin
+      point_step_next = STEP_COLUMN;
+    end else if (point_last_row) begin
+      point_step_next = STEP_STRIP;
+    end else if (point_row == 9'd0) begin
+      point_step_next = STEP_ROW_ONE;
+    end else begin
+      point_step_next = STEP_ROW;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      point_valid <= 1'b0;
+    end else begin
+      point_valid <= point_start || point_continue;
+    end
+  end
+
+  // Count columns, rows and strips
+  always_ff @(posedge gated_clk) begin
+    if (point_start) begin
+      point_mark <= 1'b1;
+      point_step <= point_step_next;
+      point_column <= '0;
+      point_row <= '0;
+      point_strip <= '0;
+      point_rows <= frame_set.rows;
+      point_strips <= frame_set.strips;
+    end else if (point_continue) begin
+      point_mark <= 1'b0;
+      point_step <= point_step_next;
+      if (!point_row_end) begin
+        point_column <= point_column + 6'd1;
+      end else if (!point_last_row) begin
+        point_column <= '0;
+        point_row <= point_row + 9'd1;
+      end else begin
+        point_column <= '0;
+        point_row <= '0;
+        point_strip <= point_strip + 4'd1;
+      end
+    end
+  end
+
+  // Denominator plus the rounding half, wraw + 512
+  assign point_w_origin = {{2{frame_set.h22[15]}}, frame_set.h22, 10'h200};
+
+  rhe_plane #(.WIDTH(28)) u_plane_w (
+    .clk(gated_clk),
+    .advance(point_start || point_continue),
+    .start(point_start),
+    .new_row(point_step_next[0]),
+    .row_one(point_step_next == STEP_ROW_ONE),
+    .new_strip(point_step_next == STEP_STRIP),
+    .origin(point_w_origin),
+    .column_coeff(frame_set.h20),
+    .row_coeff(frame_set.h21),
+    .value(point_w)
+  );
+
+  // Warp valid for wq = wraw rounded in 4096 to 65535
+  assign point_inside = point_w[27:26] == 2'b00 && point_w[25:22] != 4'd0;
+
+  // Reciprocal of the denominator
+
+  logic [16:0] rw;
+  logic [RW_STAGES-1:0] rw_valid;
+  logic [RW_STAGES-1:0] rw_mark;
+  logic [RW_STAGES-1:0][1:0] rw_step;
+  logic [RW_STAGES-1:0] rw_inside;
+
+  rhe_recip #(
+    .DIVISOR_BITS(16),
+    .QUOTIENT_BITS(17),
+    .EXPONENT(28),
+    .STEP(RECIP_STEP)
+  ) u_recip_w (
+    .clk(gated_clk),
+    .divisor(point_w[25:10]),
+    .quotient(rw)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      rw_valid <= '0;
+    end else begin
+      rw_valid <= {rw_valid[RW_STAGES-2:0], point_valid};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    rw_mark <= {rw_mark[RW_STAGES-2:0], point_mark};
+    rw_step <= {rw_step[RW_STAGES-2:0], point_step};
+    rw_inside <= {rw_inside[RW_STAGES-2:0], point_inside};
+  end
+
+  // Numerators, in step with the reciprocal
+
+  logic uv_advance;
+  logic uv_start;
+  logic [1:0] uv_step;
+  logic signed [26:0] u;
+  logic signed [26:0] v;
+
+  assign uv_advance = rw_valid[RW_STAGES-2];
+  assign uv_start = rw_mark[RW_STAGES-2];
+  assign uv_step = rw_step[RW_STAGES-2];
+
+  rhe_plane #(.WIDTH(27)) u_plane_u (
+    .clk(gated_clk),
+    .advance(uv_advance),
+    .start(uv_start),
+    .new_row(uv_step[0]),
+    .row_one(uv_step == STEP_ROW_ONE),
+    .new_strip(uv_step == STEP_STRIP),
+    .origin(27'(frame_set.h02)),
+    .column_coeff(frame_set.h00),
+    .row_coeff(frame_set.h01),
+    .value(u)
+  );
+
+  rhe_plane #(.WIDTH(27)) u_plane_v (
+    .clk(gated_clk),
+    .advance(uv_advance),
+    .start(uv_start),
+    .new_row(uv_step[0]),
+    .row_one(uv_step == STEP_ROW_ONE),
+    .new_strip(uv_step == STEP_STRIP),
+    .origin(27'(frame_set.h12)),
+    .column_coeff(frame_set.h10),
+    .row_coeff(frame_set.h11),
+    .value(v)
+  );
+
+  // Warped position, u rw and v rw in two halves of rw
+
+  logic product_valid;
+  logic product_mark;
+  logic [1:0] product_step;
+  logic product_inside;
+  logic signed [35:0] product_x_high;
+  logic signed [35:0] product_x_low;
+  logic signed [35:0] product_y_high;
+  logic signed [35:0] product_y_low;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= rw_valid[RW_STAGES-1];
+    end
+  end
+
+  // Multiply, with the rounding half of rnd(., 24) in the low half
+  always_ff @(posedge gated_clk) begin
+    product_mark <= rw_mark[RW_STAGES-1];
+    product_step <= rw_step[RW_STAGES-1];
+    product_inside <= rw_inside[RW_STAGES-1];
+    product_x_high <= u * $signed({1'b0, rw[16:8]});
+    product_x_low <= u * $signed({1'b0, rw[7:0]}) + 36'sd8388608;
+    product_y_high <= v * $signed({1'b0, rw[16:8]});
+    product_y_low <= v * $signed({1'b0, rw[7:0]}) + 36'sd8388608;
+  end
+
+  logic position_valid;
+  logic position_mark;
+  logic [1:0] position_step;
+  logic position_inside;
+  logic position_saturated;
+  logic signed [15:0] position_x;
+  logic signed [15:0] position_y;
+  logic signed [43:0] x_sum;
+  logic signed [43:0] y_sum;
+  logic signed [19:0] x_round;
+  logic signed [19:0] y_round;
+  logic x_over;
+  logic y_over;
+
+  assign x_sum = (44'(product_x_high) <<< 8) + 44'(product_x_low);
+  assign y_sum = (44'(product_y_high) <<< 8) + 44'(product_y_low);
+  assign x_round = x_sum[43:24];
+  assign y_round = y_sum[43:24];
+  assign x_over = x_round[19:15] != {5{x_round[19]}};
+  assign y_over = y_round[19:15] != {5{y_round[19]}};
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      position_valid <= 1'b0;
+    end else begin
+      position_valid <= product_valid;
+    end
+  end
+
+  // Add the halves, round and saturate to s16
+  always_ff @(posedge gated_clk) begin
+    position_mark <= product_mark;
+    position_step <= product_step;
+    position_inside <= product_inside;
+    position_saturated <= !product_inside || x_over || y_over;
+    if (x_over) begin
+      position_x <= {x_round[19], {15{!x_round[19]}}};
+    end else begin
+      position_x <= x_round[15:0];
+    end
+    if (y_over) begin
+      position_y <= {y_round[19], {15{!y_round[19]}}};
+    end else begin
+      position_y <= y_round[15:0];
+    end
+  end
+
+  // Epipole copy and strip column offset for the point in this stage
+  logic signed [15:0] position_ex;
+  logic signed [15:0] position_ey;
+  logic signed [18:0] position_column_offset;
+
+  always_ff @(posedge gated_clk) begin
+    if (product_valid) begin
+      if (product_mark) begin
+        position_ex <= frame_set.ex;
+        position_ey <= frame_set.ey;
+        position_column_offset <= COLUMN_ORIGIN;
+      end else if (product_step == STEP_STRIP) begin
+        position_column_offset <= position_column_offset + STRIP_PITCH;
+      end
+    end
+  end
+
+  // Distances to the epipole, integer row and column base
+
+  logic distance_valid;
+  logic distance_inside;
+  logic distance_saturated;
+  logic signed [16:0] distance_d;
+  logic [15:0] distance_d_neg;
+  logic signed [16:0] distance_x;
+  logic signed [16:0] distance_x_neg;
+  logic signed [12:0] distance_row;
+  logic signed [20:0] distance_base;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      distance_valid <= 1'b0;
+    end else begin
+      distance_valid <= position_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    distance_inside <= position_inside;
+    distance_saturated <= position_saturated;
+    distance_d <= position_y - position_ey;
+    distance_d_neg <= 16'(position_ey - position_y);
+    distance_x <= position_x - position_ex;
+    distance_x_neg <= position_ex - position_x;
+    distance_row <= 13'((17'(position_y) + 17'sd8) >>> 4);
+    distance_base <= (21'(position_x) <<< 4) - 21'(position_column_offset);
+  end
+
+  // Row geometry, band offset and running row count for the point in this stage
+  logic [8:0] distance_rows;
+  logic signed [4:0] distance_offset;
+  logic signed [10:0] distance_window_row;
+  logic [3:0] distance_strips_left;
+  logic distance_first_strip;
+  logic [COUNT_BITS-1:0] distance_count;
+  logic [COUNT_BITS-1:0] distance_count_base;
+  logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] count_base_next;
+  logic signed [COUNT_BITS+1:0] count_base_start;
+
+  assign count_next = (distance_count == COUNT_BITS'(BAND_ROWS - 1)) ? '0 : distance_count + 1'b1;
+  assign count_base_next = (distance_count_base == COUNT_BITS'(BAND_ROWS - 1)) ? '0 : distance_count_base + 1'b1;
+  assign count_base_start = $signed({2'b00, count_next}) + (COUNT_BITS + 2)'(frame_set.band_offset) - (COUNT_BITS + 2)'(H);
+
+  // Running row count of the point's row, from reset on
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      distance_count <= COUNT_BITS'(BAND_ROWS - 1);
+    end else if (position_valid && position_step != STEP_COLUMN) begin
+      distance_count <= count_next;
+    end
+  end
+
+  // Count rows and strips, and keep n + s - H, the count of candidate 0 when yi = y + s
+  always_ff @(posedge gated_clk) begin
+    if (position_valid) begin
+      if (position_mark) begin
+        distance_rows <= frame_set.rows;
+        distance_offset <= frame_set.band_offset;
+        distance_window_row <= 11'(frame_set.band_offset);
+        distance_strips_left <= 4'(frame_set.strips - 5'd1);
+        distance_first_strip <= 1'b1;
+        if (count_base_start < 0) begin
+          distance_count_base <= COUNT_BITS'(count_base_start + BAND_ROWS);
+        end else if (count_base_start >= BAND_ROWS) begin
+          distance_count_base <= COUNT_BITS'(count_base_start - BAND_ROWS);
+        end else begin
+          distance_count_base <= COUNT_BITS'(count_base_start);
+        end
+      end else if (position_step == STEP_STRIP) begin
+        distance_window_row <= 11'(distance_offset);
+        distance_strips_left <= distance_strips_left - 4'd1;
+        distance_first_strip <= 1'b0;
+        distance_count_base <= count_base_next;
+      end else if (position_step != STEP_COLUMN) begin
+        distance_window_row <= distance_window_row + 11'sd1;
+        distance_count_base <= count_base_next;
+      end
+    end
+  end
+
+  // Divisor of the row distance, row offsets to the window and the frame
+
+  logic divisor_valid;
+  logic divisor_inside;
+  logic divisor_saturated;
+  logic divisor_negative;
+  logic [15:0] divisor_magnitude;
+  logic signed [16:0] divisor_distance;
+  logic signed [12:0] divisor_window;
+  logic signed [12:0] divisor_below;
+  logic signed [12:0] divisor_row;
+  logic signed [15:0] divisor_column_base;
+  logic divisor_first_strip;
+  logic divisor_last_strip;
+  logic [COUNT_BITS-1:0] divisor_count_base;
+  logic base_over;
+
+  assign base_over = distance_base[20:15] != {6{distance_base[20]}};
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      divisor_valid <= 1'b0;
+    end else begin
+      divisor_valid <= distance_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    divisor_inside <= distance_inside;
+    divisor_saturated <= distance_saturated;
+    divisor_negative <= distance_d[16];
+    if (distance_d[16]) begin
+      divisor_magnitude <= distance_d_neg;
+      divisor_distance <= distance_x_neg;
+    end else begin
+      divisor_magnitude <= {distance_d[15:1], distance_d[0] || distance_d == 17'sd0};
+      divisor_distance <= distance_x;
+    end
+    divisor_window <= 13'(distance_row) - 13'(distance_window_row);
+    divisor_below <= $signed({4'b0000, distance_rows}) + 13'(~distance_row);
+    divisor_row <= distance_row;
+    if (base_over) begin
+      divisor_column_base <= {distance_base[20], {15{!distance_base[20]}}};
+    end else begin
+      divisor_column_base <= distance_base[15:0];
+    end
+    divisor_first_strip <= distance_first_strip;
+    divisor_last_strip <= distance_strips_left == 4'd0;
+    divisor_count_base <= distance_count_base;
+  end
+
+  // Reciprocal of the row distance, with the band work alongside
+
+  logic [20:0] rd;
+
+  rhe_recip #(
+    .DIVISOR_BITS(16),
+    .QUOTIENT_BITS(21),
+    .EXPONENT(20),
+    .STEP(RECIP_STEP)
+  ) u_recip_d (
+    .clk(gated_clk),
+    .divisor(divisor_magnitude),
+    .quotient(rd)
+  );
+
+  // Candidate rows against the frame and the band window
+  logic band_valid;
+  logic band_saturated;
+  logic band_negative;
+  logic signed [16:0] band_distance;
+  logic signed [15:0] band_column_base;
+  logic band_first_strip;
+  logic band_last_strip;
+  logic [CANDIDATES-1:0] band_row_valid;
+  logic [COUNT_BITS-1:0] band_count;
+  logic [CANDIDATES-1:0] row_valid;
+  logic signed [6:0] window_low;
+  logic signed [7:0] count_raw;
+
+  for (genvar c = 0; c < CANDIDATES; c++) begin : row_check
+    localparam int K = c - H;
+
+    assign row_valid[c] = divisor_inside
+                          && divisor_row >= 13'(-K)
+                          && divisor_below >= 13'(K)
+                          && divisor_window >= 13'(-WINDOW_HALF - K)
+                          && divisor_window <= 13'(WINDOW_HALF - K);
+  end
+
+  // Reduce the count of candidate 0 modulo the band rows. Only the low seven bits of the window
+  // offset are added, because a valid candidate needs an offset within V + H of zero.
+  assign window_low = divisor_window[6:0];
+  assign count_raw = 8'($signed({2'b00, divisor_count_base})) + 8'(window_low);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      band_valid <= 1'b0;
+    end else begin
+      band_valid <= divisor_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    band_saturated <= divisor_saturated;
+    band_negative <= divisor_negative;
+    band_distance <= divisor_distance;
+    band_column_base <= divisor_column_base;
+    band_first_strip <= divisor_first_strip;
+    band_last_strip <= divisor_last_strip;
+    band_row_valid <= row_valid;
+    if (count_raw < 0) begin
+      band_count <= COUNT_BITS'(count_raw + 8'(BAND_ROWS));
+    end else if (count_raw >= 8'(BAND_ROWS)) begin
+      band_count <= COUNT_BITS'(count_raw - 8'(BAND_ROWS));
+    end else begin
+      band_count <= COUNT_BITS'(count_raw);
+    end
+  end
+
+  // Bank and slot of candidate 0
+  logic [2:0] slot;
+  logic [BANK_INDEX_BITS-1:0] rotation;
+
+  always_comb begin
+    slot = '0;
+    rotation = BANK_INDEX_BITS'(band_count);
+    for (int i = 1; i < 5; i++) begin
+      if (band_count >= COUNT_BITS'(i * BANKS)) begin
+        slot = 3'(i);
+        rotation = BANK_INDEX_BITS'(band_count - COUNT_BITS'(i * BANKS));
+      end
+    end
+  end
+
+  logic [SIDE_STAGES-1:0] side_valid;
+  side_t side [SIDE_STAGES];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      side_valid <= '0;
+    end else begin
+      side_valid <= {side_valid[SIDE_STAGES-2:0], band_valid};
+    end
+  end
+
+  // Word offsets of the slot and of the next slot, in eights
+  always_ff @(posedge gated_clk) begin
+    side[0].saturated <= band_saturated;
+    side[0].first_strip <= band_first_strip;
+    side[0].last_strip <= band_last_strip;
+    side[0].negative <= band_negative;
+    side[0].distance <= band_distance;
+    side[0].column_base <= band_column_base;
+    side[0].row_valid <= band_row_valid;
+    side[0].rotation <= rotation;
+    side[0].slot_offset <= 4'(3 * slot);
+    if (slot == 3'd4) begin
+      side[0].wrap_offset <= 4'd0;
+    end else begin
+      side[0].wrap_offset <= 4'(3 * slot + 3);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 1; i < SIDE_STAGES; i++) begin
+      side[i] <= side[i-1];
+    end
+  end
+
+  // Signed reciprocal and slope
+
+  side_t tail;
+  logic gradient_valid;
+  logic gradient_saturated;
+  logic gradient_first_strip;
+  logic gradient_last_strip;
+  logic signed [15:0] gradient_column_base;
+  logic [CANDIDATES-1:0] gradient_row_valid;
+  logic [BANK_INDEX_BITS-1:0] gradient_rotation;
+  logic [3:0] gradient_slot_offset;
+  logic [3:0] gradient_wrap_offset;
+  logic signed [21:0] gradient_rds;
+  logic signed [27:0] gradient_high;
+  logic signed [27:0] gradient_low;
+
+  assign tail = side[SIDE_STAGES-1];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      gradient_valid <= 1'b0;
+    end else begin
+      gradient_valid <= side_valid[SIDE_STAGES-1];
+    end
+  end
+
+  // Multiply by the halves of rd, with the rounding half of rnd(., 12) in the low half
+  always_ff @(posedge gated_clk) begin
+    gradient_saturated <= tail.saturated;
+    gradient_first_strip <= tail.first_strip;
+    gradient_last_strip <= tail.last_strip;
+    gradient_column_base <= tail.column_base;
+    gradient_row_valid <= tail.row_valid;
+    gradient_rotation <= tail.rotation;
+    gradient_slot_offset <= tail.slot_offset;
+    gradient_wrap_offset <= tail.wrap_offset;
+    if (tail.negative) begin
+      gradient_rds <= -$signed({1'b0, rd});
+    end else begin
+      gradient_rds <= $signed({1'b0, rd});
+    end
+    gradient_high <= tail.distance * $signed({1'b0, rd[20:10]});
+    gradient_low <= tail.distance * $signed({1'b0, rd[9:0]}) + 28'sd2048;
+  end
+
+  logic slope_valid;
+  logic slope_saturated;
+  logic slope_first_strip;
+  logic slope_last_strip;
+  logic signed [15:0] slope_column_base;
+  logic [CANDIDATES-1:0] slope_row_valid;
+  logic [BANK_INDEX_BITS-1:0] slope_rotation;
+  logic [3:0] slope_slot_offset;
+  logic [3:0] slope_wrap_offset;
+  logic signed [21:0] slope_rds;
+  logic signed [11:0] slope;
+  logic signed [37:0] gradient_sum;
+  logic signed [25:0] gradient_round;
+  logic gradient_over;
+
+  assign gradient_sum = (38'(gradient_high) <<< 10) + 38'(gradient_low);
+  assign gradient_round = gradient_sum[37:12];
+  assign gradient_over = gradient_round[25:11] != {15{gradient_round[25]}};
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      slope_valid <= 1'b0;
+    end else begin
+      slope_valid <= gradient_valid;
+    end
+  end
+
+  // Add the halves, round and saturate to s12
+  always_ff @(posedge gated_clk) begin
+    slope_saturated <= gradient_saturated || gradient_over;
+    slope_first_strip <= gradient_first_strip;
+    slope_last_strip <= gradient_last_strip;
+    slope_column_base <= gradient_column_base;
+    slope_row_valid <= gradient_row_valid;
+    slope_rotation <= gradient_rotation;
+    slope_slot_offset <= gradient_slot_offset;
+    slope_wrap_offset <= gradient_wrap_offset;
+    slope_rds <= gradient_rds;
+    if (gradient_over) begin
+      slope <= {gradient_round[25], {11{!gradient_round[25]}}};
+    end else begin
+      slope <= gradient_round[11:0];
+    end
+  end
+
+  // Candidate columns
+
+  logic candidate_valid;
+  logic candidate_saturated;
+  logic [BANK_INDEX_BITS-1:0] candidate_rotation;
+  logic [3:0] candidate_slot_offset;
+  logic [3:0] candidate_wrap_offset;
+  logic signed [21:0] candidate_rds;
+  logic [CANDIDATES-1:0] candidate_cand_valid;
+  logic [CANDIDATES-1:0] candidate_half;
+  logic [CANDIDATES-1:0][4:0] candidate_word;
+  logic [CANDIDATES-1:0] column_valid;
+  logic [CANDIDATES-1:0][8:0] band_column;
+
+  // Band column rnd(16 xw + k slope, 8) - (40 j - 4) and its bounds in the frame
+  for (genvar c = 0; c < CANDIDATES; c++) begin : column_check
+    localparam int K = c - H;
+
+    logic signed [17:0] band_position;
+
+    assign band_position = 18'(slope_column_base) + 18'(K) * 18'(slope);
+    assign band_column[c] = band_position[16:8];
+    assign column_valid[c] = !band_position[17]
+                             && (!slope_first_strip || band_position[16:8] >= 9'd4)
+                             && band_position[16:8] <= (slope_last_strip ? 9'd43 : 9'd47);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= slope_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    candidate_saturated <= slope_saturated;
+    candidate_rotation <= slope_rotation;
+    candidate_slot_offset <= slope_slot_offset;
+    candidate_wrap_offset <= slope_wrap_offset;
+    candidate_rds <= slope_rds;
+    candidate_cand_valid <= slope_row_valid & column_valid;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_half[c] <= band_column[c][0];
+      candidate_word[c] <= band_column[c][5:1];
+    end
+  end
+
+  // Bank reads
+
+  logic out_valid;
+  warp_entry_t out_entry;
+  warp_entry_t entry;
+  logic [BANKS-1:0] read_any;
+  logic [BANKS-1:0][4:0] word_any;
+  logic [BANK_INDEX_BITS:0] index;
+  logic [3:0] offset;
+
+  // Bank B - 1 past the rotation holds no candidate
+  assign read_any = BANKS'(candidate_cand_valid);
+  assign word_any = {5'd0, candidate_word};
+
+  // Bank b holds candidate b - rotation, in the next slot when that wraps
+  always_comb begin
+    entry.rotation = candidate_rotation;
+    entry.half = candidate_half;
+    entry.cand_valid = candidate_cand_valid;
+    entry.rds = candidate_rds;
+    entry.warp_saturated = candidate_saturated;
+    for (int b = 0; b < BANKS; b++) begin
+      if (BANK_INDEX_BITS'(b) >= candidate_rotation) begin
+        index = (BANK_INDEX_BITS + 1)'(b) - {1'b0, candidate_rotation};
+        offset = candidate_slot_offset;
+      end else begin
+        index = (BANK_INDEX_BITS + 1)'(b + BANKS) - {1'b0, candidate_rotation};
+        offset = candidate_wrap_offset;
+      end
+      entry.bank_read[b] = read_any[index[BANK_INDEX_BITS-1:0]];
+      entry.bank_addr[b] = {offset + 4'(word_any[index[BANK_INDEX_BITS-1:0]][4:3]), word_any[index[BANK_INDEX_BITS-1:0]][2:0]};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= candidate_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    out_entry <= entry;
+  end
+
+  // Head queue of two entries
+
+  logic push;
+  logic queue_second_next;
+  warp_entry_t queue_next;
+
+  assign push = advance && out_valid;
+  assign queue_second_next = !pop && (queue_second || (head_valid && push));
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      head_valid <= 1'b0;
+      queue_second <= 1'b0;
+    end else begin
+      head_valid <= push || queue_second || (head_valid && !pop);
+      queue_second <= queue_second_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && queue_second) begin
+      head <= queue_next;
+    end else if (push && (!head_valid || pop)) begin
+      head <= out_entry;
+    end
+    if (push && head_valid && !pop) begin
+      queue_next <= out_entry;
+    end
+  end
+
+endmodule
