@@ -6,10 +6,12 @@
     "rtl/rhe_config.sv",
     "rtl/rhe_census.sv",
     "rtl/rhe_warp.sv",
+    "rtl/rhe_plane.sv",
     "rtl/rhe_recip.sv",
     "rtl/rhe_band.sv",
     "rtl/rhe_bank.sv",
     "rtl/rhe_issue.sv",
+    "rtl/rhe_back.sv",
     "rtl/rhe_search.sv",
     "rtl/rhe_triangulate.sv",
     "rtl/rhe_filter.sv",
