@@ -1,0 +1,129 @@
+# Floorplan
+
+source [file dirname [info script]]/setup.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $bank_lef
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(FLOW_TOP)
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_area { master } {
+  global dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc snap { value step } {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Measure the cells and the banks
+set cell_area 0.0
+set bank_area 0.0
+set scan_area 0.0
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    lappend banks $inst
+    set bank_area [expr {$bank_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if { [regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> size suffix] } {
+    set twin [$db findMaster SDFHx${size}_$suffix]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+set banks [lmap name [lsort -dictionary [lmap bank $banks { $bank getName }]] { $block findInst $name }]
+puts [format "Cells %.1f um2, scan flops add %.1f um2, %d banks %.1f um2" \
+  $cell_area $scan_area [llength $banks] $bank_area]
+
+# Size the core for the starting utilization
+set placed_area [expr {($cell_area + $scan_area) * $cell_growth}]
+set core_area [expr {($placed_area + $bank_area) / ($target_utilization / 100.0)}]
+set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_height_step]
+set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_margin_x [snap [expr {($aspect_ratio * $die_height - $core_width) / 2}] $core_margin_x_step]
+if { $core_margin_x < $core_margin_x_least } {
+  error "core is too wide for the outline: margin $core_margin_x um"
+}
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1)" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# Place the banks in two rows of two face-to-face pairs
+# The west bank of a pair is mirrored so that its pins face the channel.
+set bank_master_db [$db findMaster $bank_master]
+set bank_width [expr {double([$bank_master_db getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master_db getHeight]) / $dbu}]
+set channel [snap $bank_channel $site_width]
+set pair_gap [snap $bank_pair_gap $site_width]
+set offsets [list 0]
+foreach space [list $channel $pair_gap $channel] {
+  set last [lindex $offsets end]
+  lappend offsets [expr {ceil(($last + $bank_width + $space) / $site_width - 1e-6) * $site_width}]
+}
+set group_width [expr {[lindex $offsets end] + $bank_width}]
+set group_lx [expr {$core_lx + [snap [expr {($core_width - $group_width) / 2}] $site_width]}]
+set orients {MY R0 MY R0}
+set row_ys [list $core_ly [expr {$core_uy - $bank_height}]]
+set index 0
+foreach y $row_ys {
+  foreach offset $offsets orient $orients {
+    set bank [lindex $banks $index]
+    set x [expr {$group_lx + $offset}]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
+    $bank setPlacementStatus FIRM
+    incr index
+  }
+}
+
+# Place the clock in the middle of the west edge
+set die_mid_y [expr {$die_height / 2}]
+place_pin -pin_name $clock_port -layer [lindex $pin_layers_horizontal 0] \
+  -location [list 0 $die_mid_y] -force_to_die_boundary
+
+# Spread the scan pins along the south edge
+# Chain stitching moves them later to the ends of their chains.
+set south_names [lsort -dictionary [lmap port [get_ports $south_ports] { get_property $port name }]]
+set step [expr {$core_width / ([llength $south_names] + 1)}]
+set x [expr {$core_lx + $step}]
+foreach name $south_names {
+  place_pin -pin_name $name -layer [lindex $pin_layers_vertical 0] \
+    -location [list $x 0] -force_to_die_boundary -placed_status
+  set x [expr {$x + $step}]
+}
+
+# Place the stream pins on their edges
+set west_names [lmap port [get_ports $west_ports] { get_property $port name }]
+set east_names [lmap port [get_ports $east_ports] { get_property $port name }]
+set_io_pin_constraint -pin_names $west_names -region left:*
+set_io_pin_constraint -pin_names $east_names -region right:*
+set_io_pin_constraint -pin_names $south_names -region bottom:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Cut the rows around the banks and add the taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1]
+
+flow_hook floorplan
+save_stage 2_1_floorplan
