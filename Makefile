@@ -1,0 +1,231 @@
+# burrow-rhe build
+
+SHELL := bash
+.DEFAULT_GOAL := all
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := burrow_rhe
+BUILD := build
+FLOW := $(BUILD)/flow
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+REPORTS := $(FLOW)/reports
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(shell python3 scripts/design_files.py files 2>/dev/null)
+FUNC_SDC ?= $(shell python3 scripts/design_files.py sdc 2>/dev/null)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PICTURE := doc/layout_placed.png
+
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+MAX_SLVT_PCT := 28
+
+include tools/tools.mk
+
+NETLIST := $(FLOW)/synth/$(TOP).v
+SETTINGS := flow/settings.tcl
+CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(CONSTRAINTS) $(PNR_HOOKS) tools/tools.mk
+
+export PLATFORM_DIR
+export FLOW_SETTINGS := $(SETTINGS)
+export FLOW_RESULTS := $(FLOW)
+export FLOW_REPORTS := $(REPORTS)
+export FLOW_THREADS := $(PNR_THREADS)
+export FLOW_TOP := $(TOP)
+export FLOW_SDC = $(FUNC_SDC)
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_HOOKS := $(PNR_HOOKS)
+
+.PHONY: all synth floorplan pdn scan place equiv early check-floorplan \
+  check-floorplan-broken picture ci signoff-quick clean-flow FORCE
+all: place
+
+# The build folder is a link on the development machines and a plain folder elsewhere
+$(BUILD):
+	mkdir -p $@
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds the checksums of the inputs and is rewritten only when they differ.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one layout stage and keep its log
+# run_stage(script, stage, step)
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(2)"
+	@start=$$(date +%s); \
+	FLOW_STEP=$(3) $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "== $(2) failed"; exit 1; }; \
+	python3 scripts/check_log.py $(LOGS)/$(2).log || exit 1; \
+	echo "== $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(STAMPS)/synth: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SETTINGS) tools/tools.mk FORCE | $(BUILD)
+	$(write_stamp)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)/synth
+	@rm -rf $(FLOW)/synth/stages
+	@echo "== synthesis"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$@ \
+	SYNTH_STAGES=$(FLOW)/synth/stages SYNTH_REPORTS=$(REPORTS)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
+	echo "== synthesis done in $$(( $$(date +%s) - start )) s"
+	@python3 scripts/cell_report.py $@
+
+# Floorplan, taps and keep-outs
+floorplan: $(FLOW)/2_1_floorplan.odb
+
+$(STAMPS)/2_1_floorplan: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan,floorplan)
+
+# Power grid
+pdn: $(FLOW)/2_2_pdn.odb
+
+$(STAMPS)/2_2_pdn: $(FLOW)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/2_2_pdn.odb: $(STAMPS)/2_2_pdn
+	$(call run_stage,flow/pdn.tcl,2_2_pdn,pdn)
+
+# Scan flops in place of the plain ones
+scan: $(FLOW)/2_3_scan.odb
+
+$(STAMPS)/2_3_scan: $(FLOW)/2_2_pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/2_3_scan.odb: $(STAMPS)/2_3_scan
+	$(call run_stage,flow/scan.tcl,2_3_scan,swap)
+
+# First global placement
+$(STAMPS)/3_1_global: $(FLOW)/2_3_scan.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/3_1_global.odb: $(STAMPS)/3_1_global
+	$(call run_stage,flow/place.tcl,3_1_global,global)
+
+# Scan chains stitched by location
+$(STAMPS)/3_2_stitch: $(FLOW)/3_1_global.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/3_2_stitch.odb: $(STAMPS)/3_2_stitch
+	$(call run_stage,flow/scan.tcl,3_2_stitch,stitch)
+
+# Port buffers and electrical repair
+$(STAMPS)/3_3_repair: $(FLOW)/3_2_stitch.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/3_3_repair.odb: $(STAMPS)/3_3_repair
+	$(call run_stage,flow/place.tcl,3_3_repair,repair)
+
+# Timing-driven global placement
+$(STAMPS)/3_4_timing: $(FLOW)/3_3_repair.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/3_4_timing.odb: $(STAMPS)/3_4_timing
+	$(call run_stage,flow/place.tcl,3_4_timing,timing)
+
+# Detailed placement and the placement reports
+place: $(FLOW)/3_5_detail.odb
+
+$(STAMPS)/3_5_detail: $(FLOW)/3_4_timing.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+$(FLOW)/3_5_detail.odb: $(STAMPS)/3_5_detail
+	$(call run_stage,flow/place.tcl,3_5_detail,detail)
+	@python3 scripts/cell_report.py $(FLOW)/3_5_detail.v --max-slvt-pct $(MAX_SLVT_PCT)
+
+# Equivalence of the placed netlist with the RTL
+SLOW_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+equiv: $(FLOW)/equiv/passed
+
+$(STAMPS)/equiv: $(FLOW)/3_5_detail.odb $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
+	$(write_stamp)
+
+$(FLOW)/equiv/passed: $(STAMPS)/equiv
+	@echo "== equivalence check"
+	@rm -f $@
+	@start=$$(date +%s); \
+	EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(BANK_LIB)" \
+	EQUIV_MACRO=fakeregfile_128x64 EQUIV_REMOVE_PORT=scan_out EQUIV_IGNORED=TAPCELL_ASAP7_75t_L \
+	EQUIV_CLOCK=core_clk EQUIV_CONSTANTS=scan_en=0 EQUIV_HINTS=$(FLOW)/synth/stages \
+	EQUIV_BUDGET=3600 EQUIV_THREADS=$(PNR_THREADS) \
+	$(EQUIV) $(FLOW)/3_5_detail.v $(FLOW)/equiv || { echo "== equivalence check failed"; exit 1; }; \
+	echo "== equivalence check done in $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+# Floorplan and scan targets of the placed design
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) --lef $(KIT_LEFS) --def
+
+check-floorplan: $(FLOW)/3_5_detail.odb
+	@echo "== floorplan check"
+	@$(CHECK_FLOORPLAN) $(FLOW)/3_5_detail.def
+
+# The same check must fail on a copy with a west pin moved to the east edge
+check-floorplan-broken: $(FLOW)/3_5_detail.odb
+	@echo "== floorplan check on a broken copy"
+	@python3 scripts/move_pin.py $(FLOW)/3_5_detail.def $(FLOW)/broken_pin.def luma_valid
+	@if $(CHECK_FLOORPLAN) $(FLOW)/broken_pin.def > $(FLOW)/broken_pin.log; then \
+	  cat $(FLOW)/broken_pin.log; echo "the floorplan check passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW)/broken_pin.log
+	@grep -q "^FAIL pin sides" $(FLOW)/broken_pin.log
+	@echo "The floorplan check failed the broken copy, as it should"
+
+# Constraints and taps of the placed design, by the sign-off command
+early: $(FLOW)/3_5_detail.odb
+	@echo "== early sign-off"
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_5_detail.def
+
+signoff-quick:
+	@echo "== sign-off of lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Picture of the placed design for the README, made smaller by palette reduction
+picture: $(FLOW)/3_5_detail.odb
+	@echo "== layout picture"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_5_detail.def PICTURE_WIDTH=1000 \
+	PICTURE_FILE=$(FLOW)/layout_placed.png openroad -no_splash -exit scripts/layout_picture.tcl \
+	  > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+	pngquant --quality 40-80 --speed 1 --force --output $(PICTURE) $(FLOW)/layout_placed.png
+	@ls -l $(PICTURE)
+
+# Continuous integration: every step runs, and steps that need a placement
+# are skipped once it has failed.
+CI_STEPS := tool-versions signoff-quick place equiv early check-floorplan check-floorplan-broken
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+	  if [ $$placed = 0 ]; then \
+	    echo "== $$step not run: no placement"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "== $$step FAILED"; failed=$$((failed + 1)); [ $$step = place ] && placed=0; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+FORCE:
+
+clean-flow:
+	rm -rf $(FLOW)
