@@ -2,6 +2,39 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# Swap the SLVT cells with the most slack for their LVT twins until at most
+# the given share of the cells is SLVT
+proc limit_slvt_share { target } {
+  set cells {}
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [$inst isBlock] || [string match TAPCELL* $master] } {
+      continue
+    }
+    lappend cells $inst
+    if { [string match *_ASAP7_75t_SL $master] } {
+      set slack 1e30
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+      }
+      lappend slvt [list $slack $inst]
+    }
+  }
+  set excess [expr {[llength $slvt] - int(floor($target / 100.0 * [llength $cells]))}]
+  puts [format "SLVT cells %d of %d (%.1f%%), %d to swap" [llength $slvt] [llength $cells] \
+    [expr {100.0 * [llength $slvt] / [llength $cells]}] [expr {max($excess, 0)}]]
+  set db [ord::get_db]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess - 1}]] {
+    set inst [lindex $entry 1]
+    set twin [regsub {_SL$} [[$inst getMaster] getName] _L]
+    $inst swapMaster [$db findMaster $twin]
+  }
+}
+
 switch $::env(FLOW_STEP) {
   global {
     load_stage 2_3_scan
@@ -23,9 +56,10 @@ switch $::env(FLOW_STEP) {
     # Buffer every port
     buffer_ports -buffer_cell $port_buffer_cell
 
-    # Repair slew, load and fanout, the scan enable too
+    # Repair slew, load and fanout, the scan enable too, with SLVT cells at hand
     # The functional constraints hold scan_en at 0, which would leave its net unbuffered.
     unset_case_analysis [get_ports $scan_enable_port]
+    unset_dont_use $slvt_cells
     repair_design
     read_constraints
 
@@ -34,6 +68,7 @@ switch $::env(FLOW_STEP) {
   }
   timing {
     load_stage 3_3_repair
+    unset_dont_use $slvt_cells
 
     # Place again by timing, from the present places so that the chains stay short
     global_placement -timing_driven -incremental -density $place_density
@@ -45,8 +80,12 @@ switch $::env(FLOW_STEP) {
   }
   detail {
     load_stage 3_4_timing
+    detailed_placement
 
-    # Legalize
+    # Bring the SLVT share down, and repair what that costs with other cells
+    estimate_parasitics -placement
+    limit_slvt_share $slvt_share_target
+    repair_timing -setup
     detailed_placement
     check_placement -verbose
 

@@ -41,6 +41,11 @@ set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 }
+# Placement may use SLVT cells and then trades those with the most slack for
+# their LVT twins down to this share of the cells. Later stages add none, so
+# the share stays within the specification's 28%.
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_share_target 26.0
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 

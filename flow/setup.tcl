@@ -20,13 +20,13 @@ foreach lib [kit_libs SS] {
 read_liberty $bank_lib
 
 proc read_constraints {} {
-  global platform_dir dont_use layer_resistance
+  global platform_dir dont_use slvt_cells layer_resistance
   read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
   foreach { layer resistance } $layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
-  set_dont_use $dont_use
+  set_dont_use [concat $dont_use $slvt_cells]
   flow_hook constraints
 }
 
