@@ -4,14 +4,13 @@ module rhe_recip #(
   parameter int DIVISOR_BITS = 16,
   parameter int QUOTIENT_BITS = 17,
   parameter int EXPONENT = 28,
-  parameter int STEP = 2
+  parameter int STEP = 2,
+  localparam int STAGES = (QUOTIENT_BITS + STEP - 1) / STEP
 ) (
-  input  logic clk,
+  input  logic [STAGES-1:0] stage_clk,
   input  logic [DIVISOR_BITS-1:0] divisor,
   output logic [QUOTIENT_BITS-1:0] quotient
 );
-
-  localparam int STAGES = (QUOTIENT_BITS + STEP - 1) / STEP;
   localparam int TRIAL_BITS = DIVISOR_BITS + 1;
 
   // The dividend 2^EXPONENT enters as a single bit at the first quotient step. The caller must keep
@@ -60,11 +59,11 @@ module rhe_recip #(
 
     // Register the partial quotient
     if (k == 0) begin : first_bits
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[k]) begin
         quotient_q <= bits;
       end
     end else begin : more_bits
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[k]) begin
         quotient_q <= {stage[k-1].quotient_q, bits};
       end
     end
@@ -74,7 +73,7 @@ module rhe_recip #(
       logic [DIVISOR_BITS-1:0] divisor_q;
       logic [DIVISOR_BITS-1:0] remainder_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[k]) begin
         divisor_q <= divisor_in;
         remainder_q <= remainder;
       end

@@ -20,6 +20,21 @@ module rhe_warp
   localparam int SIDE_STAGES = RD_STAGES - 1;
   localparam int COUNT_BITS = $clog2(BAND_ROWS);
 
+  // Stage numbers, from the point generator to the stage before the queue
+  localparam int STAGE_POINT = 0;
+  localparam int STAGE_RW = 1;
+  localparam int STAGE_PRODUCT = STAGE_RW + RW_STAGES;
+  localparam int STAGE_POSITION = STAGE_PRODUCT + 1;
+  localparam int STAGE_DISTANCE = STAGE_POSITION + 1;
+  localparam int STAGE_DIVISOR = STAGE_DISTANCE + 1;
+  localparam int STAGE_BAND = STAGE_DIVISOR + 1;
+  localparam int STAGE_SIDE = STAGE_BAND + 1;
+  localparam int STAGE_GRADIENT = STAGE_BAND + RD_STAGES;
+  localparam int STAGE_SLOPE = STAGE_GRADIENT + 1;
+  localparam int STAGE_CANDIDATE = STAGE_SLOPE + 1;
+  localparam int STAGE_OUT = STAGE_CANDIDATE + 1;
+  localparam int STAGES = STAGE_OUT + 1;
+
   // Step from the previous point: column, row, row 1 of a strip, strip
   localparam logic [1:0] STEP_COLUMN = 2'b00;
   localparam logic [1:0] STEP_ROW = 2'b01;
@@ -50,21 +65,28 @@ module rhe_warp
     rst_q <= rst_sync;
   end
 
-  // Pipeline clock, stopped while the queue is full
+  // Stage clocks. A stage moves when the queue takes the last stage or a bubble lies at or past it,
+  // so the points close up behind a stalled head and no point trails a bubble into the queue.
   logic queue_second;
   logic advance;
-  logic gate_enable;
-  logic gated_clk;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] ready;
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clk;
 
   assign advance = !queue_second;
-  assign gate_enable = advance || rst_q;
 
-  rhe_clock_gate u_gate (
-    .clk(clk),
-    .enable(gate_enable),
-    .test_enable(scan_en),
-    .gated_clk(gated_clk)
-  );
+  for (genvar k = 0; k < STAGES; k++) begin : stage_gate
+    assign ready[k] = advance || !(&stage_valid[STAGES-1:k]);
+    assign stage_enable[k] = ready[k] || rst_q;
+
+    rhe_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[k])
+    );
+  end
 
   // Point generator
 
@@ -101,7 +123,7 @@ module rhe_warp
       pending <= 1'b0;
     end else if (frame_start) begin
       pending <= 1'b1;
-    end else if (advance && point_start) begin
+    end else if (ready[STAGE_POINT] && point_start) begin
       pending <= 1'b0;
     end
   end
@@ -121,7 +143,7 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_POINT]) begin
     if (rst_q) begin
       point_valid <= 1'b0;
     end else begin
@@ -130,7 +152,7 @@ module rhe_warp
   end
 
   // Count columns, rows and strips
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_POINT]) begin
     if (point_start) begin
       point_mark <= 1'b1;
       point_step <= point_step_next;
@@ -159,7 +181,7 @@ module rhe_warp
   assign point_w_origin = {{2{frame_set.h22[15]}}, frame_set.h22, 10'h200};
 
   rhe_plane #(.WIDTH(28)) u_plane_w (
-    .clk(gated_clk),
+    .clk(stage_clk[STAGE_POINT]),
     .advance(point_start || point_continue),
     .start(point_start),
     .new_row(point_step_next[0]),
@@ -177,10 +199,6 @@ module rhe_warp
   // Reciprocal of the denominator
 
   logic [16:0] rw;
-  logic [RW_STAGES-1:0] rw_valid;
-  logic [RW_STAGES-1:0] rw_mark;
-  logic [RW_STAGES-1:0][1:0] rw_step;
-  logic [RW_STAGES-1:0] rw_inside;
 
   rhe_recip #(
     .DIVISOR_BITS(16),
@@ -188,23 +206,47 @@ module rhe_warp
     .EXPONENT(28),
     .STEP(RECIP_STEP)
   ) u_recip_w (
-    .clk(gated_clk),
+    .stage_clk(stage_clk[STAGE_RW +: RW_STAGES]),
     .divisor(point_w[25:10]),
     .quotient(rw)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (rst_q) begin
-      rw_valid <= '0;
-    end else begin
-      rw_valid <= {rw_valid[RW_STAGES-2:0], point_valid};
-    end
-  end
+  // Carry the point's control alongside the reciprocal
+  for (genvar i = 0; i < RW_STAGES; i++) begin : rw_delay
+    logic valid;
+    logic mark;
+    logic [1:0] step;
+    logic in_range;
+    logic valid_in;
+    logic mark_in;
+    logic [1:0] step_in;
+    logic in_range_in;
 
-  always_ff @(posedge gated_clk) begin
-    rw_mark <= {rw_mark[RW_STAGES-2:0], point_mark};
-    rw_step <= {rw_step[RW_STAGES-2:0], point_step};
-    rw_inside <= {rw_inside[RW_STAGES-2:0], point_inside};
+    if (i == 0) begin : first
+      assign valid_in = point_valid;
+      assign mark_in = point_mark;
+      assign step_in = point_step;
+      assign in_range_in = point_inside;
+    end else begin : next
+      assign valid_in = rw_delay[i-1].valid;
+      assign mark_in = rw_delay[i-1].mark;
+      assign step_in = rw_delay[i-1].step;
+      assign in_range_in = rw_delay[i-1].in_range;
+    end
+
+    always_ff @(posedge stage_clk[STAGE_RW + i]) begin
+      if (rst_q) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= valid_in;
+      end
+    end
+
+    always_ff @(posedge stage_clk[STAGE_RW + i]) begin
+      mark <= mark_in;
+      step <= step_in;
+      in_range <= in_range_in;
+    end
   end
 
   // Numerators, in step with the reciprocal
@@ -215,12 +257,12 @@ module rhe_warp
   logic signed [26:0] u;
   logic signed [26:0] v;
 
-  assign uv_advance = rw_valid[RW_STAGES-2];
-  assign uv_start = rw_mark[RW_STAGES-2];
-  assign uv_step = rw_step[RW_STAGES-2];
+  assign uv_advance = rw_delay[RW_STAGES-2].valid;
+  assign uv_start = rw_delay[RW_STAGES-2].mark;
+  assign uv_step = rw_delay[RW_STAGES-2].step;
 
   rhe_plane #(.WIDTH(27)) u_plane_u (
-    .clk(gated_clk),
+    .clk(stage_clk[STAGE_PRODUCT - 1]),
     .advance(uv_advance),
     .start(uv_start),
     .new_row(uv_step[0]),
@@ -233,7 +275,7 @@ module rhe_warp
   );
 
   rhe_plane #(.WIDTH(27)) u_plane_v (
-    .clk(gated_clk),
+    .clk(stage_clk[STAGE_PRODUCT - 1]),
     .advance(uv_advance),
     .start(uv_start),
     .new_row(uv_step[0]),
@@ -256,19 +298,19 @@ module rhe_warp
   logic signed [35:0] product_y_high;
   logic signed [35:0] product_y_low;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_PRODUCT]) begin
     if (rst_q) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= rw_valid[RW_STAGES-1];
+      product_valid <= rw_delay[RW_STAGES-1].valid;
     end
   end
 
   // Multiply, with the rounding half of rnd(., 24) in the low half
-  always_ff @(posedge gated_clk) begin
-    product_mark <= rw_mark[RW_STAGES-1];
-    product_step <= rw_step[RW_STAGES-1];
-    product_inside <= rw_inside[RW_STAGES-1];
+  always_ff @(posedge stage_clk[STAGE_PRODUCT]) begin
+    product_mark <= rw_delay[RW_STAGES-1].mark;
+    product_step <= rw_delay[RW_STAGES-1].step;
+    product_inside <= rw_delay[RW_STAGES-1].in_range;
     product_x_high <= u * $signed({1'b0, rw[16:8]});
     product_x_low <= u * $signed({1'b0, rw[7:0]}) + 36'sd8388608;
     product_y_high <= v * $signed({1'b0, rw[16:8]});
@@ -296,7 +338,7 @@ module rhe_warp
   assign x_over = x_round[19:15] != {5{x_round[19]}};
   assign y_over = y_round[19:15] != {5{y_round[19]}};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_POSITION]) begin
     if (rst_q) begin
       position_valid <= 1'b0;
     end else begin
@@ -305,7 +347,7 @@ module rhe_warp
   end
 
   // Add the halves, round and saturate to s16
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_POSITION]) begin
     position_mark <= product_mark;
     position_step <= product_step;
     position_inside <= product_inside;
@@ -327,7 +369,7 @@ module rhe_warp
   logic signed [15:0] position_ey;
   logic signed [18:0] position_column_offset;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_POSITION]) begin
     if (product_valid) begin
       if (product_mark) begin
         position_ex <= frame_set.ex;
@@ -351,7 +393,7 @@ module rhe_warp
   logic signed [12:0] distance_row;
   logic signed [20:0] distance_base;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_DISTANCE]) begin
     if (rst_q) begin
       distance_valid <= 1'b0;
     end else begin
@@ -359,7 +401,7 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_DISTANCE]) begin
     distance_inside <= position_inside;
     distance_saturated <= position_saturated;
     distance_d <= position_y - position_ey;
@@ -387,7 +429,7 @@ module rhe_warp
   assign count_base_start = $signed({2'b00, count_next}) + (COUNT_BITS + 2)'(frame_set.band_offset) - (COUNT_BITS + 2)'(H);
 
   // Running row count of the point's row, from reset on
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_DISTANCE]) begin
     if (rst_q) begin
       distance_count <= COUNT_BITS'(BAND_ROWS - 1);
     end else if (position_valid && position_step != STEP_COLUMN) begin
@@ -396,7 +438,7 @@ module rhe_warp
   end
 
   // Count rows and strips, and keep n + s - H, the count of candidate 0 when yi = y + s
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_DISTANCE]) begin
     if (position_valid) begin
       if (position_mark) begin
         distance_rows <= frame_set.rows;
@@ -442,7 +484,7 @@ module rhe_warp
 
   assign base_over = distance_base[20:15] != {6{distance_base[20]}};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_DIVISOR]) begin
     if (rst_q) begin
       divisor_valid <= 1'b0;
     end else begin
@@ -450,7 +492,7 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_DIVISOR]) begin
     divisor_inside <= distance_inside;
     divisor_saturated <= distance_saturated;
     divisor_negative <= distance_d[16];
@@ -484,7 +526,7 @@ module rhe_warp
     .EXPONENT(20),
     .STEP(RECIP_STEP)
   ) u_recip_d (
-    .clk(gated_clk),
+    .stage_clk(stage_clk[STAGE_BAND +: RD_STAGES]),
     .divisor(divisor_magnitude),
     .quotient(rd)
   );
@@ -518,7 +560,7 @@ module rhe_warp
   assign window_low = divisor_window[6:0];
   assign count_raw = 8'($signed({2'b00, divisor_count_base})) + 8'(window_low);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_BAND]) begin
     if (rst_q) begin
       band_valid <= 1'b0;
     end else begin
@@ -526,7 +568,7 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_BAND]) begin
     band_saturated <= divisor_saturated;
     band_negative <= divisor_negative;
     band_distance <= divisor_distance;
@@ -558,38 +600,51 @@ module rhe_warp
     end
   end
 
-  logic [SIDE_STAGES-1:0] side_valid;
-  side_t side [SIDE_STAGES];
-
-  always_ff @(posedge gated_clk) begin
-    if (rst_q) begin
-      side_valid <= '0;
-    end else begin
-      side_valid <= {side_valid[SIDE_STAGES-2:0], band_valid};
-    end
-  end
+  side_t side_in;
 
   // Word offsets of the slot and of the next slot, in eights
-  always_ff @(posedge gated_clk) begin
-    side[0].saturated <= band_saturated;
-    side[0].first_strip <= band_first_strip;
-    side[0].last_strip <= band_last_strip;
-    side[0].negative <= band_negative;
-    side[0].distance <= band_distance;
-    side[0].column_base <= band_column_base;
-    side[0].row_valid <= band_row_valid;
-    side[0].rotation <= rotation;
-    side[0].slot_offset <= 4'(3 * slot);
+  always_comb begin
+    side_in.saturated = band_saturated;
+    side_in.first_strip = band_first_strip;
+    side_in.last_strip = band_last_strip;
+    side_in.negative = band_negative;
+    side_in.distance = band_distance;
+    side_in.column_base = band_column_base;
+    side_in.row_valid = band_row_valid;
+    side_in.rotation = rotation;
+    side_in.slot_offset = 4'(3 * slot);
     if (slot == 3'd4) begin
-      side[0].wrap_offset <= 4'd0;
+      side_in.wrap_offset = 4'd0;
     end else begin
-      side[0].wrap_offset <= 4'(3 * slot + 3);
+      side_in.wrap_offset = 4'(3 * slot + 3);
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int i = 1; i < SIDE_STAGES; i++) begin
-      side[i] <= side[i-1];
+  // Carry the point alongside the reciprocal
+  for (genvar i = 0; i < SIDE_STAGES; i++) begin : side_delay
+    logic valid;
+    side_t entry;
+    logic valid_in;
+    side_t entry_in;
+
+    if (i == 0) begin : first
+      assign valid_in = band_valid;
+      assign entry_in = side_in;
+    end else begin : next
+      assign valid_in = side_delay[i-1].valid;
+      assign entry_in = side_delay[i-1].entry;
+    end
+
+    always_ff @(posedge stage_clk[STAGE_SIDE + i]) begin
+      if (rst_q) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= valid_in;
+      end
+    end
+
+    always_ff @(posedge stage_clk[STAGE_SIDE + i]) begin
+      entry <= entry_in;
     end
   end
 
@@ -609,18 +664,18 @@ module rhe_warp
   logic signed [27:0] gradient_high;
   logic signed [27:0] gradient_low;
 
-  assign tail = side[SIDE_STAGES-1];
+  assign tail = side_delay[SIDE_STAGES-1].entry;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_GRADIENT]) begin
     if (rst_q) begin
       gradient_valid <= 1'b0;
     end else begin
-      gradient_valid <= side_valid[SIDE_STAGES-1];
+      gradient_valid <= side_delay[SIDE_STAGES-1].valid;
     end
   end
 
   // Multiply by the halves of rd, with the rounding half of rnd(., 12) in the low half
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_GRADIENT]) begin
     gradient_saturated <= tail.saturated;
     gradient_first_strip <= tail.first_strip;
     gradient_last_strip <= tail.last_strip;
@@ -657,7 +712,7 @@ module rhe_warp
   assign gradient_round = gradient_sum[37:12];
   assign gradient_over = gradient_round[25:11] != {15{gradient_round[25]}};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_SLOPE]) begin
     if (rst_q) begin
       slope_valid <= 1'b0;
     end else begin
@@ -666,7 +721,7 @@ module rhe_warp
   end
 
   // Add the halves, round and saturate to s12
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_SLOPE]) begin
     slope_saturated <= gradient_saturated || gradient_over;
     slope_first_strip <= gradient_first_strip;
     slope_last_strip <= gradient_last_strip;
@@ -710,7 +765,7 @@ module rhe_warp
                              && band_position[16:8] <= (slope_last_strip ? 9'd43 : 9'd47);
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_CANDIDATE]) begin
     if (rst_q) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -718,7 +773,7 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_CANDIDATE]) begin
     candidate_saturated <= slope_saturated;
     candidate_rotation <= slope_rotation;
     candidate_slot_offset <= slope_slot_offset;
@@ -765,7 +820,7 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_OUT]) begin
     if (rst_q) begin
       out_valid <= 1'b0;
     end else begin
@@ -773,8 +828,28 @@ module rhe_warp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_OUT]) begin
     out_entry <= entry;
+  end
+
+  // Valid bits of the stages, for the stage clocks
+  assign stage_valid[STAGE_POINT] = point_valid;
+  assign stage_valid[STAGE_PRODUCT] = product_valid;
+  assign stage_valid[STAGE_POSITION] = position_valid;
+  assign stage_valid[STAGE_DISTANCE] = distance_valid;
+  assign stage_valid[STAGE_DIVISOR] = divisor_valid;
+  assign stage_valid[STAGE_BAND] = band_valid;
+  assign stage_valid[STAGE_GRADIENT] = gradient_valid;
+  assign stage_valid[STAGE_SLOPE] = slope_valid;
+  assign stage_valid[STAGE_CANDIDATE] = candidate_valid;
+  assign stage_valid[STAGE_OUT] = out_valid;
+
+  for (genvar i = 0; i < RW_STAGES; i++) begin : rw_valid_bit
+    assign stage_valid[STAGE_RW + i] = rw_delay[i].valid;
+  end
+
+  for (genvar i = 0; i < SIDE_STAGES; i++) begin : side_valid_bit
+    assign stage_valid[STAGE_SIDE + i] = side_delay[i].valid;
   end
 
   // Head queue of two entries

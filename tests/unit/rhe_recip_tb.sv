@@ -17,13 +17,16 @@ module rhe_recip_tb;
 
   // Both reciprocals at one, two and three quotient bits a stage
   for (genvar s = 0; s < STEPS; s++) begin : unit
+    localparam int W_STAGES = (17 + s) / (s + 1);
+    localparam int D_STAGES = (21 + s) / (s + 1);
+
     rhe_recip #(
       .DIVISOR_BITS(16),
       .QUOTIENT_BITS(17),
       .EXPONENT(28),
       .STEP(s + 1)
     ) u_recip_w (
-      .clk(clk),
+      .stage_clk({W_STAGES{clk}}),
       .divisor(divisor),
       .quotient(quotient_w[s])
     );
@@ -34,7 +37,7 @@ module rhe_recip_tb;
       .EXPONENT(20),
       .STEP(s + 1)
     ) u_recip_d (
-      .clk(clk),
+      .stage_clk({D_STAGES{clk}}),
       .divisor(divisor),
       .quotient(quotient_d[s])
     );

@@ -11,6 +11,8 @@ module rhe_warp_tb;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_RECORDS = 1 << 17;
   localparam int LATENCY_LIMIT = 100;
+  localparam int CLOSE_LIMIT = 31;
+  localparam int LATE_POINTS = 40;
   localparam int WATCHDOG_CYCLES = 4000000;
   localparam int CONTROL_ABORT = 1;
 
@@ -66,13 +68,16 @@ module rhe_warp_tb;
   int stall_cycles = 0;
   int bubble_checks = 0;
   int overlapped_starts = 0;
+  int late_starts = 0;
   logic popped_last = 1'b0;
 
   // Stimulus state
   int phase_left = 0;
   int pop_percent = 100;
   int start_wait = 0;
-  bit start_idle = 1'b0;
+  int start_mode = 0;
+  int late_points = 0;
+  bit late_armed = 1'b0;
   int reset_left = 3;
   int reset_edges = 0;
   int tail_cycles = 0;
@@ -191,6 +196,9 @@ module rhe_warp_tb;
         if (pop_point > 0 && popped_last) begin
           check_fail("bubble inside a frame");
         end
+        if (pop_point == 0 && popped_last && cycle - 1 - frame_started_at[pop_frame] >= CLOSE_LIMIT) begin
+          check_fail("bubble between frames");
+        end
         if (pop_point == 0 && cycle - 1 - frame_started_at[pop_frame] >= LATENCY_LIMIT) begin
           check_fail("first point later than the latency limit");
         end
@@ -263,8 +271,17 @@ module rhe_warp_tb;
         if (started < frame_count) begin
           if (start_wait > 0) begin
             start_wait--;
-          end else if (started == 0 || pop_frame > started - 1 || (pop_frame == started - 1 && pop_point > 0 && !start_idle)) begin
-            if (started == 0 || (frame_control[started-1] & CONTROL_ABORT) == 0 || pop_frame == started) begin
+          end else if (started == 0 || pop_frame > started - 1
+                       || (pop_frame == started - 1 && pop_point > 0 && start_mode == 0)
+                       || (pop_frame == started - 1 && frame_points[started-1] - pop_point <= late_points && start_mode == 1)) begin
+            if (start_mode == 1 && !late_armed) begin
+              // Stop popping near the end of the previous frame, then start the next one
+              late_armed = 1'b1;
+              start_wait = int'($urandom_range(1, 30));
+              phase_left = int'($urandom_range(60, 300));
+              pop_percent = 0;
+            end else if (started == 0 || (frame_control[started-1] & CONTROL_ABORT) == 0 || pop_frame == started) begin
+              late_armed = 1'b0;
               frame_start <= 1'b1;
               frame_set <= frame_words[1 + 3 * started];
               frame_started_at[started] = cycle + 1;
@@ -272,15 +289,23 @@ module rhe_warp_tb;
               if (started > 0 && pop_frame == started - 1 && frame_points[started-1] - pop_point > 40) begin
                 overlapped_starts++;
               end
+              if (started > 0 && pop_frame == started - 1 && frame_points[started-1] - pop_point <= LATE_POINTS) begin
+                late_starts++;
+              end
               started++;
-              start_idle = 1'b0;
+              start_mode = 0;
               case ($urandom_range(0, 9))
-                0, 1, 2: start_wait = int'($urandom_range(0, 4));
-                3, 4, 5: start_wait = int'($urandom_range(5, 60));
-                6, 7: start_wait = int'($urandom_range(60, 600));
+                0, 1: start_wait = int'($urandom_range(0, 4));
+                2, 3: start_wait = int'($urandom_range(5, 60));
+                4: start_wait = int'($urandom_range(60, 600));
+                5, 6, 7: begin
+                  start_wait = int'($urandom_range(0, 40));
+                  start_mode = 1;
+                  late_points = int'($urandom_range(LATE_POINTS / 2, LATE_POINTS));
+                end
                 default: begin
                   start_wait = int'($urandom_range(0, 40));
-                  start_idle = 1'b1;
+                  start_mode = 2;
                 end
               endcase
             end
@@ -318,7 +343,8 @@ module rhe_warp_tb;
         end
         $display("cycles %0d, stalled heads %0d, pops checked for bubbles %0d, worst first-point latency %0d",
                  cycle, stall_cycles, bubble_checks, worst_latency);
-        $display("frames started with over 40 points of the previous frame still to pop: %0d", overlapped_starts);
+        $display("frames started with over 40 points of the previous frame still to pop: %0d, with %0d or fewer: %0d",
+                 overlapped_starts, LATE_POINTS, late_starts);
         if (failed == 0) begin
           $display("BENCH PASS");
         end else begin
