@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Warp unit test vectors
-#
-# Writes tests/cases/unit_warp/hH_frames.hex and hH_entries.hex for search half-ranges 2 to 4. The expected
-# bank reads of every point come from the reference model (warp_point, candidates, band_location).
 
 import argparse
 import os
@@ -240,7 +237,9 @@ def write_case(sizes, frames):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the warp unit test vectors.")
+    parser = argparse.ArgumentParser(
+        description="Write tests/cases/unit_warp/hH_frames.hex and hH_entries.hex for H = 2 to 4, "
+                    "with the expected bank reads of each point from the reference model.")
     parser.add_argument("--seed", type=int, default=7, help="seed of the random coefficient sets")
     args = parser.parse_args()
 
