@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# Front-end unit vectors: packet streams and the frame sets that they start
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import rhe_model as rm  # noqa: E402
+
+OUT_DIR = os.path.join(HERE, "..", "cases", "unit_front")
+SEED = 20261220
+STREAMS = 4
+FRAMES_PER_STREAM = 6
+
+# Fields of rhe_pkg::coeff_t from the most significant end: (name, width)
+COEFF_FIELDS = (
+    ("strips", 5), ("rows", 9), ("band_offset", 5),
+    ("h00", 16), ("h01", 16), ("h02", 24),
+    ("h10", 16), ("h11", 16), ("h12", 24),
+    ("h20", 16), ("h21", 16), ("h22", 16),
+    ("ex", 16), ("ey", 16), ("kscale", 16), ("hscale", 16),
+)
+COEFF_BITS = sum(width for _, width in COEFF_FIELDS) + 16 * 9 + 8 + 1
+
+
+def pack_set(coefficients, packet_error):
+    word = 0
+    for name, width in COEFF_FIELDS:
+        word = (word << width) | rm.unsigned(getattr(coefficients, name), width)
+    for index in reversed(range(16)):
+        word = (word << 9) | (coefficients.gain[index] & 0x1FF)
+    word = (word << 8) | coefficients.conf_min
+    word = (word << 1) | int(packet_error)
+    return word
+
+
+def pixel_word(rng):
+    # Keep the sync pattern out of pixel beats, so that hunting ends only at headers
+    while True:
+        word = rng.getrandbits(32)
+        if (word >> 16) != rm.SYNC_PATTERN:
+            return word
+
+
+def payload(rng, packet_type, geometry_good=True):
+    if packet_type == rm.TYPE_GEOMETRY:
+        if geometry_good:
+            strips = rng.randint(1, 2)
+            rows = rng.randint(8, 10)
+            offset = rng.randint(-15, 15)
+        else:
+            strips, rows, offset = rng.choice(((0, 8, 0), (17, 8, 0), (1, 7, 0), (1, 8, -16), (31, 0, -16)))
+        return [(strips & 0x1F) | ((rows & 0x1FF) << 8) | ((offset & 0x1F) << 24)
+                | (rng.getrandbits(3) << 5) | (rng.getrandbits(7) << 17) | (rng.getrandbits(3) << 29)]
+    return [rng.getrandbits(32) for _ in range(rm.PACKET_LENGTH[packet_type])]
+
+
+def stream(rng):
+    """One luma stream from reset, with every kind of packet and error."""
+    beats = []
+    geometry = (1, 8)
+    frames = 0
+    while frames < FRAMES_PER_STREAM:
+        roll = rng.random()
+        if roll < 0.35:
+            packet_type = rng.choice((rm.TYPE_GEOMETRY, rm.TYPE_HOMOGRAPHY, rm.TYPE_EPIPOLE,
+                                      rm.TYPE_SCALE, rm.TYPE_FILTER))
+            good = not (packet_type == rm.TYPE_GEOMETRY and rng.random() < 0.3)
+            words = payload(rng, packet_type, good)
+            if packet_type == rm.TYPE_GEOMETRY and good:
+                geometry = (words[0] & 0x1F, (words[0] >> 8) & 0x1FF)
+            beats.append(rm.header_word(packet_type, len(words)))
+            beats += words
+        elif roll < 0.45:
+            # unknown type, its payload discarded by its length
+            length = rng.randint(0, 3)
+            beats.append(rm.header_word(rng.randint(6, 255), length))
+            beats += [rng.getrandbits(32) for _ in range(length)]
+        elif roll < 0.55:
+            # known type with a wrong length
+            packet_type = rng.choice(list(rm.PACKET_LENGTH))
+            length = rng.choice([n for n in range(0, 11) if n != rm.PACKET_LENGTH[packet_type]])
+            beats.append(rm.header_word(packet_type, length))
+            beats += [rng.getrandbits(32) for _ in range(length)]
+        elif roll < 0.62:
+            # beats without the sync pattern where a header belongs
+            beats += [pixel_word(rng) for _ in range(rng.randint(1, 4))]
+        else:
+            strips, rows = geometry
+            beats.append(rm.header_word(rm.TYPE_START, 0))
+            beats += [pixel_word(rng) for _ in range(strips * 2 * rows * rm.PIXEL_ROW_BEATS)]
+            frames += 1
+    return beats
+
+
+def main():
+    rng = random.Random(SEED)
+    os.makedirs(OUT_DIR, exist_ok=True)
+    summary = []
+    for index in range(STREAMS):
+        beats = stream(rng)
+        frames, events = rm.parse_luma(beats)
+        expected = [pack_set(frame.coefficients, frame.packet_error) for frame in frames]
+        beats_per_frame = [frame.coefficients.frame_beats for frame in frames]
+        with open(os.path.join(OUT_DIR, f"luma_{index}.hex"), "w") as handle:
+            handle.write(f"{len(beats):08x}\n")
+            handle.writelines(f"{beat:08x}\n" for beat in beats)
+        with open(os.path.join(OUT_DIR, f"frames_{index}.hex"), "w") as handle:
+            handle.write(f"{len(expected):0{(COEFF_BITS + 3) // 4}x}\n")
+            for word, count in zip(expected, beats_per_frame):
+                handle.write(f"{word:0{(COEFF_BITS + 3) // 4}x}\n")
+        errors = sum(1 for event in events if event.error)
+        summary.append(f"stream {index}: {len(beats)} beats, {len(frames)} frames, {errors} packet errors")
+        print(summary[-1])
+    with open(os.path.join(OUT_DIR, "README"), "w") as handle:
+        handle.write("Generated by tests/unit/gen_front_vectors.py, do not edit.\n\n")
+        handle.write("\n".join(summary) + "\n")
+
+
+if __name__ == "__main__":
+    main()
