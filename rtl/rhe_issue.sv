@@ -39,7 +39,6 @@ module rhe_issue
   output logic [4:0][2:0] window_rows,
 
   // Stage 0
-  output logic s0_valid,
   output logic [BANK_INDEX_BITS-1:0] s0_rotation,
   output logic [CANDIDATES-1:0] s0_half,
   output logic [CANDIDATES-1:0] s0_cand_valid,
@@ -69,6 +68,7 @@ module rhe_issue
     logic last_row;
     logic last_strip;
     logic [9:0] census_row;
+    logic band_free;
     logic [7:0] need;
     logic [7:0] floor;
     logic [4:0][2:0] buffers;
@@ -95,6 +95,7 @@ module rhe_issue
 
   // Clamped row terms of the row after
   logic [8:0] clamp_census;
+  logic clamp_band_free;
   logic [7:0] clamp_need;
   logic [7:0] clamp_floor;
   logic [4:0][2:0] clamp_buffers;
@@ -132,8 +133,10 @@ module rhe_issue
   logic issue_mark;
   logic [4:0] credit_next;
   logic [7:0] need_gap;
+  logic band_free;
 
   // Stage 0 metadata
+  logic s0_valid;
   logic s0_edge;
   logic s0_warp_saturated;
   logic signed [21:0] s0_rds;
@@ -182,6 +185,7 @@ module rhe_issue
 
     if (next_placed && !next_clamped) begin
       clamp_census <= (row_third > rows_last) ? rows_last[8:0] : row_third[8:0];
+      clamp_band_free <= reach_high < 0;
       clamp_need <= (reach_high > rows_last) ? rows_last[7:0] : reach_high[7:0];
       clamp_floor <= (reach_low < 0) ? 8'd0 : reach_low[7:0];
       clamp_buffers[0] <= (next.y < 9'd2) ? 3'd0 : next.y[2:0] - 3'd2;
@@ -198,6 +202,7 @@ module rhe_issue
       next.last_row <= clamp_last_row;
       next.last_strip <= clamp_last_strip;
       next.census_row <= {clamp_census, 1'b1};
+      next.band_free <= clamp_band_free;
       next.need <= next.base + clamp_need;
       next.floor <= next.base + clamp_floor;
       for (int index = 0; index < 5; index++)
@@ -279,14 +284,16 @@ module rhe_issue
   assign decide = ~rst_unit & row_valid & census_ready & resident & credit_left
                 & (issue_now | head_valid);
 
-  // Judge the band rows of the row that is next at the coming edge
+  // Judge the band rows of the row that is next at the coming edge; a
+  // window that lies wholly above the frame needs none
   assign need_gap = rows_received - (load_row ? next.need : row.need);
+  assign band_free = load_row ? next.band_free : row.band_free;
 
   always_ff @(posedge clk) begin
     if (rst_unit)
       resident <= 1'b0;
     else
-      resident <= ~need_gap[7] & (need_gap != 8'd0);
+      resident <= band_free | (~need_gap[7] & (need_gap != 8'd0));
   end
 
   // Count free result entries
