@@ -28,7 +28,9 @@ module rhe_census (
   // Pair sums of the even pixel row, two per beat
   logic [PAIRS-1:0][1:0][8:0] pair_sum;
   logic [1:0][8:0] beat_sum;
-  logic [1:0][8:0] upper_sum;
+  logic [4:0] next_beat;
+  logic [1:0][8:0] next_sum;
+  logic [1:0][9:0] upper_sum;
   logic [1:0][9:0] block_sum;
   logic [1:0][7:0] grid_value;
 
@@ -69,11 +71,21 @@ module rhe_census (
     assign pair_sum[pair] = sums;
   end
 
-  // Average the 2x2 blocks of an odd row
-  assign upper_sum = pair_sum[pixel_beat];
+  // Fetch the even row's pair sums for the beat after this one, with the
+  // rounding term added, so that an odd beat's average needs one adder
+  assign next_beat = (pixel_beat == 5'(PAIRS - 1)) ? 5'd0 : pixel_beat + 5'd1;
+  assign next_sum = pair_sum[next_beat];
 
+  always_ff @(posedge clk) begin
+    if (pixel_valid) begin
+      for (int half = 0; half < 2; half++)
+        upper_sum[half] <= {1'b0, next_sum[half]} + 10'd2;
+    end
+  end
+
+  // Average the 2x2 blocks of an odd row
   for (genvar half = 0; half < 2; half++) begin : g_average
-    assign block_sum[half] = {1'b0, upper_sum[half]} + {1'b0, beat_sum[half]} + 10'd2;
+    assign block_sum[half] = upper_sum[half] + {1'b0, beat_sum[half]};
     assign grid_value[half] = block_sum[half][9:2];
   end
 
