@@ -330,9 +330,9 @@ module rhe_config
 
   // Classify the beat that a high luma_ready would admit next. It lies
   // ahead of the counters by the beat in the input register and the beat
-  // that the present luma_ready may take. Past a frame's end that beat may
-  // be a header or, after a START, the next frame's first pixel, so both
-  // rules apply there.
+  // that the present luma_ready may take. Past a frame's end it is the next
+  // frame's first pixel when the beat before it is a START; while that beat
+  // is still unknown, the row-buffer rule holds it as if it were.
   assign ahead = {1'b0, pixel_now} + {1'b0, luma_ready};
   assign local_row = pixel_row[9:1];
   assign row_is_5 = local_row == 9'd5;
@@ -358,9 +358,9 @@ module rhe_config
 
   always_comb begin
     if (state != PARSE_PIXELS)
-      block = hold_header | ~fits_first;
+      block = hold_header | (~fits_first & (start_now ? ~luma_ready : luma_ready));
     else if (end_ahead)
-      block = hold_header | ~fits_next;
+      block = hold_header | ((ahead == 2'd2) & row_end & ~fits_next);
     else if (start_ahead)
       block = (ahead == 2'd0) ? ~fits_this : ~fits_next;
     else
