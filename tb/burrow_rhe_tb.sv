@@ -425,8 +425,7 @@ module burrow_rhe_tb;
             || expected[p][i][99] != packet_error) begin
           wrong++;
           if (wrong <= REPORT_LIMIT / 2)
-            fail($sformatf({"case: phase %0d result %0d lists luma beat %0d, prev beat %0d, packet error %0d; ",
-                            "the stream's framing gives %0d, %0d, %0d"},
+            fail($sformatf("case: phase %0d result %0d lists luma beat %0d, prev beat %0d, packet error %0d, the stream gives %0d, %0d, %0d",
                            p, i, expected[p][i][63:32], $signed(expected[p][i][31:0]), expected[p][i][99],
                            census_beat, $signed(band_beat), packet_error));
         end else if (int'(census_beat) >= luma_total[p] || (band_beat != NO_INDEX && int'(band_beat) >= prev_total[p])) begin
