@@ -54,5 +54,13 @@ if build_bench config rhe_config_tb rtl/rhe_pkg.sv $models rtl/rhe_clock_gate.sv
   done
 fi
 
+# Issue schedule with the parser and the band
+if build_bench front rhe_front_tb rtl/rhe_pkg.sv $models rtl/rhe_clock_gate.sv rtl/rhe_config.sv \
+    rtl/rhe_band.sv rtl/rhe_issue.sv tests/unit/rhe_front_tb.sv; then
+  for schedule in 0 1 2; do
+    run_bench front rhe_front_tb "schedule_$schedule" "+schedule=$schedule"
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
