@@ -12,7 +12,13 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 EQUIV = bash tools/equiv.sh
 EQUIV_SCRIPT = tools/equiv.sh
 
+# Four-state simulation: compiles and runs at once, exits non-zero on an error or a failed assertion.
+# Call as $(call SIM4_RUN,FILE_LIST,TOP); cell timing is left out, since the
+# netlists run from an all-X start at zero delay.
+SIM4 = poppy sim
+SIM4_RUN = $(SIM4) --threads 4 -nospecify -f $(1) --top $(2)
+
 # Print the versions, and fail if a tool is missing
 .PHONY: tool-versions
 tool-versions:
-	@gatesyn --version && laypnr --version && eqcheck --version
+	@gatesyn --version && laypnr --version && eqcheck --version && $(SIM4) --version
