@@ -132,8 +132,10 @@ module rhe_issue
   logic issue_edge;
   logic issue_mark;
   logic [4:0] credit_next;
-  logic [7:0] need_gap;
-  logic band_free;
+  logic [7:0] row_gap;
+  logic [7:0] next_gap;
+  logic row_resident;
+  logic next_resident;
 
   // Stage 0 metadata
   logic s0_valid;
@@ -284,16 +286,19 @@ module rhe_issue
   assign decide = ~rst_unit & row_valid & census_ready & resident & credit_left
                 & (issue_now | head_valid);
 
-  // Judge the band rows of the row that is next at the coming edge; a
-  // window that lies wholly above the frame needs none
-  assign need_gap = rows_received - (load_row ? next.need : row.need);
-  assign band_free = load_row ? next.band_free : row.band_free;
+  // Judge the band rows of this row and of the row after, and keep the one
+  // that is next at the coming edge; a window that lies wholly above the
+  // frame needs none
+  assign row_gap = rows_received - row.need;
+  assign next_gap = rows_received - next.need;
+  assign row_resident = row.band_free | (~row_gap[7] & (row_gap != 8'd0));
+  assign next_resident = next.band_free | (~next_gap[7] & (next_gap != 8'd0));
 
   always_ff @(posedge clk) begin
     if (rst_unit)
       resident <= 1'b0;
     else
-      resident <= band_free | (~need_gap[7] & (need_gap != 8'd0));
+      resident <= load_row ? next_resident : row_resident;
   end
 
   // Count free result entries
