@@ -64,10 +64,10 @@ module burrow_rhe
   logic [BANKS-1:0][BANK_DATA_BITS-1:0] bank_rdata;
 
   // Census window
+  logic select_first;
+  logic [5:0] select_column;
+  logic [4:0][2:0] select_rows;
   logic window_load;
-  logic window_first;
-  logic [5:0] window_column;
-  logic [4:0][2:0] window_rows;
 
   // Core pipeline, stages 0 and 1
   logic [BANK_INDEX_BITS-1:0] s0_rotation;
@@ -118,10 +118,10 @@ module burrow_rhe
     .pixel_beat    (pixel_beat),
     .pixel_odd     (pixel_odd),
     .pixel_buffer  (pixel_buffer),
+    .select_first  (select_first),
+    .select_column (select_column),
+    .select_rows   (select_rows),
     .window_load   (window_load),
-    .window_first  (window_first),
-    .window_column (window_column),
-    .window_rows   (window_rows),
     .census        (s1_census)
   );
 
@@ -168,10 +168,10 @@ module burrow_rhe
     .pop               (pop),
     .bank_read         (bank_read),
     .bank_address      (bank_address),
+    .select_first      (select_first),
+    .select_column     (select_column),
+    .select_rows       (select_rows),
     .window_load       (window_load),
-    .window_first      (window_first),
-    .window_column     (window_column),
-    .window_rows       (window_rows),
     .s0_rotation       (s0_rotation),
     .s0_half           (s0_half),
     .s0_cand_valid     (s0_cand_valid),

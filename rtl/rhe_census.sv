@@ -11,11 +11,11 @@ module rhe_census (
   input  logic pixel_odd,
   input  logic [2:0] pixel_buffer,
 
-  // Window of the point issued at this edge
+  // Window selects of the point decided at this edge, and its issue
+  input  logic select_first,
+  input  logic [5:0] select_column,
+  input  logic [4:0][2:0] select_rows,
   input  logic window_load,
-  input  logic window_first,
-  input  logic [5:0] window_column,
-  input  logic [4:0][2:0] window_rows,
 
   // Census of the point issued one edge before
   output logic [15:0] census
@@ -42,6 +42,9 @@ module rhe_census (
   logic [4:0][7:0] new_column;
   logic [4:0][7:0] column_zero;
   logic [4:0][7:0] column_one;
+  logic [BUFFERS-1:0][5:0] window_column;
+  logic [4:0] window_first;
+  logic [4:0][2:0] window_rows;
   logic [4:0][4:0][7:0] window;
   logic [7:0] centre;
   logic [15:0][7:0] ring;
@@ -110,7 +113,18 @@ module rhe_census (
       assign grid[buffer][2 * pair + 1 -: 2] = values;
     end
 
-    assign buffer_column[buffer] = grid[buffer][window_column];
+    assign buffer_column[buffer] = grid[buffer][window_column[buffer]];
+  end
+
+  // Register the selects of the decided point, with a copy of the column
+  // per buffer and of the first-point flag per window row to split their
+  // fan-out over the column multiplexers and the window
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++)
+      window_column[buffer] <= select_column;
+    for (int row = 0; row < 5; row++)
+      window_first[row] <= select_first;
+    window_rows <= select_rows;
   end
 
   // Select each window row from its buffer
@@ -131,7 +145,7 @@ module rhe_census (
 
   for (genvar row = 0; row < 5; row++) begin : g_window
     always_ff @(posedge window_clk) begin
-      if (window_first) begin
+      if (window_first[row]) begin
         window[row][0] <= column_zero[row];
         window[row][1] <= column_zero[row];
         window[row][2] <= column_zero[row];

@@ -289,9 +289,10 @@ module rhe_config
       frame_start <= start_now;
   end
 
-  // Keep the frame's own geometry for counting
+  // Keep the frame's own geometry for counting; the shadow set cannot change
+  // inside a frame, so the copy follows it until the frame's pixels start
   always_ff @(posedge clk) begin
-    if (start_now) begin
+    if (state != PARSE_PIXELS) begin
       last_pixel_row <= {shadow.rows - 9'd1, 1'b1};
       last_strip <= shadow.strips - 5'd1;
     end
@@ -330,9 +331,10 @@ module rhe_config
 
   // Classify the beat that a high luma_ready would admit next. It lies
   // ahead of the counters by the beat in the input register and the beat
-  // that the present luma_ready may take. Past a frame's end it is the next
-  // frame's first pixel when the beat before it is a START; while that beat
-  // is still unknown, the row-buffer rule holds it as if it were.
+  // that the present luma_ready may take. Between frames it can be the next
+  // frame's first pixel, so the row-buffer rule holds header beats as well;
+  // judging the header in the input register instead would put its decode
+  // in front of luma_ready.
   assign ahead = {1'b0, pixel_now} + {1'b0, luma_ready};
   assign local_row = pixel_row[9:1];
   assign row_is_5 = local_row == 9'd5;
@@ -358,7 +360,7 @@ module rhe_config
 
   always_comb begin
     if (state != PARSE_PIXELS)
-      block = hold_header | (~fits_first & (start_now ? ~luma_ready : luma_ready));
+      block = hold_header | ~fits_first;
     else if (end_ahead)
       block = hold_header | ((ahead == 2'd2) & row_end & ~fits_next);
     else if (start_ahead)

@@ -32,11 +32,11 @@ module rhe_issue
   output logic [BANKS-1:0] bank_read,
   output logic [BANKS-1:0][BANK_ADDR_BITS-1:0] bank_address,
 
-  // Census window
+  // Census window selects of the point to decide, and its issue
+  output logic select_first,
+  output logic [5:0] select_column,
+  output logic [4:0][2:0] select_rows,
   output logic window_load,
-  output logic window_first,
-  output logic [5:0] window_column,
-  output logic [4:0][2:0] window_rows,
 
   // Stage 0
   output logic [BANK_INDEX_BITS-1:0] s0_rotation,
@@ -126,9 +126,6 @@ module rhe_issue
   logic advance_row;
   logic load_row;
   logic issue_now;
-  logic issue_first;
-  logic [5:0] issue_column;
-  logic [4:0][2:0] issue_rows;
   logic issue_edge;
   logic issue_mark;
   logic [4:0] credit_next;
@@ -326,9 +323,6 @@ module rhe_issue
   end
 
   always_ff @(posedge clk) begin
-    issue_first <= point_first;
-    issue_column <= point_window_column;
-    issue_rows <= row.buffers;
     issue_edge <= point_edge | row.edge_row;
   end
 
@@ -337,9 +331,9 @@ module rhe_issue
   assign bank_read = {BANKS{issue_now}} & head.bank_read;
   assign bank_address = head.bank_addr;
   assign window_load = issue_now;
-  assign window_first = issue_first;
-  assign window_column = issue_column;
-  assign window_rows = issue_rows;
+  assign select_first = point_first;
+  assign select_column = point_window_column;
+  assign select_rows = row.buffers;
 
   // Stage 0 and stage 1 registers
   always_ff @(posedge clk) begin

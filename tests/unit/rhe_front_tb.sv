@@ -41,10 +41,10 @@ module rhe_front_tb;
   logic pop;
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0] bank_address;
+  logic select_first;
+  logic [5:0] select_column;
+  logic [4:0][2:0] select_rows;
   logic window_load;
-  logic window_first;
-  logic [5:0] window_column;
-  logic [4:0][2:0] window_rows;
   logic [BANK_INDEX_BITS-1:0] s0_rotation;
   logic [CANDIDATES-1:0] s0_half;
   logic [CANDIDATES-1:0] s0_cand_valid;
@@ -107,10 +107,10 @@ module rhe_front_tb;
     .pop               (pop),
     .bank_read         (bank_read),
     .bank_address      (bank_address),
+    .select_first      (select_first),
+    .select_column     (select_column),
+    .select_rows       (select_rows),
     .window_load       (window_load),
-    .window_first      (window_first),
-    .window_column     (window_column),
-    .window_rows       (window_rows),
     .s0_rotation       (s0_rotation),
     .s0_half           (s0_half),
     .s0_cand_valid     (s0_cand_valid),
@@ -150,6 +150,9 @@ module rhe_front_tb;
   bit s1_edge_due [$];
   bit s1_mark_due [$];
   int row_last_issue [int];
+  logic [14:0] decided_rows;
+  logic [5:0] decided_column;
+  logic decided_first;
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -286,10 +289,10 @@ module rhe_front_tb;
         expected = last_issue + 1;
       check(coming == expected, $sformatf("point %0d issued at edge %0d, schedule %0d (C %0d, B %0d, previous %0d)",
                                          issued, coming, expected, census_edge, band_edge, last_issue));
-      check(window_rows == point[54:40], $sformatf("point %0d window rows %h, expected %h", issued,
-                                                   window_rows, point[54:40]));
-      check(window_column == point[60:55], $sformatf("point %0d window column %0d", issued, window_column));
-      check(window_first == point[61], "window load of a row's first point");
+      check(decided_rows == point[54:40], $sformatf("point %0d window rows %h, expected %h", issued,
+                                                    decided_rows, point[54:40]));
+      check(decided_column == point[60:55], $sformatf("point %0d window column %0d", issued, decided_column));
+      check(decided_first == point[61], "window load of a row's first point");
       check(bank_read == '0, "bank reads follow the warp head");
 
       // no band row of the window may have been replaced before this read
@@ -316,6 +319,11 @@ module rhe_front_tb;
       s1_edge_due.push_back(1'b0);
       s1_mark_due.push_back(1'b0);
     end
+
+    // window selects of the point decided at this edge
+    decided_rows = select_rows;
+    decided_column = select_column;
+    decided_first = select_first;
   end
 
   always @(posedge clk) begin
