@@ -15,6 +15,8 @@ module burrow_rhe_tb;
   localparam logic [15:0] SYNC = 16'hA5C3;
   localparam int CORE_DELAY = 16;
   localparam int BAND_DELAY = 18;
+  localparam int ISSUE_DEPTH = 14;
+  localparam int ROW_BUFFERS = 8;
   localparam int BAND_ROW_BEATS = 24;
   localparam int PIXEL_ROW_BEATS = 20;
   localparam int STRIP_COLUMNS = 40;
@@ -132,6 +134,24 @@ module burrow_rhe_tb;
   int last_progress_edge = 0;
   int edge_limit = NEVER;
   int reset_count = 0;
+
+  // Ready samples kept for the flow-control rules
+  typedef struct packed {
+    int at;
+    int beat;
+    bit idle;
+  } ready_sample_t;
+
+  ready_sample_t luma_low [$];
+  ready_sample_t prev_low [$];
+  ready_sample_t luma_accept [$];
+  ready_sample_t prev_accept [$];
+  bit luma_idle = 1'b0;
+  bit prev_idle = 1'b0;
+  int issue_latest [EXPECT_LIMIT];
+  int issue_earliest [EXPECT_LIMIT];
+  int issue_known = 0;
+  int ready_count = 0;
 
   // Figures and failures
   int latency_min = NEVER;
@@ -452,6 +472,233 @@ module burrow_rhe_tb;
     return $urandom_range(160, 40);
   endfunction
 
+  // Points issued by edge t: at the latest T - 14, at the earliest
+  // max(C + 2, B + 4) and one edge after the point before
+  function automatic int issued_by(input int t, input bit earliest);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = issue_known;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if ((earliest ? issue_earliest[middle] : issue_latest[middle]) <= t)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // Frame of a point, or -1 past the last frame
+  function automatic int point_frame(input int index);
+    for (int f = 0; f < frame_total[phase]; f++)
+      if (index >= frame_first_point[phase][f]
+          && index < frame_first_point[phase][f] + frame_strips[phase][f] * frame_rows[phase][f] * STRIP_COLUMNS)
+        return f;
+    return -1;
+  endfunction
+
+  function automatic int rows_after_frames();
+    int last;
+    if (frame_total[phase] == 0)
+      return 0;
+    last = frame_total[phase] - 1;
+    return frame_first_row[phase][last] + frame_strips[phase][last] * frame_rows[phase][last];
+  endfunction
+
+  function automatic int start_edge(input int f);
+    int header;
+    header = frame_first_beat[phase][f] - 1;
+    return (header < luma_taken && header < LUMA_LIMIT) ? luma_edge[phase][header] : NEVER;
+  endfunction
+
+  // Retirement floor for the next point to issue, with its frame's START taken by edge t
+  function automatic int band_floor(input int index, input int t);
+    int f;
+    int local_index;
+    int strip;
+    int row;
+    int low_row;
+    f = point_frame(index);
+    if (f < 0)
+      return rows_after_frames();
+    if (start_edge(f) > t)
+      return frame_first_row[phase][f];
+    local_index = index - frame_first_point[phase][f];
+    strip = local_index / (frame_rows[phase][f] * STRIP_COLUMNS);
+    row = (local_index / STRIP_COLUMNS) % frame_rows[phase][f];
+    low_row = row + frame_offset[phase][f] - band_reach;
+    return frame_first_row[phase][f] + strip * frame_rows[phase][f] + ((low_row > 0) ? low_row : 0);
+  endfunction
+
+  // Last point that reads a grid row, counted from the phase's reset, or -1
+  function automatic int last_reader(input int grid_row);
+    int local_row;
+    int strip;
+    int row;
+    int rows;
+    for (int f = 0; f < frame_total[phase]; f++) begin
+      rows = frame_rows[phase][f];
+      local_row = grid_row - frame_first_row[phase][f];
+      if (local_row < 0 || local_row >= frame_strips[phase][f] * rows)
+        continue;
+      strip = local_row / rows;
+      row = local_row % rows + 2;
+      if (row > rows - 1)
+        row = rows - 1;
+      return frame_first_point[phase][f] + (strip * rows + row) * STRIP_COLUMNS + STRIP_COLUMNS - 1;
+    end
+    return -1;
+  endfunction
+
+  // Place a luma beat in its phase's stream: the grid row that the next pixel
+  // beat from it starts (-1 inside a row), whether it is a pixel beat, and the
+  // frame whose pixels it follows
+  task automatic luma_position(input int b, output int grid_row, output bit on_pixel, output int frame_before);
+    int local_beat;
+    int pixel_row;
+    grid_row = rows_after_frames();
+    on_pixel = 1'b0;
+    frame_before = -1;
+    for (int f = 0; f < frame_total[phase]; f++) begin
+      if (b < frame_first_beat[phase][f]) begin
+        grid_row = frame_first_row[phase][f];
+        return;
+      end
+      local_beat = b - frame_first_beat[phase][f];
+      if (local_beat < frame_strips[phase][f] * frame_rows[phase][f] * 2 * PIXEL_ROW_BEATS) begin
+        on_pixel = 1'b1;
+        frame_before = -1;
+        pixel_row = local_beat / PIXEL_ROW_BEATS;
+        if (pixel_row % 2 != 0 || local_beat % PIXEL_ROW_BEATS != 0)
+          grid_row = -1;
+        else
+          grid_row = frame_first_row[phase][f] + pixel_row / 2;
+        return;
+      end
+      frame_before = f;
+    end
+  endtask
+
+  task automatic report_ready(input string port, input string reason);
+    ready_count++;
+    if (ready_count <= REPORT_LIMIT)
+      fail($sformatf("phase %0d %s: %s", phase, port, reason));
+  endtask
+
+  // Hold the ready outputs to the flow-control rules: low only for a reason the
+  // rules give, and never high for a beat that they hold back. A ready that is
+  // low before edge X was loaded at X - 1, so it is judged with the points
+  // issued by X - 1; a beat taken at X is judged with those issued by X.
+  task automatic check_ready_rules(input bit by_reset);
+    int band_rows;
+    int previous;
+    int census_edge;
+    int band_edge;
+    int t;
+    int next;
+    int floor_row;
+    int grid_row;
+    int reader;
+    int frame_before;
+    bit on_pixel;
+    int row_count;
+    bit justified;
+    int first_count;
+
+    // Bound the issue edge of every listed point
+    band_rows = 5 * (2 * search_range + 2);
+    issue_known = expect_total[phase];
+    previous = -NEVER;
+    for (int i = 0; i < issue_known; i++) begin
+      issue_latest[i] = (i < results_taken) ? result_edge[phase][i] - ISSUE_DEPTH : NEVER;
+      census_edge = int'(expected[phase][i][63:32]);
+      band_edge = int'(expected[phase][i][31:0]);
+      if (previous == NEVER || census_edge >= luma_taken
+          || (expected[phase][i][31:0] != NO_INDEX && band_edge >= prev_taken)) begin
+        issue_earliest[i] = NEVER;
+      end else begin
+        t = luma_edge[phase][census_edge] + CORE_DELAY - ISSUE_DEPTH;
+        if (expected[phase][i][31:0] != NO_INDEX && prev_edge[phase][band_edge] + BAND_DELAY - ISSUE_DEPTH > t)
+          t = prev_edge[phase][band_edge] + BAND_DELAY - ISSUE_DEPTH;
+        if (previous + 1 > t)
+          t = previous + 1;
+        issue_earliest[i] = t;
+      end
+      previous = issue_earliest[i];
+    end
+    first_count = ready_count;
+
+    // prev_ready low: the judged beat starts a row past the retirement limit
+    foreach (prev_low[k]) begin
+      t = prev_low[k].at - 1;
+      floor_row = band_floor(issued_by(t, 1'b0), t);
+      justified = 1'b0;
+      for (int ahead = 0; ahead <= int'(prev_low[k].idle); ahead++)
+        if ((prev_low[k].beat + ahead) % BAND_ROW_BEATS == 0
+            && (prev_low[k].beat + ahead) / BAND_ROW_BEATS > floor_row + band_rows - 1)
+          justified = 1'b1;
+      if (!justified)
+        report_ready("prev_ready", $sformatf("low before edge %0d for beat %0d, which the retirement rule accepts (floor %0d)",
+                                              prev_low[k].at, prev_low[k].beat, floor_row));
+    end
+
+    // prev_ready high: a row start taken within the retirement limit
+    foreach (prev_accept[k]) begin
+      t = prev_accept[k].at;
+      next = issued_by(t, 1'b1);
+      if (next >= issue_known && by_reset)
+        continue;
+      floor_row = band_floor(next, t);
+      row_count = prev_accept[k].beat / BAND_ROW_BEATS;
+      if (row_count > floor_row + band_rows - 1)
+        report_ready("prev_ready", $sformatf("band row %0d taken at edge %0d, past the retirement limit %0d",
+                                              row_count, prev_accept[k].at, floor_row + band_rows - 1));
+    end
+
+    // luma_ready low: the next pixel beat would start a grid row whose buffer
+    // is still read, or the frame before has not yet returned its first point
+    foreach (luma_low[k]) begin
+      t = luma_low[k].at - 1;
+      next = issued_by(t, 1'b0);
+      justified = 1'b0;
+      for (int ahead = 0; ahead <= int'(luma_low[k].idle); ahead++) begin
+        luma_position(luma_low[k].beat + ahead, grid_row, on_pixel, frame_before);
+        if (grid_row >= ROW_BUFFERS) begin
+          reader = last_reader(grid_row - ROW_BUFFERS);
+          if (reader < 0 || reader >= next)
+            justified = 1'b1;
+        end
+        if (!on_pixel && frame_before >= 0
+            && (frame_first_point[phase][frame_before] >= results_taken
+                || result_edge[phase][frame_first_point[phase][frame_before]] > t))
+          justified = 1'b1;
+      end
+      if (!justified)
+        report_ready("luma_ready", $sformatf("low before edge %0d for beat %0d, which no flow-control rule holds",
+                                              luma_low[k].at, luma_low[k].beat));
+    end
+
+    // luma_ready high: a grid row started only over a buffer that no point still reads
+    foreach (luma_accept[k]) begin
+      t = luma_accept[k].at;
+      luma_position(luma_accept[k].beat, grid_row, on_pixel, frame_before);
+      if (!on_pixel || grid_row < ROW_BUFFERS)
+        continue;
+      next = issued_by(t, 1'b1);
+      if (next >= issue_known && by_reset)
+        continue;
+      reader = last_reader(grid_row - ROW_BUFFERS);
+      if (reader >= next)
+        report_ready("luma_ready", $sformatf("luma beat %0d taken at edge %0d starts grid row %0d over row %0d, which point %0d still reads",
+                                              luma_accept[k].beat, luma_accept[k].at, grid_row, grid_row - ROW_BUFFERS, reader));
+    end
+
+    $display("phase %0d flow control: %0d luma_ready and %0d prev_ready low samples, %0d rule failures",
+             phase, luma_low.size(), prev_low.size(), ready_count - first_count);
+  endtask
+
   // Start a new phase of the sources
   task automatic start_phase(input int p);
     phase = p;
@@ -467,6 +714,12 @@ module burrow_rhe_tb;
     drain_left = -1;
     sink_hold = 0;
     sink_stretch = 0;
+    luma_low.delete();
+    prev_low.delete();
+    luma_accept.delete();
+    prev_accept.delete();
+    luma_idle = 1'b0;
+    prev_idle = 1'b0;
     $display("edge %0d: phase %0d starts", edge_count, p);
   endtask
 
@@ -474,6 +727,7 @@ module burrow_rhe_tb;
     $display("edge %0d: phase %0d ends: %0d of %0d results, %0d of %0d luma beats, %0d of %0d prev beats",
              edge_count, phase, results_taken, expect_total[phase], luma_taken, luma_total[phase],
              prev_taken, prev_total[phase]);
+    check_ready_rules(by_reset);
     if (!by_reset) begin
       if (luma_taken != luma_total[phase])
         fail($sformatf("phase %0d: %0d of %0d luma beats were taken", phase, luma_taken, luma_total[phase]));
@@ -589,6 +843,20 @@ module burrow_rhe_tb;
 
     if (sources_on && res_ready !== 1'b1)
       exact_schedule = 1'b0;
+
+    // Keep the ready samples of the open ports for the flow-control rules
+    if (sources_on && rise_edge != NEVER && coming >= rise_edge + 4) begin
+      if (luma_ready === 1'b0)
+        luma_low.push_back('{coming, luma_taken, luma_idle});
+      else if (luma_fire)
+        luma_accept.push_back('{coming, luma_taken, 1'b0});
+      if (prev_ready === 1'b0)
+        prev_low.push_back('{coming, prev_taken, prev_idle});
+      else if (prev_fire && prev_taken % BAND_ROW_BEATS == 0)
+        prev_accept.push_back('{coming, prev_taken, 1'b0});
+    end
+    luma_idle = (luma_ready === 1'b1) && (luma_valid !== 1'b1);
+    prev_idle = (prev_ready === 1'b1) && (prev_valid !== 1'b1);
 
     // Record the transfers of the coming edge
     if (luma_fire) begin
