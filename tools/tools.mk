@@ -7,6 +7,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 # Layout: OpenROAD's Tcl, run to its end
 PNR = laypnr -no_splash -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
+# Hooks of the stages from the clock tree on, which take in the ones above
+PNR_HOOKS_BACK = tools/pnr_hooks_back.tcl
 
 # Equivalence of a layout's netlist with the RTL
 EQUIV = bash tools/equiv.sh
