@@ -43,12 +43,13 @@ scan-shift-broken: $(SCAN_NETLIST)
 	@echo "The scan check failed both broken copies, as it should"
 
 # Four-state reset check
-# run_fourstate(name, file list arguments)
+# run_fourstate(name, file list arguments, plusargs)
+# A netlist with scan flops is taken as stitched, so its scan_out is not held to a known value
 define run_fourstate
 	@mkdir -p $(CHECKS)/fourstate_$(1)
 	@python3 tests/fourstate/file_list.py $(2) $(CHECKS)/fourstate_$(1) --bench $(FOURSTATE_BENCH)
 	@echo "== four-state simulation: $(1)"
-	@$(call SIM4_RUN,$(CHECKS)/fourstate_$(1)/files.f,fourstate_tb) +case=$(FOURSTATE_CASE) +phase=1 \
+	@$(call SIM4_RUN,$(CHECKS)/fourstate_$(1)/files.f,fourstate_tb) +case=$(FOURSTATE_CASE) +phase=1 $(3) \
 	  > $(CHECKS)/fourstate_$(1)/sim.log 2>&1; \
 	  echo "exit $$?" >> $(CHECKS)/fourstate_$(1)/sim.log
 endef
@@ -68,7 +69,7 @@ fourstate-rtl:
 	@$(call fourstate_passed,rtl) || { echo "== four-state check of the RTL failed"; exit 1; }
 
 fourstate-netlist: $(FOURSTATE_NETLIST)
-	$(call run_fourstate,netlist,$(FOURSTATE_NETLIST))
+	$(call run_fourstate,netlist,$(FOURSTATE_NETLIST),$(if $(shell grep -l -m1 SDFH $(FOURSTATE_NETLIST) 2>/dev/null),+stitched))
 	@grep -v '^edge [0-9]*: [0-9]* luma' $(CHECKS)/fourstate_netlist/sim.log | grep -e '^edge' -e '^  ' -e 'results compared' -e '^FOURSTATE' || true
 	@$(call fourstate_passed,netlist) || { echo "== four-state check of $(FOURSTATE_NETLIST) failed"; exit 1; }
 

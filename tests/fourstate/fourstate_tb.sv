@@ -64,6 +64,7 @@ module fourstate_tb;
   int errors;
   int x_checks;
   bit checking;
+  bit stitched;
 
   // Count each kind of error, with its first and last edge, and print the
   // first few of each kind
@@ -108,7 +109,10 @@ module fourstate_tb;
         report(PREV_X, $sformatf("prev_ready is %b", prev_ready));
       if ($isunknown(res_valid))
         report(VALID_X, $sformatf("res_valid is %b", res_valid));
-      if ($isunknown(scan_out))
+      // Check scan_out only where the RTL drives it. In a stitched netlist it is
+      // the last register of a chain, a datapath register without reset, so it
+      // is unknown in functional mode until traffic reaches it, which is normal.
+      if (!stitched && $isunknown(scan_out))
         report(SCAN_X, $sformatf("scan_out is %b", scan_out));
       if (res_valid === 1'b1 && $isunknown(res_data))
         report(DATA_X, $sformatf("res_data is %h while res_valid is high", res_data));
@@ -184,6 +188,7 @@ module fourstate_tb;
 
   initial begin
     // Read the case
+    stitched = $test$plusargs("stitched");
     if (!$value$plusargs("case=%s", case_dir))
       case_dir = "tests/cases/reset";
     if (!$value$plusargs("phase=%d", phase))
