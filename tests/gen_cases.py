@@ -549,6 +549,32 @@ def case_extremes():
     return 3, [build_phase(808, 3, plans)]
 
 
+def epipole_filler(count):
+    """EPIPOLE packets that the frame's own configuration overwrites, to hold its START back."""
+    beats = []
+    for index in range(count):
+        beats += packet(rm.TYPE_EPIPOLE, [(0x3000 + 16 * index) | (0xF000 << 16)])
+    return beats
+
+
+def case_backpressure():
+    # Frames alternate: a frame whose START follows a long pause, so that it begins
+    # with an idle pipeline, then a frame whose START arrives while the one before
+    # still issues its last points, with a new geometry each time
+    late_geometry = [(2, 8, 12), (2, 10, 0), (1, 8, 0), (2, 8, -4), (2, 8, 0)]
+    plans = []
+    for f in range(11):
+        strips, rows, offset = (2, 8, 0) if f % 2 == 1 or f == 0 else late_geometry[f // 2 - 1]
+        filler = 0 if f == 0 else (80 if f % 2 == 1 else 30)
+        plans.append(Plan(
+            strips=strips, rows=rows, band_offset=offset,
+            homography=homography(scale=0.98 - 0.002 * f, shift_x=0.1 * f, shift_y=-0.3, centre=(40.0, -24.0)),
+            ex=640, ey=-384, kscale=7000, hscale=4000,
+            objects=[(8 + 2 * f, 2, 20 + 2 * f, 6, 2), (50, 3, 62, 7, -1.5)],
+            before=epipole_filler(filler)))
+    return 3, [build_phase(1111, 3, plans)]
+
+
 def case_h2_workload():
     return 2, [build_phase(909, 2, workload_plans(2, frames=3))]
 
@@ -566,6 +592,7 @@ CASES = [
     ("out_of_band", case_out_of_band, "Warps that leave the band, the band window and the valid denominator."),
     ("packet_errors", case_packet_errors, "Bad sync, unknown type, wrong length and GEOMETRY range errors."),
     ("extremes", case_extremes, "Arithmetic limits of the warp, search, filter and height."),
+    ("backpressure", case_backpressure, "Frames whose START arrives late, alternately after a pause and while the frame before still issues, for res_ready stalls at frame ends."),
     ("h2_workload", case_h2_workload, "Workload for a search half-range of 2."),
     ("h4_workload", case_h4_workload, "Workload for a search half-range of 4."),
 ]
