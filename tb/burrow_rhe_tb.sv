@@ -29,6 +29,9 @@ module burrow_rhe_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
   localparam int PROGRESS_STEP = 2000;
+  localparam int FRAME_STALL_LEAD = 27;
+  localparam int FRAME_STALL_CYCLES = 200;
+  localparam int LONG_STALL_CYCLES = 900;
   localparam int NEVER = 32'h3FFF_FFFF;
 
   // Ports of the design
@@ -113,6 +116,7 @@ module burrow_rhe_tb;
   int prev_gap = 0;
   int sink_hold = 0;
   int sink_stretch = 0;
+  int frame_stall_edge = NEVER;
   int results_taken = 0;
   int last_result_edge = 0;
   bit exact_schedule = 1'b1;
@@ -714,6 +718,7 @@ module burrow_rhe_tb;
     drain_left = -1;
     sink_hold = 0;
     sink_stretch = 0;
+    frame_stall_edge = NEVER;
     luma_low.delete();
     prev_low.delete();
     luma_accept.delete();
@@ -899,6 +904,12 @@ module burrow_rhe_tb;
         drain_left = DRAIN_CYCLES;
     end
 
+    // Plan a res_ready stall before each even frame, a few results earlier each time
+    if (result_fire && sink_backpressure)
+      for (int f = 2; f < frame_total[phase]; f += 2)
+        if (frame_first_point[phase][f] - results_taken == FRAME_STALL_LEAD + f / 2 - 1)
+          frame_stall_edge = edge_count + 1;
+
     // Release the pin after the hold, switch the sources once the ports are closed
     if (!core_rst_n && edge_count == fall_edge + RESET_HOLD - 1) begin
       core_rst_n = 1'b1;
@@ -984,13 +995,15 @@ module burrow_rhe_tb;
     end else if (!core_rst_n || edge_count + 1 <= rise_edge + 4) begin
       res_ready = 1'b1;
     end else begin
-      if (sink_hold == 0 && sink_backpressure && sink_stretch < 3) begin
-        threshold = (sink_stretch + 1) * expect_total[phase] / 4;
-        if (results_taken >= threshold) begin
-          sink_hold = 300 * (sink_stretch + 1);
-          sink_stretch++;
-          $display("edge %0d: res_ready low for %0d cycles", edge_count, sink_hold);
-        end
+      if (sink_backpressure && edge_count == frame_stall_edge) begin
+        sink_hold = FRAME_STALL_CYCLES;
+        $display("edge %0d: res_ready low for %0d cycles at a frame's end", edge_count, sink_hold);
+      end
+      if (sink_hold == 0 && sink_backpressure && sink_stretch == 0 && frame_total[phase] > 0
+          && results_taken >= frame_first_point[phase][frame_total[phase] - 1] + STRIP_COLUMNS * 8) begin
+        sink_hold = LONG_STALL_CYCLES;
+        sink_stretch++;
+        $display("edge %0d: res_ready low for %0d cycles", edge_count, sink_hold);
       end
       if (sink_hold == 0 && sink_stalls) begin
         threshold = (sink_stretch + 1) * expect_total[phase] / 4;
@@ -1079,11 +1092,12 @@ module burrow_rhe_tb;
         sink_stalls = (seed % 2 == 0);
       end
       "backpressure": begin
-        case_name = "workload";
         sink_backpressure = 1'b1;
       end
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("case=%s", case_name))
+      $display("case %s replaces the run's own", case_name);
     $display("test %s: case %s, seed %0d, period %0d ps, source gaps %0d, res_ready stalls %0d, backpressure %0d",
              test_name, case_name, seed, period_ps, source_gaps, sink_stalls, sink_backpressure);
 
