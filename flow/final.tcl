@@ -1,0 +1,58 @@
+# Final database and hand-off views
+
+source [file dirname [info script]]/back.tcl
+
+switch $::env(FLOW_STEP) {
+  final {
+    load_back_stage 5_3_eco
+    read_spef $results/5_3_eco.spef
+    report_back_stage 6_final
+    flow_hook final
+
+    # Database, DEF and netlist without the fill
+    save_stage 6_final
+    write_verilog -remove_cells $fill_cells $results/6_final.v
+
+    # One set of extraction rules serves every corner, so one SPEF does too
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results/6_final.spef
+  }
+  views {
+    # Time the block at one corner alone, so that no view takes another
+    # corner's delays, and from constraints without the port drivers, which
+    # the parent design supplies
+    set corner $::env(FLOW_VIEW_CORNER)
+    set scene [string tolower $corner]
+    if { $corner ne "SS" } {
+      foreach lib [corner_libs $corner] {
+        read_liberty $lib
+      }
+    }
+    define_scene $scene -liberty [corner_libs $corner]
+
+    set view_sdc_dir $results/views/constraints
+    file delete -force $view_sdc_dir
+    file mkdir $view_sdc_dir
+    foreach file [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      set text [regsub -all -line {^\s*set_driving_cell.*$} $text {}]
+      set channel [open $view_sdc_dir/[file tail $file] w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    set ::env(FLOW_SDC) $view_sdc_dir/[file tail $::env(FLOW_SDC)]
+
+    set ::clock_tree_built 1
+    load_stage 6_final
+    set_propagated_clock [all_clocks]
+    read_spef $results/6_final.spef
+
+    write_timing_model -scene $scene -library_name $::env(FLOW_TOP)_$corner \
+      -cell_name $::env(FLOW_TOP) $results/views/$::env(FLOW_TOP)_$corner.lib
+    if { $corner eq "SS" } {
+      write_abstract_lef $results/views/$::env(FLOW_TOP).lef
+    }
+  }
+}
