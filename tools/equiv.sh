@@ -28,6 +28,16 @@ gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" --blackbox "$EQUIV_MACRO" \
   --remove-port "$EQUIV_REMOVE_PORT" --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 || { tail "$work/ref.log"; exit 1; }
 
+# Values that the RTL leaves open (x, undriven nets, full_case) may take any
+# value in the netlist; the check then lets them pass, and says so.
+golden_x=free
+open_values='^(x|undriven|full_case|parallel_case) '
+if grep -qE "$open_values" "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "The RTL leaves these values open, so the netlist may hold any value there:"
+  grep -E "$open_values" "$work/in/findings.txt" | sort | uniq -c | sort -rn | head -20
+fi
+
 echo "Copying $1 without $EQUIV_REMOVE_PORT"
 python3 "$root/tools/equiv_ports.py" "$netlist" "$work/in/net.v" "$EQUIV_REMOVE_PORT"
 cp -r "$root/$EQUIV_HINTS" "$work/in/hints"
@@ -42,9 +52,11 @@ verilog_design2_top: $EQUIV_TOP
 liberty_files: [${liberty%, }]
 ignored_cells: [$EQUIV_IGNORED]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['$EQUIV_CLOCK']
+reset: {${EQUIV_RESET//=/: }}
+reset_cycles: $EQUIV_RESET_CYCLES
 constants: {${EQUIV_CONSTANTS//=/: }}
 hints: ['in/hints']
 budget_wall_s: $EQUIV_BUDGET

@@ -16,6 +16,7 @@ set_tie_cells -per_port -high $tie_high -low $tie_low
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs $::env(SYNTH_RESET)
 
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
