@@ -23,14 +23,35 @@ proc output_net { inst pin } {
   return $net
 }
 
+# Find the flops whose D input comes straight from an asynchronous port
+proc first_stages {} {
+  global async_ports
+  set block [ord::get_db_block]
+  set stages {}
+  foreach port $async_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" } {
+        lappend stages [$iterm getInst]
+      }
+    }
+  }
+  return $stages
+}
+
 proc swap_scan_flops {} {
   global scan_enable_port
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable [port_net $scan_enable_port]
   set count 0
+  set starters [first_stages]
   foreach inst [$block getInsts] {
     if { ![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size suffix] } {
+      continue
+    }
+    if { $inst in $starters } {
+      puts "Keeping [$inst getName] out of the chains"
       continue
     }
     set twin [$db findMaster SDFHx${size}_$suffix]
@@ -51,22 +72,6 @@ proc swap_scan_flops {} {
   }
   global_connect
   puts "Swapped $count flops for scan flops"
-}
-
-# Find the flops whose D input comes straight from an asynchronous port
-proc first_stages {} {
-  global async_ports
-  set block [ord::get_db_block]
-  set stages {}
-  foreach port $async_ports {
-    set net [[$block findBTerm $port] getNet]
-    foreach iterm [$net getITerms] {
-      if { [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" } {
-        lappend stages [$iterm getInst]
-      }
-    }
-  }
-  return $stages
 }
 
 # Remove a net that only a tie cell drives now
@@ -99,7 +104,6 @@ proc stitch_scan_chains {} {
   }
   set flops [lsort -real -index 0 $flops]
   set total [llength $flops]
-  set starters [first_stages]
 
   # Cut them into slices of equal count, one chain each
   for { set chain 0 } { $chain < $scan_chains } { incr chain } {
@@ -112,12 +116,6 @@ proc stitch_scan_chains {} {
     set order [concat [lsort -real -index 1 [lrange $slice 0 [expr {$half - 1}]]] \
       [lsort -real -decreasing -index 1 [lrange $slice $half end]]]
     set insts [lmap entry $order { lindex $entry 2 }]
-    foreach starter $starters {
-      set index [lsearch -exact $insts $starter]
-      if { $index > 0 } {
-        set insts [linsert [lreplace $insts $index $index] 0 $starter]
-      }
-    }
 
     # Join scan input, flops and scan output
     set source [port_net "$scan_in_port\[$chain\]"]

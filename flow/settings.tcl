@@ -100,7 +100,9 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_pattern {^SDFHx\d_ASAP7_75t_\w+$}
-# Synchroniser first stages, found by their D input, open a chain and never end one
+# Synchroniser first stages, found by their D input, stay plain flops outside
+# the chains: a chain would give their output a second reader, which the
+# crossing rules of sign-off and of the equivalence check refuse.
 set async_ports {core_rst_n}
 
 # Placement

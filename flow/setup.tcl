@@ -31,8 +31,9 @@ proc read_constraints {} {
 }
 
 proc load_stage { name } {
-  global results
+  global results signal_layers
   read_db $results/$name.odb
+  set_routing_layers -signal $signal_layers
   read_constraints
 }
 
