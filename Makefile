@@ -52,8 +52,8 @@ $(BUILD):
 # each stamp holds the checksums of the inputs and is rewritten only when they differ.
 define write_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Run one layout stage and keep its log
@@ -78,7 +78,7 @@ $(NETLIST): $(STAMPS)/synth
 	@rm -rf $(FLOW)/synth/stages
 	@echo "== synthesis"
 	@start=$$(date +%s); \
-	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$@ \
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_RESET=core_rst_n SYNTH_OUT=$@ \
 	SYNTH_STAGES=$(FLOW)/synth/stages SYNTH_REPORTS=$(REPORTS)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
 	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
 	echo "== synthesis done in $$(( $$(date +%s) - start )) s"
@@ -165,7 +165,8 @@ $(FLOW)/equiv/passed: $(STAMPS)/equiv
 	@start=$$(date +%s); \
 	EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(BANK_LIB)" \
 	EQUIV_MACRO=fakeregfile_128x64 EQUIV_REMOVE_PORT=scan_out EQUIV_IGNORED=TAPCELL_ASAP7_75t_L \
-	EQUIV_CLOCK=core_clk EQUIV_CONSTANTS=scan_en=0 EQUIV_HINTS=$(FLOW)/synth/stages \
+	EQUIV_CLOCK=core_clk EQUIV_RESET=core_rst_n=0 EQUIV_RESET_CYCLES=4 EQUIV_CONSTANTS=scan_en=0 \
+	EQUIV_HINTS=$(FLOW)/synth/stages \
 	EQUIV_BUDGET=3600 EQUIV_THREADS=$(PNR_THREADS) \
 	$(EQUIV) $(FLOW)/3_5_detail.v $(FLOW)/equiv || { echo "== equivalence check failed"; exit 1; }; \
 	echo "== equivalence check done in $$(( $$(date +%s) - start )) s"

@@ -328,7 +328,6 @@ def check_chains(design, settings, report):
     lengths = []
     problems = []
     members = defaultdict(int)
-    last_flops = []
     for chain in range(count):
         port = f"{settings['scan_in_port']}[{chain}]"
         end_port = f"{settings['scan_out_port']}[{chain}]"
@@ -353,7 +352,6 @@ def check_chains(design, settings, report):
         if last is None:
             problems.append(f"chain {chain} does not reach {end_port}")
         lengths.append(length)
-        last_flops.append(last)
 
     flops = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
     missing = [name for name in flops if members[name] != 1]
@@ -368,12 +366,11 @@ def check_chains(design, settings, report):
     else:
         report.check("chain balance", False, "a chain is empty")
 
-    # A chain must not end on the first stage of a synchroniser
+    # The first stages of the synchronisers stay outside every chain
     firsts = set()
     for port in settings["async_ports"].split():
-        net = port_nets.get(port)
         seen = set()
-        pending = [net]
+        pending = [port_nets.get(port)]
         while pending:
             current = pending.pop()
             for inst, pin in loads.get(current, []):
@@ -384,9 +381,9 @@ def check_chains(design, settings, report):
                 elif components[inst][0].startswith(PASSING) and pin == "A" and inst not in seen:
                     seen.add(inst)
                     pending.append(outputs.get((inst, "Y")))
-    enders = [name for name in last_flops if name in firsts]
-    report.check("chain ends", not enders and bool(firsts),
-                 f"{len(firsts)} synchroniser first stages, {len(enders)} at the end of a chain")
+    chained = [name for name in firsts if members[name] or components[name][0].startswith("SDFH")]
+    report.check("synchroniser first stages", bool(firsts) and not chained,
+                 f"{len(firsts)} found, {len(chained)} of them scan flops or in a chain")
 
 
 if __name__ == "__main__":
