@@ -2,6 +2,13 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# Free the SLVT cells for repair, leaving the other bars in place
+proc allow_slvt {} {
+  global dont_use slvt_cells
+  unset_dont_use $slvt_cells
+  set_dont_use $dont_use
+}
+
 # Swap the SLVT cells with the most slack for their LVT twins until at most
 # the given share of the cells is SLVT
 proc limit_slvt_share { target } {
@@ -59,7 +66,7 @@ switch $::env(FLOW_STEP) {
     # Repair slew, load and fanout, the scan enable too, with SLVT cells at hand
     # The functional constraints hold scan_en at 0, which would leave its net unbuffered.
     unset_case_analysis [get_ports $scan_enable_port]
-    unset_dont_use $slvt_cells
+    allow_slvt
     repair_design
     read_constraints
 
@@ -68,7 +75,7 @@ switch $::env(FLOW_STEP) {
   }
   timing {
     load_stage 3_3_repair
-    unset_dont_use $slvt_cells
+    allow_slvt
 
     # Place again by timing, from the present places so that the chains stay short
     global_placement -timing_driven -incremental -density $place_density
