@@ -1,0 +1,115 @@
+# Clock tree, routing, ECO, final views and GDS
+
+BACK := $(BUILD)/route
+BACK_LOGS := $(BACK)/logs
+BACK_STAMPS := $(BACK)/stamps
+BACK_REPORTS := $(BACK)/reports
+BACK_SETTINGS := flow/settings_back.tcl flow/back.tcl
+BACK_COMMON := $(FLOW_COMMON) $(BACK_SETTINGS) $(PNR_HOOKS_BACK)
+ROUTED_PICTURE := doc/layout_routed.png
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# Sign-off reads the final layout at these paths
+FINAL_DEF := $(FLOW)/6_final.def
+FINAL_GDS := $(FLOW)/6_final.gds
+
+.PHONY: cts route global-route eco final gds views picture-routed
+
+# Run one back-end stage in the back-end folder and keep its log
+# run_back_stage(script, stage, step)
+define run_back_stage
+	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
+	@echo "== $(2)"
+	@start=$$(date +%s); \
+	FLOW_RESULTS=$(BACK) FLOW_REPORTS=$(BACK_REPORTS) FLOW_HOOKS=$(PNR_HOOKS_BACK) FLOW_STEP=$(3) \
+	  $(PNR) $(1) > $(BACK_LOGS)/$(2).log 2>&1 || { tail -40 $(BACK_LOGS)/$(2).log; echo "== $(2) failed"; exit 1; }; \
+	python3 scripts/check_log.py $(BACK_LOGS)/$(2).log || exit 1; \
+	echo "== $(2) done in $$(( $$(date +%s) - start )) s"
+	@if [ -f $(BACK_REPORTS)/$(2).summary ]; then cat $(BACK_REPORTS)/$(2).summary; fi
+endef
+
+# Placed design, copied so that the front stages can be rebuilt meanwhile
+$(BACK)/3_5_detail.odb: $(FLOW)/3_5_detail.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/3_5_detail.odb $(FLOW)/3_5_detail.def $(@D)/
+
+# Clock tree, repair at both corners, detailed placement
+cts: $(BACK)/4_1_cts.odb
+
+$(BACK_STAMPS)/4_1_cts: $(BACK)/3_5_detail.odb flow/cts.tcl $(BACK_COMMON) FORCE
+	$(write_stamp)
+
+$(BACK)/4_1_cts.odb: $(BACK_STAMPS)/4_1_cts
+	$(call run_back_stage,flow/cts.tcl,4_1_cts,cts)
+
+# Global route and the repair of what it costs
+global-route: $(BACK)/5_1_global.odb
+
+$(BACK_STAMPS)/5_1_global: $(BACK)/4_1_cts.odb flow/route.tcl $(BACK_COMMON) FORCE
+	$(write_stamp)
+
+$(BACK)/5_1_global.odb: $(BACK_STAMPS)/5_1_global
+	$(call run_back_stage,flow/route.tcl,5_1_global,global)
+
+# Fill and detailed route
+route: $(BACK)/5_2_route.odb
+
+$(BACK_STAMPS)/5_2_route: $(BACK)/5_1_global.odb flow/route.tcl $(BACK_COMMON) FORCE
+	$(write_stamp)
+
+$(BACK)/5_2_route.odb: $(BACK_STAMPS)/5_2_route
+	$(call run_back_stage,flow/route.tcl,5_2_route,detail)
+
+# Last repairs on the routed design
+eco: $(BACK)/5_3_eco.odb
+
+$(BACK_STAMPS)/5_3_eco: $(BACK)/5_2_route.odb flow/eco.tcl $(BACK_COMMON) FORCE
+	$(write_stamp)
+
+$(BACK)/5_3_eco.odb: $(BACK_STAMPS)/5_3_eco
+	$(call run_back_stage,flow/eco.tcl,5_3_eco,eco)
+
+# Final database, netlist and parasitics, and the DEF where sign-off reads it
+final: $(FINAL_DEF)
+
+$(BACK_STAMPS)/6_final: $(BACK)/5_3_eco.odb flow/final.tcl $(BACK_COMMON) FORCE
+	$(write_stamp)
+
+$(BACK)/6_final.odb: $(BACK_STAMPS)/6_final
+	$(call run_back_stage,flow/final.tcl,6_final,final)
+
+$(FINAL_DEF): $(BACK)/6_final.odb
+	cp $(BACK)/6_final.def $@
+
+# Abstract and timing views, one session a corner
+VIEW_CORNERS := SS TT FF
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BACK)/views/$(TOP)_$(corner).lib)
+views: $(VIEWS)
+
+$(BACK)/views/$(TOP)_%.lib: export FLOW_VIEW_CORNER = $*
+$(BACK)/views/$(TOP)_%.lib: $(BACK)/6_final.odb flow/final.tcl
+	$(call run_back_stage,flow/final.tcl,6_views_$*,views)
+
+# GDS of the final DEF with the kit's cells, the banks as black boxes
+gds: $(FINAL_GDS)
+
+$(BACK_STAMPS)/6_gds: $(FINAL_DEF) scripts/gds_merge.py FORCE
+	$(write_stamp)
+
+$(FINAL_GDS): $(BACK_STAMPS)/6_gds
+	@mkdir -p $(BACK_LOGS)
+	@echo "== GDS"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --platform $(PLATFORM_DIR) --def $(FINAL_DEF) \
+	  --top $(TOP) --black-box fakeregfile_128x64 --out $@ > $(BACK_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(BACK_LOGS)/6_gds.log; echo "== GDS failed"; exit 1; }
+	@tail -3 $(BACK_LOGS)/6_gds.log
+
+# Picture of the routed design, made smaller by palette reduction
+picture-routed: $(FINAL_DEF)
+	@mkdir -p $(BACK_LOGS)
+	@echo "== routed layout picture"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=1000 \
+	PICTURE_FILE=$(BACK)/layout_routed.png openroad -no_splash -exit scripts/layout_picture.tcl \
+	  > $(BACK_LOGS)/picture.log 2>&1 || { tail $(BACK_LOGS)/picture.log; exit 1; }
+	pngquant --quality 40-80 --speed 1 --force --output $(ROUTED_PICTURE) $(BACK)/layout_routed.png
+	@ls -l $(ROUTED_PICTURE)
