@@ -14,8 +14,9 @@ if missing:
 kept = ",\n    ".join(name for name in names if name not in ports)
 text = text[: header.start(1)] + kept + text[header.end(1) :]
 for port in ports:
-    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^]]*\]\s*)?{re.escape(port)}\s*;)",
-                          r"\1wire\2", text, count=1, flags=re.M)
+    declared = re.search(rf"^\s*wire(\s+\[[^]]*\])?\s+{re.escape(port)}\s*;", text, re.M)
+    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^]]*\]\s*)?{re.escape(port)}\s*;)\n",
+                          "" if declared else r"\1wire\2\n", text, count=1, flags=re.M)
     if count != 1:
         sys.exit(f"{source}: no output declaration of {port}")
 open(target, "w").write(text)

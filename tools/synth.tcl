@@ -18,10 +18,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESET)
 
-read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_SOURCES)
+# Give values that the RTL leaves open at reading, so that the word-level
+# reference below has none
+read_rtl -top $top -ignore_assertions -undefined fixed {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $::env(SYNTH_STAGES)
+# Keep the inner stages and the design as read, in word-level cells with the
+# netlist's flop names, for the equivalence check
+synthesize -stages $::env(SYNTH_STAGES) -words $::env(SYNTH_WORDS)
 
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt

@@ -12,7 +12,7 @@ PNR_HOOKS_BACK = tools/pnr_hooks_back.tcl
 
 # Equivalence of a layout's netlist with the RTL
 EQUIV = bash tools/equiv.sh
-EQUIV_SCRIPT = tools/equiv.sh
+EQUIV_SCRIPT = tools/equiv.sh tools/equiv_ports.py
 
 # Four-state simulation: compiles and runs at once, exits non-zero on an error or a failed assertion.
 # Call as $(call SIM4_RUN,FILE_LIST,TOP); cell timing is left out, since the
