@@ -39,7 +39,7 @@ export FLOW_SDC = $(FUNC_SDC)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan pdn scan place equiv early check-floorplan \
+.PHONY: all synth floorplan pdn scan place equiv equiv-rtl early check-floorplan \
   check-floorplan-broken picture ci signoff-quick clean-flow FORCE
 all: place
 
@@ -79,7 +79,8 @@ $(NETLIST): $(STAMPS)/synth
 	@echo "== synthesis"
 	@start=$$(date +%s); \
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_RESET=core_rst_n SYNTH_OUT=$@ \
-	SYNTH_STAGES=$(FLOW)/synth/stages SYNTH_REPORTS=$(REPORTS)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_STAGES=$(FLOW)/synth/stages SYNTH_WORDS=$(FLOW)/synth/words.v \
+	SYNTH_REPORTS=$(REPORTS)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
 	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
 	echo "== synthesis done in $$(( $$(date +%s) - start )) s"
 	@python3 scripts/cell_report.py $@
@@ -154,22 +155,27 @@ SLOW_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# Two references: the RTL as synthesis reads it, in word-level cells with the
+# flops named as in the netlist, which proves register by register; and the RTL
+# read on its own, which leaves the pairing of registers to the checker.
+EQUIV_SETTINGS = EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(BANK_LIB)" \
+  EQUIV_MACRO=fakeregfile_128x64 EQUIV_REMOVE_PORT=scan_out EQUIV_IGNORED=TAPCELL_ASAP7_75t_L \
+  EQUIV_CLOCK=core_clk EQUIV_RESET=core_rst_n=0 EQUIV_RESET_CYCLES=4 EQUIV_CONSTANTS=scan_en=0 \
+  EQUIV_WORDS=$(FLOW)/synth/words.v EQUIV_HINTS=$(FLOW)/synth/stages EQUIV_THREADS=$(PNR_THREADS)
+
 equiv: $(FLOW)/equiv/passed
+equiv-rtl: $(FLOW)/equiv_rtl/passed
 
 $(STAMPS)/equiv: $(FLOW)/3_5_detail.odb $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
 	$(write_stamp)
 
-$(FLOW)/equiv/passed: $(STAMPS)/equiv
-	@echo "== equivalence check"
+$(FLOW)/equiv/passed $(FLOW)/equiv_rtl/passed: $(FLOW)/%/passed: $(STAMPS)/equiv
+	@echo "== equivalence check ($*)"
 	@rm -f $@
 	@start=$$(date +%s); \
-	EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(BANK_LIB)" \
-	EQUIV_MACRO=fakeregfile_128x64 EQUIV_REMOVE_PORT=scan_out EQUIV_IGNORED=TAPCELL_ASAP7_75t_L \
-	EQUIV_CLOCK=core_clk EQUIV_RESET=core_rst_n=0 EQUIV_RESET_CYCLES=4 EQUIV_CONSTANTS=scan_en=0 \
-	EQUIV_HINTS=$(FLOW)/synth/stages \
-	EQUIV_BUDGET=3600 EQUIV_THREADS=$(PNR_THREADS) \
-	$(EQUIV) $(FLOW)/3_5_detail.v $(FLOW)/equiv || { echo "== equivalence check failed"; exit 1; }; \
-	echo "== equivalence check done in $$(( $$(date +%s) - start )) s"
+	$(EQUIV_SETTINGS) EQUIV_REFERENCE=$(if $(filter equiv,$*),words,rtl) EQUIV_BUDGET=$(if $(filter equiv,$*),900,3600) \
+	$(EQUIV) $(FLOW)/3_5_detail.v $(FLOW)/$* || { echo "== equivalence check ($*) failed"; exit 1; }; \
+	echo "== equivalence check ($*) done in $$(( $$(date +%s) - start )) s"
 	@touch $@
 
 # Floorplan and scan targets of the placed design
