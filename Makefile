@@ -236,3 +236,6 @@ FORCE:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Stages and checks kept in their own files
+include $(sort $(wildcard mk/*.mk))
