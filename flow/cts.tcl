@@ -12,6 +12,7 @@ load_back_stage 3_5_detail 0
 set block [ord::get_db_block]
 set db [ord::get_db]
 set bank_clocks {}
+set bank_gates {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $bank_master } {
     continue
@@ -25,6 +26,7 @@ foreach inst [$block getInsts] {
     set driver [[$net getFirstOutput] getInst]
     if { [string match ICG* [[$driver getMaster] getName]] } {
       $driver swapMaster [$db findMaster $bank_gate_cell]
+      lappend bank_gates $driver
     }
     lappend bank_clocks $iterm $net
     $iterm disconnect
@@ -43,6 +45,34 @@ foreach { iterm net } $bank_clocks {
   $iterm connect $net
 }
 
+# Clock the banks' gates from higher up the tree
+# The gate and the bank's clock pin behind it take about 60 ps at SS, so a
+# bank behind a leaf of the tree sees its edge well after the registers, and
+# every bank input then needs several hold cells. Moving each gate's clock
+# pin up the tree brings the bank's edge back among the registers'.
+proc lift_clock_pin { iterm levels } {
+  for { set level 0 } { $level < $levels } { incr level } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $level
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    if { [$net getITermCount] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  return $levels
+}
+foreach gate $bank_gates {
+  set lifted [lift_clock_pin [$gate findITerm CLK] $bank_gate_lift]
+  puts "Clocked [$gate getName] $lifted levels up the tree"
+}
+
 # Time the ports against the tree from here on
 read_constraints_behind_tree
 estimate_parasitics -placement
@@ -57,6 +87,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization $repair_utilization
 

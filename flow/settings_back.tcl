@@ -19,6 +19,7 @@ set cts_sink_cluster_size 24
 set cts_sink_cluster_diameter 40
 set bank_clock_pins {rclk wclk}
 set bank_gate_cell ICGx4_ASAP7_75t_L
+set bank_gate_lift 2
 
 # Repair after the tree
 # The banks need 50 ps of hold on every input, which hold repair meets
@@ -27,6 +28,10 @@ set bank_gate_cell ICGx4_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 3
 set hold_buffer_percent 30
+# Hold repair may use the kit's delay cells, which the earlier stages bar
+# with the other small cells. One of them holds as much as several buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_utilization 75
 
 # Global route
