@@ -51,6 +51,11 @@ set placed_area [expr {($cell_area + $scan_area) * $cell_growth}]
 set core_area [expr {($placed_area + $bank_area) / ($target_utilization / 100.0)}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_height_step]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+if { [llength $frozen_core] == 2 } {
+  lassign $frozen_core core_width core_height
+  puts [format "Core frozen at %.3f x %.3f um, against %.0f um2 sized from the netlist" \
+    $core_width $core_height $core_area]
+}
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_margin_x [snap [expr {($aspect_ratio * $die_height - $core_width) / 2}] $core_margin_x_step]
 if { $core_margin_x < $core_margin_x_least } {
