@@ -27,6 +27,7 @@ module rhe_census (
 
   // Pair sums of the even pixel row, two per beat
   logic [PAIRS-1:0][1:0][8:0] pair_sum;
+  logic [31:0][1:0][8:0] pair_sum_padded;
   logic [1:0][8:0] beat_sum;
   logic [4:0] next_beat;
   logic [1:0][8:0] next_sum;
@@ -36,6 +37,7 @@ module rhe_census (
 
   // Grid rows, one buffer per grid row modulo 8
   logic [BUFFERS-1:0][COLUMNS-1:0][7:0] grid;
+  logic [BUFFERS-1:0][63:0][7:0] grid_padded;
 
   // Window rows dy = -2 to 2, columns dx = -2 to 2
   logic [BUFFERS-1:0][7:0] buffer_column;
@@ -77,7 +79,11 @@ module rhe_census (
   // Fetch the even row's pair sums for the beat after this one, with the
   // rounding term added, so that an odd beat's average needs one adder
   assign next_beat = (pixel_beat == 5'(PAIRS - 1)) ? 5'd0 : pixel_beat + 5'd1;
-  assign next_sum = pair_sum[next_beat];
+  // Pad the sums to the index range with zeros. The index never passes the
+  // last pair, but a read past the end would otherwise have no defined value,
+  // which the equivalence proof against the RTL cannot pair.
+  assign pair_sum_padded = {{((32 - PAIRS) * 18){1'b0}}, pair_sum};
+  assign next_sum = pair_sum_padded[next_beat];
 
   always_ff @(posedge clk) begin
     if (pixel_valid) begin
@@ -113,7 +119,9 @@ module rhe_census (
       assign grid[buffer][2 * pair + 1 -: 2] = values;
     end
 
-    assign buffer_column[buffer] = grid[buffer][window_column[buffer]];
+    // Pad the row to the index range with zeros, as for the pair sums
+    assign grid_padded[buffer] = {{((64 - COLUMNS) * 8){1'b0}}, grid[buffer]};
+    assign buffer_column[buffer] = grid_padded[buffer][window_column[buffer]];
   end
 
   // Register the selects of the decided point, with a copy of the column
