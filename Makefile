@@ -205,8 +205,8 @@ early: $(FLOW)/3_5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_5_detail.def
 
 signoff-quick:
-	@echo "== sign-off of lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	@echo "== sign-off of lock, design, bench, mutants and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Picture of the placed design for the README, made smaller by palette reduction
 picture: $(FLOW)/3_5_detail.odb
@@ -219,7 +219,8 @@ picture: $(FLOW)/3_5_detail.odb
 
 # Continuous integration: every step runs, and steps that need a placement
 # are skipped once it has failed.
-CI_STEPS := tool-versions signoff-quick place equiv early check-floorplan check-floorplan-broken
+CI_STEPS := tool-versions model-tests unit-tests sizes fourstate-rtl fourstate-broken signoff-quick \
+  place equiv-rtl early check-floorplan check-floorplan-broken
 ci:
 	@passed=0; failed=0; placed=1; \
 	for step in $(CI_STEPS); do \

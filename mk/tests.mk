@@ -1,0 +1,18 @@
+# Model self-tests, unit benches and the other search sizes
+
+.PHONY: model-tests unit-tests sizes
+
+model-tests:
+	@echo "== model self-tests"
+	@python3 tests/test_model.py
+
+# Each unit script prints 'N passed, N failed' and fails on a miss
+unit-tests:
+	@echo "== unit benches"
+	@bash tests/unit/run_front.sh
+	@bash tests/unit/run_back.sh
+	@bash tests/unit/run_warp.sh
+
+sizes:
+	@echo "== workload at search half-ranges 2 and 4"
+	@bash tests/run_sizes.sh
