@@ -1,0 +1,25 @@
+# Whole sign-off, from the checkout to GDS
+
+# The sign-off command judges the final layout; the project's own checks cover
+# what it does not measure: scan shift through every chain and the four-state
+# reset check on the final netlist, cell count, utilization and SLVT share,
+# the floorplan and scan targets, and the latency figures.
+FINAL_NETLIST := $(BACK)/6_final.v
+
+.PHONY: signoff signoff-command signoff-checks
+
+signoff: signoff-command signoff-checks
+
+signoff-command: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
+	@echo "== sign-off command, every check"
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-checks: $(FINAL_DEF)
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	@$(MAKE) --no-print-directory scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST)
+	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(FINAL_NETLIST)
+	@$(MAKE) --no-print-directory fourstate-broken
+	@$(MAKE) --no-print-directory check-floorplan
+	@python3 scripts/cell_report.py $(FINAL_NETLIST) --max-slvt-pct $(MAX_SLVT_PCT)
+	@$(MAKE) --no-print-directory latency-figures
+	@$(MAKE) --no-print-directory sizes
