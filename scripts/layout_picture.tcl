@@ -8,8 +8,9 @@ foreach flavour {L R SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, banks and pins without the power grid and the rails
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-  $::env(PICTURE_FILE)
+# Draw cells, banks and pins; the wiring hides the placement at this size
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
