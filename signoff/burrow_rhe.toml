@@ -38,3 +38,9 @@ reason = "the asynchronous reset pin enters the two-flop synchroniser and nothin
 
 [power]
 workload = "test=workload"
+
+# Result bits that the specification fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["res_data[36]", "res_data[37]", "res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]"]
+reason = "flag bits 7:4 are zero, and the confidence is a multiple of 8, so its bits 2:0 are zero (specification, sections Search and Result word)"
