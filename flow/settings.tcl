@@ -53,9 +53,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # The cells grow by the port buffers, repair and taps between synthesis and
 # the placed design, which is what the starting utilization counts.
 set target_utilization 53.0
-# Core width and height in microns once the outline is frozen; while empty,
-# the core is sized from the netlist
-set frozen_core {}
+# Core width and height in microns, frozen at RTL freeze from the netlist of
+# that commit at 53% and 2.2:1 (specification, section Size and floorplan)
+set frozen_core {194.130 86.400}
 set aspect_ratio 2.2
 set cell_growth 1.06
 set site_width 0.054
