@@ -30,7 +30,7 @@ are reviewed in the same way.
        is a listed miss.
      - The testbench's schedule check of every point, and the workload's
        latency figures, listed as a miss in the sign-off pending list.
-     - open: test written, not yet passing
+     - open: the target as written is missed (41 to 297 cycles in the workload run) and listed in the sign-off pending list; the schedule check passes for every point of every run
    * - R2
      - The band window filled the whole storage, so each grid row waited for
        its band row (about 615 points per 1000 cycles at range 3). At range 2
@@ -41,7 +41,7 @@ are reviewed in the same way.
      - The workload's ``points_per_kcycle`` (locked goal 1000), and the
        workload at ``SEARCH_HALF_RANGE`` 2 and 4 (``tests/cases/h2_workload``,
        ``tests/cases/h4_workload``).
-     - open: test written, not yet passing
+     - closed: the workload gives 1001 points per 1000 cycles, and the workload at half-ranges 2 and 4 passes (run 05, ``make sizes``)
    * - R3
      - Slots taken from the frame row put the next strip's row 0 on a slot
        that the current strip's last rows still read. The block either
@@ -53,7 +53,7 @@ are reviewed in the same way.
        both held across a frame boundary.
      - The workload across a strip boundary, and the testbench run ``frame``
        (band offset change at full rate).
-     - open: test written, not yet passing
+     - closed: the workload and the run ``frame`` pass, bit-exact and on schedule (run 05)
    * - R4
      - The last beat of a pixel row completes four windows, and the last pixel
        row of a strip completes 120 in 20 beats (12 on one beat). A census
@@ -64,7 +64,7 @@ are reviewed in the same way.
        specification shows that no row is overwritten before its last window
        issues.
      - The testbench run ``strip_bottom`` and the workload.
-     - open: test written, not yet passing
+     - closed: the runs ``strip_bottom`` and ``workload`` pass (run 05)
    * - R5
      - Every luma beat is also four legal pixels and the prev stream has no
        header. A mid-frame reset, a frame without START or a wrong length put
@@ -74,7 +74,7 @@ are reviewed in the same way.
        has a sync pattern, and bad sync, unknown type and wrong length have
        defined outcomes that set the packet error flag.
      - The testbench runs ``reset`` and ``packet_errors``.
-     - open: test written, not yet passing
+     - closed: the runs ``reset`` and ``packet_errors`` pass (run 05)
    * - R6
      - With the handshake flops reset from the unit copies, the ports closed
        one edge after the units entered reset, so a beat taken at that edge
@@ -84,7 +84,7 @@ are reviewed in the same way.
        low while any unit copy is asserted. The edge counts are specified.
      - The testbench run ``reset`` (no transfer while any unit is in reset,
        and a transfer in the first cycle after the ports open).
-     - open: test written, not yet passing
+     - closed: the run ``reset`` passes, with the edge counts checked (run 05)
    * - R7
      - Near a frame edge in a turn, all candidates can lie outside the band,
        the centre one included, so the point's own previous state is not read
@@ -93,7 +93,7 @@ are reviewed in the same way.
      - Such a point outputs a defined start state (weight 0, road-plane ratio
        0) with confidence 0.
      - The testbench run ``out_of_band``.
-     - open: test written, not yet passing
+     - closed: the run ``out_of_band`` passes (run 05)
    * - R8
      - The bank's Liberty charges 1.345 pJ on each edge of each clock pin,
        about 5.7 mW a bank with free-running clocks, against the
@@ -104,4 +104,4 @@ are reviewed in the same way.
        every power figure states its basis.
      - The sign-off power and IR checks, with the per-bank figure quoted in
        the run record.
-     - open: run not yet made
+     - closed: power and IR pass; each bank draws 2.2 to 2.4 mW by its Liberty on the workload, 3.7 mW with the 1.5 mW added, and the worst drop is 0.97% (run 05)
