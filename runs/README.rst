@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS, TNS and
+hold are at SS for setup and at FF for hold, in ps, from the layout tool's
+estimate unless the run is a sign-off run; area is the standard-cell area
+without the banks (2,247 um2).
+
+=====  ========  ===========================  ======  ====  =====  ========  =====  ========
+Run    Commit    Stage reached                WNS     TNS   Hold   Overflow  DRC    Area um2
+=====  ========  ===========================  ======  ====  =====  ========  =====  ========
+01     b2f0e88   synthesis                    -       -     -      -         -      -
+02     8b3cc95   detailed placement           +42.4   0     -      -         -      6,606
+03     dc0fcb8   equivalence of placement     -       -     -      -         -      -
+04     dc0fcb8   ECO on the routed layout     +24.6   0     +5.6   0         0      7,092
+05     96d37cd   whole sign-off (FAIL)        +98.4   0     +9.5   0         0      7,006
+=====  ========  ===========================  ======  ====  =====  ========  =====  ========
+
+Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
+``r03-equivalence.rst``, ``r04-first-route.rst``, ``r05-first-signoff.rst``.
+``signoff.csv`` holds the figures of the last whole sign-off run made with
+``--record``.
