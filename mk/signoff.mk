@@ -21,5 +21,5 @@ signoff-checks: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory fourstate-broken
 	@$(MAKE) --no-print-directory check-floorplan
 	@python3 scripts/cell_report.py $(FINAL_NETLIST) --max-slvt-pct $(MAX_SLVT_PCT)
-	@$(MAKE) --no-print-directory latency-figures
 	@$(MAKE) --no-print-directory sizes
+	@$(MAKE) --no-print-directory latency-figures

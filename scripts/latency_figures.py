@@ -52,6 +52,11 @@ def main():
     print()
     print(f"Latency, completing beat to result   at most {TARGET} cycles, constant   "
           f"{low} to {high} cycles, {verdict}")
+
+    # Fail on a miss, so that the whole sign-off does not pass while the target stands open
+    if verdict == "missed":
+        print("FAIL the latency target is missed; it stands in signoff/pending")
+        return 1
     return 0
 
 
