@@ -6,7 +6,7 @@
 # the floorplan and scan targets, and the latency figures.
 FINAL_NETLIST := $(BACK)/6_final.v
 
-.PHONY: signoff signoff-command signoff-checks
+.PHONY: signoff signoff-command signoff-checks equiv-final
 
 signoff: signoff-command signoff-checks
 
@@ -14,7 +14,15 @@ signoff-command: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	@echo "== sign-off command, every check"
 	signoff run $(SIGNOFF_CONFIG)
 
+# Equivalence of the final netlist with the RTL
+equiv-final: $(FINAL_DEF)
+	@echo "== equivalence check of the final netlist"
+	@rm -rf $(BACK)/equiv_final
+	@$(EQUIV_SETTINGS) EQUIV_REFERENCE=rtl EQUIV_BUDGET=3600 \
+	  $(EQUIV) $(FINAL_NETLIST) $(BACK)/equiv_final || { echo "== equivalence check of the final netlist failed"; exit 1; }
+
 signoff-checks: $(FINAL_DEF)
+	@$(MAKE) --no-print-directory equiv-final
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	@$(MAKE) --no-print-directory scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST)
 	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(FINAL_NETLIST)
