@@ -95,9 +95,9 @@ north         none
 ============  =========================================================
 
 The outline is a rectangle of 2.2:1 with its long axis east-west, so the
-block fits the strip between the ISP and the DMA. Its size is planned from a
-first estimate of 50,000 cells and eight banks at 53% starting utilization,
-a core of about 191 x 87 um, and is fixed at RTL freeze. Signals route on M1
+block fits the strip between the ISP and the DMA. It was fixed at RTL freeze
+at 199.530 x 90.720 um, with a core of 194.130 x 86.400 um (specification,
+section Size and floorplan). Signals route on M1
 to M7 and the power mesh uses M8 and M9, so top-level signals must go around
 the block. The exact pin positions will be in the abstract LEF.
 
@@ -146,25 +146,29 @@ and M2 rails, straps on M5 and M6, and the M8 and M9 mesh.
 The block's own static IR drop is held to 3% of each rail at the workload's
 power, with each bank counted at its Liberty figure plus the specification's
 1.5 mW. The drop in the SoC grid up to the M9 straps adds to it, so the two
-levels must share the budget. The block's power and drop figures will come
-from the sign-off power and IR checks, which have not been run yet.
+levels must share the budget. The first whole sign-off run (runs, record 05)
+measured 47.3 mW at TT on the workload on that basis and a drop of 0.83% on
+VDD and 0.97% on VSS, fed from the block's own M9 straps. Leave the rest of
+the 3% to the SoC grid.
 
 Hand-off views
 --------------
 
-Each view will be built by a target of the Makefile from the block's routed
-database. None of them has been produced yet, and the block is not signed
-off.
+``make handoff`` builds every view from the routed database and gathers them
+in ``build/handoff`` with the specification, the interface description and
+these notes. The views exist, but the block is not signed off: the latency
+target of the requirements is missed (interface description, section
+Schedule and latency).
 
 =====================  ==========================================  ==================
 View                   Content                                     Status
 =====================  ==========================================  ==================
-GDS                    merged layout of the macro                  not yet produced
-abstract LEF           outline, pins and obstructions              not yet produced
-Liberty SS, TT, FF     timing of the ports at each corner          not yet produced
-netlist                routed netlist, scan chains included        not yet produced
-SPEF                   parasitics of the routed block              not yet produced
-SDC                    constraints of the func and shift modes     not yet produced
+GDS                    merged layout of the macro                  produced        
+abstract LEF           outline, pins and obstructions              produced        
+Liberty SS, TT, FF     timing of the ports at each corner          produced        
+netlist                routed netlist, scan chains included        produced        
+SPEF                   parasitics of the routed block              produced        
+SDC                    constraints of the func and shift modes     produced        
 =====================  ==========================================  ==================
 
 The bank memory has one Liberty view, which serves as typical only. Timing

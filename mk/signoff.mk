@@ -6,7 +6,7 @@
 # the floorplan and scan targets, and the latency figures.
 FINAL_NETLIST := $(BACK)/6_final.v
 
-.PHONY: signoff signoff-command signoff-checks equiv-final
+.PHONY: signoff signoff-command signoff-checks equiv-final handoff
 
 signoff: signoff-command signoff-checks
 
@@ -31,3 +31,19 @@ signoff-checks: $(FINAL_DEF)
 	@python3 scripts/cell_report.py $(FINAL_NETLIST) --max-slvt-pct $(MAX_SLVT_PCT)
 	@$(MAKE) --no-print-directory sizes
 	@$(MAKE) --no-print-directory latency-figures
+
+# Hand-off views in one folder for the top-level owner
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
+	@echo "== hand-off views in $(HANDOFF)"
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/constraints
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(BACK)/views/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	cp $(VIEWS) $(HANDOFF)/
+	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
+	cp $(BACK)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp doc/spec.rst doc/interface.rst doc/integration.rst $(HANDOFF)/
+	@ls -l $(HANDOFF)
