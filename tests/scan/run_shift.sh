@@ -13,7 +13,8 @@ mkdir -p "$build"
 
 # Trace the chains
 echo "== tracing the chains of $netlist"
-python3 tests/scan/trace_chains.py "$netlist" --plusargs "$build/chains.args" || fail "trace of $netlist"
+# The synchroniser's first stage stays a plain flop, so that no chain makes it a second reader
+python3 tests/scan/trace_chains.py "$netlist" --plusargs "$build/chains.args" --plain u_reset_sync.stage_n || fail "trace of $netlist"
 
 # List the cell models and the netlist copy
 echo "== preparing the netlist copy"

@@ -181,6 +181,8 @@ def main():
     parser.add_argument("--max-spread-pct", type=float, default=10.0,
                         help="largest allowed excess of the longest chain over the shortest")
     parser.add_argument("--plusargs", help="file for the testbench's plusargs")
+    parser.add_argument("--plain", action="append", default=[],
+                        help="name prefix of a flop that stays out of every chain on purpose")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.netlist}", flush=True)
@@ -229,6 +231,12 @@ def main():
     print(f"{len(on_chain)} of {len(scan_flops)} scan flops are on a chain")
     if missing:
         failures.append(f"{missing} scan flops are on no chain")
+    # Only the flops named as plain may lack a scan input
+    allowed = [flop for flop in other_flops
+               if any(flop.lstrip("\\").startswith(prefix) for prefix in arguments.plain)]
+    for flop in allowed:
+        print(f"plain flop, out of every chain on purpose: {flop}")
+    other_flops = [flop for flop in other_flops if flop not in allowed]
     if other_flops:
         failures.append(f"{len(other_flops)} flops have no scan input, such as {other_flops[0]}")
     if len(lengths) == arguments.chains:
