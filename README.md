@@ -1,0 +1,102 @@
+# burrow-rhe
+
+burrow-rhe is the road-height estimator of a driver-assist vision SoC. For each
+point of a half-resolution grid it warps the previous frame onto the current one
+with a road-plane homography, searches the residual parallax along the epipolar
+line over seven candidate rows, converts the parallax to a height in millimetres
+and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
+cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
+SS, 0.63 V, 100 C. It takes one grid point per cycle, sustained.
+
+![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
+
+The picture shows the placed cells and the two rows of four banks at the middle
+of the 199.5 x 90.7 um die (`make picture`; the routed layout with its fill is
+`doc/layout_routed.png`, from `make picture-routed`).
+
+## Status
+
+The design is **not signed off**. The sign-off command passes every check on
+the routed layout: run 06 at commit 2c4a8d8 ended `SIGNOFF PASS burrow_rhe: 28
+passed` (`runs/r06-signoff-at-freeze.rst`). The project's own checks pass too,
+except one: the requirements' latency of at most 17 cycles, constant, from the
+beat that completes a point's census window is missed, and no design can meet
+it at one point per cycle (specification, section Throughput and schedule).
+It stands in `signoff/pending` with its figure, and `make signoff` fails on
+it.
+
+The RTL is frozen at commit dc0fcb8 (the last RTL change, which made every
+array read defined for the equivalence proof). The outline is frozen at
+199.530 x 90.720 um from that commit's netlist (specification, section Size
+and floorplan). An RTL change from now on needs a reason from a report, a
+review or a failing test, named in its commit.
+
+## Targets and measured results
+
+Figures are from the whole sign-off run 06 at commit 2c4a8d8 (recorded in
+`runs/signoff.csv`) and from `make signoff-checks` on the same layout, unless
+the row names another source. Power figures are at TT on the workload run and count each bank
+at its Liberty figure plus the specification's 1.5 mW, which overstates the
+drop.
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +98.4 ps at SS (func), +898 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +9.5 ps at FF, +29.5 ps at SS | met |
+| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes | met |
+| Throughput | 1000 points per 1000 cycles | 1001 (bench workload run) | met |
+| Latency | at most 17 cycles, constant | 41 to 297 cycles (workload run); the specified schedule holds for every point of every run | **missed** |
+| Scan | 10 chains within 10%, shift at 100 MHz | 10 chains of 1,002 to 1,003 flops; every bit shifted through (`make scan-shift`) | met |
+| SLVT share | at most 28% of cells | 1.4% of the routed netlist | met |
+| Starting utilization | 53% | 53.08% at placement | met |
+| Outline | 2.2:1, long axis east-west | 199.530 x 90.720 um (2.199:1) | met |
+| Pins | streams and clock west, result east, scan south | `make check-floorplan` passes | met |
+| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.83% on VDD, 0.97% on VSS (47.3 mW at TT) | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks | met |
+| Placed cells | about 50,000 (plan) | 34,146 after synthesis, 45,329 routed with taps | plan corrected |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` calls it from a fresh checkout. It runs the model's self-tests, the
+unit benches, the workload at search half-ranges 2 and 4, the four-state reset
+checks, the sign-off command's lock, design, bench, mutants and coverage
+checks, the layout flow through detailed placement, the equivalence proof of
+the placed netlist against the RTL, the sign-off command's early checks on the
+placed design, and the floorplan and scan check (also on a broken copy, which
+must fail). It ends with a line `ci: N passed, N failed` and takes about 20
+minutes on 15 cores.
+
+`make signoff` builds everything from the checkout to GDS and the hand-off
+views, then runs the whole sign-off command and the project's own checks on
+the final netlist (scan shift, four-state reset, floorplan, SLVT share,
+latency figures, other sizes). A whole run takes about 30 minutes.
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off, and
+the synthesis, layout, simulation and equivalence tools described in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step. Open tools do the rest: Verilator (the benches), OpenROAD (pictures),
+KLayout's Python module (the GDS merge), Python 3, and pngquant for the
+pictures alone. The ASAP7 platform is read where it is installed
+(`$FLOW_HOME/platforms/asap7`); no kit file is copied into the repository.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `rhe_pkg.sv` holds the size parameter |
+| `model/` | the bit-exact reference model |
+| `tb/`, `tests/` | the top-level testbench, generated cases, unit benches, scan and four-state checks |
+| `constraints/` | SDC by clock and interface, one top file per mode |
+| `flow/`, `mk/`, `scripts/` | the layout flow by stage, make files and the project's scripts |
+| `tools/` | everything that names the tools of this team |
+| `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `doc/` | specification, interface, integration notes, constraints and design review |
+| `runs/` | the run table, run records and `signoff.csv` |
