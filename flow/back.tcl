@@ -50,6 +50,17 @@ proc read_constraints_behind_tree {} {
   clock_wire_rc
 }
 
+# Repair setup, then hold at both corners, and legalize what repair added
+proc repair_and_legalize {} {
+  global setup_margin repair_utilization hold_delay_cells hold_margin hold_buffer_percent
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $repair_utilization
+  detailed_placement
+  check_placement -verbose
+}
+
 proc load_back_stage { name { tree 1 } } {
   define_corners_back
   if { $tree } {

@@ -85,15 +85,8 @@ repair_design
 read_constraints_behind_tree
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_utilization
-
-# Legalize what repair added
-detailed_placement
-check_placement -verbose
+# Repair setup, then hold at both corners, and legalize
+repair_and_legalize
 
 estimate_parasitics -placement
 flow_hook cts

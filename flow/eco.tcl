@@ -64,12 +64,7 @@ if { $found == 0 } {
   repair_design
   read_constraints_behind_tree
   read_spef $results/5_2_route.spef
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $repair_utilization
-  detailed_placement
-  check_placement -verbose
+  repair_and_legalize
 
   # Route the touched nets anew
   set touched [touched_nets $before]

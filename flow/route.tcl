@@ -89,12 +89,7 @@ switch $::env(FLOW_STEP) {
     repair_design
     read_constraints_behind_tree
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-    unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-      -max_utilization $repair_utilization
-    detailed_placement
-    check_placement -verbose
+    repair_and_legalize
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
     estimate_parasitics -global_routing
