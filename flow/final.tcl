@@ -49,8 +49,25 @@ switch $::env(FLOW_STEP) {
     set_propagated_clock [all_clocks]
     read_spef $results/6_final.spef
 
+    set view_lib $results/views/$::env(FLOW_TOP)_$corner.lib
     write_timing_model -scene $scene -library_name $::env(FLOW_TOP)_$corner \
-      -cell_name $::env(FLOW_TOP) $results/views/$::env(FLOW_TOP)_$corner.lib
+      -cell_name $::env(FLOW_TOP) $view_lib
+
+    # Give the view the corner's voltage and temperature in place of the
+    # writer's defaults, taken from the kit's library of that corner
+    set channel [open [lindex [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib] 0]]
+    set kit_text [read $channel]
+    close $channel
+    set channel [open $view_lib]
+    set text [read $channel]
+    close $channel
+    foreach key {nom_voltage nom_temperature} {
+      regexp "$key : (\[^;\]+);" $kit_text -> value
+      set text [regsub "$key : \[^;\]+;" $text "$key : $value;"]
+    }
+    set channel [open $view_lib w]
+    puts -nonewline $channel $text
+    close $channel
     if { $corner eq "SS" } {
       write_abstract_lef $results/views/$::env(FLOW_TOP).lef
     }

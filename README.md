@@ -31,6 +31,17 @@ array read defined for the equivalence proof). The outline is frozen at
 and floorplan). An RTL change from now on needs a reason from a report, a
 review or a failing test, named in its commit.
 
+Known limits of what is here:
+
+- The bank has one Liberty view, which serves as typical only, so every
+  figure on a path through a bank is an estimate (derated by 10%).
+- Four mutants survive; each changes nothing at the ports, for the reason
+  given in `tb/README.rst`. One other is caught by a single stall timing of
+  the backpressure run only.
+- The previous-band stream carries no framing; the block stays in step only
+  if the DMA and the ISP restart at a frame boundary after every reset, as
+  the integration notes require.
+
 ## Targets and measured results
 
 Figures are from the whole sign-off run 06 at commit 2c4a8d8 (recorded in
