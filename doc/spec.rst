@@ -404,8 +404,10 @@ in 40 cycles, so points of one row cannot share a latency. The latency
 about 37 cycles along a grid row and to about 117 cycles at the bottom of a
 strip, where the last odd pixel row completes three grid rows (120 points) at
 once. The requirements' latency target of at most 17 cycles, constant, cannot be
-met by any design at this throughput. The measured minimum and maximum are
-reported by the workload run and listed as a miss in the sign-off pending list.
+met by any design at this throughput. The workload run measures 41 to 297
+cycles, the most in its first frame, which waits for the band to fill while
+windows complete. The target is listed as a miss in the sign-off pending
+list.
 
 With both inputs always valid and ``res_ready`` high, the luma stream is never
 stopped inside a frame and results leave at one per cycle: 40 beats of a grid
