@@ -99,7 +99,7 @@ block fits the strip between the ISP and the DMA. It was fixed at RTL freeze
 at 199.530 x 90.720 um, with a core of 194.130 x 86.400 um (specification,
 section Size and floorplan). Signals route on M1
 to M7 and the power mesh uses M8 and M9, so top-level signals must go around
-the block. The exact pin positions will be in the abstract LEF.
+the block. The exact pin positions are in the abstract LEF.
 
 Every stream port is registered next to its pin except ``res_ready``, which
 enables the output register in the same cycle. The port budgets assume that
@@ -114,7 +114,8 @@ feeds one balanced tree, which also clocks the banks. The block generates no
 clock. Clock gates (``rhe_clock_gate``, around the kit's integrated clock
 gate) take their test enable from ``scan_en``, so every register shifts in
 scan mode. Each bank gates its own read and write clocks with its enables.
-The clock insertion delay will be given by the block's Liberty models.
+The block's Liberty models give the clock insertion delay. The routed layout
+has 222 ps of latency at SS and 30 ps of skew (runs, record 06).
 
 Reset
 -----
@@ -133,8 +134,9 @@ The block has ten scan chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``,
 whose lengths match within 10%. They are stitched by location after the first
 global placement. ``scan_en`` must be held at 0 in functional operation and at
 1 during shift. Shift runs at 100 MHz (10 ns), with 4 ns of input and output
-delay on every port. The chain lengths will be known once the chains are
-stitched.
+delay on every port. Each chain holds 1,002 or 1,003 flops. Chains 1, 3,
+5, 7 and 9 invert the shifted data, and the others do not. The reset
+synchroniser's first stage is the one flop outside every chain.
 
 Power
 -----
