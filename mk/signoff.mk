@@ -12,7 +12,7 @@ signoff: signoff-command signoff-checks
 
 signoff-command: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	@echo "== sign-off command, every check"
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(PNR_THREADS)
 
 # Equivalence of the final netlist with the RTL
 equiv-final: $(FINAL_DEF)
