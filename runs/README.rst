@@ -15,10 +15,11 @@ Run    Commit    Stage reached                WNS     TNS   Hold   Overflow  DRC
 04     dc0fcb8   ECO on the routed layout     +24.6   0     +5.6   0         0      7,092
 05     96d37cd   whole sign-off (FAIL)        +98.4   0     +9.5   0         0      7,006
 06     2c4a8d8   whole sign-off (PASS)        +98.4   0     +9.5   0         0      7,006
+07     f6bef8a   make signoff, clean clone    +98.4   0     +9.5   0         0      7,006
 =====  ========  ===========================  ======  ====  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r03-equivalence.rst``, ``r04-first-route.rst``, ``r05-first-signoff.rst``,
-``r06-signoff-at-freeze.rst``.
+``r06-signoff-at-freeze.rst``, ``r07-clean-signoff.rst``.
 ``signoff.csv`` holds the figures of the last whole sign-off run made with
 ``--record``.

@@ -23,7 +23,9 @@ except one: the requirements' latency of at most 17 cycles, constant, from the
 beat that completes a point's census window is missed, and no design can meet
 it at one point per cycle (specification, section Throughput and schedule).
 It stands in `signoff/pending` with its figure, and `make signoff` fails on
-it.
+it. `make signoff` in a clean clone of commit f6bef8a (run 07) rebuilt the
+same layout and gave `SIGNOFF PASS burrow_rhe: 29 passed`, with the record
+check matching `runs/signoff.csv`.
 
 The RTL is frozen at commit dc0fcb8 (the last RTL change, which made every
 array read defined for the equivalence proof). The outline is frozen at
@@ -86,7 +88,8 @@ minutes on 15 cores.
 `make signoff` builds everything from the checkout to GDS and the hand-off
 views, then runs the whole sign-off command and the project's own checks on
 the final netlist (scan shift, four-state reset, floorplan, SLVT share,
-latency figures, other sizes). A whole run takes about 30 minutes.
+latency figures, other sizes). It took 33 minutes on 15 cores (run 07), and
+it ends in an error while the latency target is open.
 
 ## Tools
 
