@@ -31,8 +31,8 @@ result   ``res_valid``,            fusion block   one result per grid point
 =======  ========================  =============  ================================
 
 Neither input stream carries framing. The block finds packet, strip and frame
-boundaries by counting beats with the geometry of the last START, and it counts
-band rows from reset on. The fusion block cannot align results to its object
+boundaries by counting beats with the geometry of the last good packet, and it
+counts band rows from reset on. The fusion block cannot align results to its object
 lists by a constant cycle count, because the latency is not constant. It can
 use the schedule in *burrow-rhe interface*, section *Schedule and latency*,
 or count results, which come strictly in input order.
@@ -40,11 +40,19 @@ or count results, which come strictly in input order.
 Restart after reset
 -------------------
 
-The ISP and the DMA must restart at a frame boundary whenever ``core_rst_n`` is
-asserted. The first luma beat taken after reset must be a packet header, and
-the first prev beat must be the first word of the first strip's band.
-Whatever a source had not finished sending when reset came is dropped, and the
-source starts again with a new frame.
+The ISP and the DMA must restart at a frame boundary after every reset. The
+first luma beat taken after reset must be a good packet's header, and the
+first prev beat must be the first word of the first strip's band. Whatever a
+source had not finished sending when reset came is dropped, and the source
+starts again with a new frame.
+
+Hold ``core_rst_n`` low for at least five rising edges of ``core_clk``, and
+let each source restart on the release, not on the assertion. The block still
+takes beats for up to three edges after the pin falls and discards them in the
+reset, so a source that offers its new first beat while ``core_rst_n`` is low
+can lose it, and every later band row or frame is then shifted. A source that
+holds valid low while ``core_rst_n`` is low and starts again once it is high
+is always safe.
 
 A reset in mid-frame discards the points in flight, so the results of that
 frame are incomplete. The band of the first frame after reset therefore cannot
@@ -52,11 +60,14 @@ come from them, and you must choose its contents at the system level. A band
 of zero words carries weight 0 and ratio 0, the start state that a point
 without a match also gets.
 
-The prev stream has no header, and only a reset brings it back in step. When
-the luma stream loses a frame (a frame sent with no START, or a START with a
-wrong length), the band rows no longer match the frames. Results with the
-packet error flag show that this may have happened, and you should then reset
-the block and restart both sources.
+The prev stream has no header, and only a reset brings it back in step. The
+luma stream keeps step through a bad packet, because every packet is 21 beats
+and the frame behind a bad one is processed with the last good settings. Its
+results carry the packet error flag, and the DMA should not use them as a
+band for later frames without knowing that the settings held. Two cases lose
+step for good: a bad packet that was meant to change the geometry, and a
+frame sent with no packet. Reset the block and restart both sources when
+results show the packet error flag and the geometry may have changed.
 
 Band order
 ----------
@@ -66,12 +77,23 @@ order:
 
 * strip after strip, ``j`` = 0 to ``S - 1``
 * within a strip, ``R`` rows in row order
-* within a row, 24 beats, beat ``i`` carrying frame columns ``40 j - 4 + 2i``
-  (bits 31:0) and ``40 j - 3 + 2i`` (bits 63:32)
+* within a row ``r``, 24 beats, beat ``i`` carrying frame columns
+  ``40 j - 4 + c(j, r) + 2i`` (bits 31:0) and ``40 j - 3 + c(j, r) + 2i``
+  (bits 63:32)
 
-A strip's band thus covers frame columns ``40 j - 4`` to ``40 j + 43``. The
-four columns on each side belong to the neighbouring strips, and those that
-lie outside the frame are sent with any value. Frames follow one another with
+Row ``r`` of strip ``j`` thus covers frame columns ``40 j - 4 + c(j, r)`` to
+``40 j + 43 + c(j, r)``, where ``c(j, r)`` is the band column offset that the
+frame's packet sets (interface description, section Prev stream). The DMA
+must compute it with exactly the same formula. Columns that lie outside the
+frame are sent with any value.
+
+Firmware chooses the four offset coefficients so that the band follows the
+road plane. For forward motion the road moves towards the epipole by a share
+of its distance that grows with the row distance below the epipole, so the
+band of an outer strip must move by tens of columns near the bottom of the
+frame. The search finds a point only when its road-plane position lies inside
+the band; a point whose position lies outside has no match, with confidence
+0, rather than a height from the far candidates alone. Frames follow one another with
 no gap in the count. The band must have the geometry (``S`` and ``R``) of the
 frame that reads it, because the block numbers its rows with that geometry.
 

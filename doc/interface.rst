@@ -159,10 +159,10 @@ Bits   Pixel (u8) of beat ``b`` in its row
 31:24  ``4b + 3``
 =====  ====================================
 
-Configuration packets come between frames. Every frame is preceded by a
-START header, and any number of other packets, in any order, can come before
-it. After the last pixel beat of a frame the next beat must again be a header.
-The stream carries no other framing.
+Every frame is preceded by one configuration packet of 21 beats, and the
+frame's pixel beats follow its last beat directly. After the last pixel beat
+of a frame the next beat must be the next frame's packet header. The stream
+carries no other framing: the block finds every boundary by counting.
 
 Grid point ``(xl, y)`` of strip ``j`` is the 2x2 pixel block at local grid
 column ``xl`` (0 to 39) and grid row ``y`` (0 to ``R - 1``). Its frame column
@@ -191,10 +191,21 @@ Bits    Format   Entry field
 
 For every frame, the band is sent strip by strip (``j`` = 0 to ``S - 1``),
 and for each strip as ``R`` rows in row order, 24 beats a row. Beat ``i``
-(0 to 23) of a row carries band columns ``2i`` and ``2i + 1``, which are frame
-columns ``40 j - 4 + 2i`` and ``40 j - 3 + 2i``. A strip's band thus covers
-frame columns ``40 j - 4`` to ``40 j + 43``. Entries outside the frame must be
-sent, but their value is never read. Bits 31:0 of each result word have the
+(0 to 23) of row ``r`` carries band columns ``2i`` and ``2i + 1``, which are
+frame columns ``40 j - 4 + c(j, r) + 2i`` and ``40 j - 3 + c(j, r) + 2i``. The
+row thus covers frame columns ``40 j - 4 + c(j, r)`` to ``40 j + 43 + c(j, r)``,
+where ``c(j, r)`` is the band column offset of the frame's packet:
+
+.. code-block:: text
+
+   a(j)    = oa + j * oja                            (scale 2^-6)
+   b(j)    = ob + j * ojb                            (scale 2^-14)
+   c(j, r) = sat(rnd(2^8 a(j) + r b(j), 14), 8)      (s8, grid columns)
+
+``rnd`` rounds to nearest with ties up and ``sat`` clamps to -128 to 127. With
+the four coefficients at 0, the band of strip ``j`` covers frame columns
+``40 j - 4`` to ``40 j + 43``. Entries outside the frame must be sent, but
+their value is never read. Bits 31:0 of each result word have the
 entry format, so the results of one frame form the band of the next.
 
 The stream has no header. The block numbers the band rows it receives with a
@@ -222,7 +233,7 @@ Bits   Format   Field
 ====  ============  ============  =================================================
 Flag  ``res_data``  Name          Set when
 ====  ============  ============  =================================================
-0     32            match         the best candidate's cost is 16 or less
+0     32            match         candidate 0 is valid
 1     33            edge          the 5x5 window reaches past the strip or the
                                   frame (``xl < 2``, ``xl > 37``, ``y < 2`` or
                                   ``y > R - 3``)
@@ -230,239 +241,244 @@ Flag  ``res_data``  Name          Set when
                                   ``slope`` saturated, or the point has a match
                                   and ``m`` or ``r1`` saturated, or ``h``
                                   saturated
-3     35            packet error  a packet error came between the previous START
-                                  (or reset) and the START of this frame
+3     35            packet error  the packet in front of this frame was bad
 7:4   39:36         zero          never
 ====  ============  ============  =================================================
 
-A point with no match (every candidate invalid, or the warp invalid) carries a
-defined start state: ``conf``, ``r1``, ``w1`` and ``h`` are 0. Its census is
+A point with no match (candidate 0 invalid, which includes an invalid warp)
+carries a defined start state: ``conf``, ``r1``, ``w1`` and ``h`` are 0. Its census is
 still computed and sent. Candidates, costs, confidence and the filter are
 defined in the *burrow-rhe specification*, sections *Warp* to *No match*.
+A candidate is valid when its row lies in the frame and the point's band
+window, and its column lies in the frame and in the band row's columns.
 
 Configuration packets
 ---------------------
 
-The first beat of a packet is its header.
+A packet is a header beat and 20 payload beats, always 21 beats.
 
 =====  ==================================================
-Bits   Field
+Bits   Header field
 =====  ==================================================
 31:16  sync pattern, ``16'hA5C3``
-15:8   type
-7:0    length, the number of payload beats that follow
+15:8   type, ``8'h01``
+7:0    length, ``8'd20``
 =====  ==================================================
 
-=====  ============  ======  ==============================================
-Type   Name          Length  Effect
-=====  ============  ======  ==============================================
-0x00   START         0       the pixel beats of one frame follow
-0x01   GEOMETRY      1       writes ``S``, ``R`` and ``s``
-0x02   HOMOGRAPHY    6       writes ``h00`` to ``h22``
-0x03   EPIPOLE       1       writes ``ex`` and ``ey``
-0x04   SCALE         1       writes ``kscale`` and ``hscale``
-0x05   FILTER        9       writes ``gain[0]`` to ``gain[15]`` and ``conf_min``
-=====  ============  ======  ==============================================
-
-A header is good when its sync pattern matches, its type is in the table and
-its length is the one given for that type. The payload beats of a good header
-are written into the shadow set as they arrive. When two packets of one type
-come before a START, the later one wins. START copies the shadow set into the
-frame's own set, which every result of that frame uses, and the block then
-counts the frame's ``S x 2R x 20`` pixel beats. A packet that arrives while
-the previous frame's points are still in the pipeline changes only the shadow
-set (see *Where requests meet*).
+A packet is good when its header holds exactly these three values and its
+geometry is in range (see *Packet errors*). The payload beats of a good packet
+are written into the shadow set as they arrive, and at the end of the packet
+the shadow set becomes the frame's own set, which every result of that frame
+uses. The block then counts the frame's ``S x 2R x 20`` pixel beats. A packet
+that arrives while the previous frame's points are still in the pipeline
+changes only the shadow set (see *Where requests meet*).
 
 Configuration fields
 --------------------
 
 Bits of a payload beat that are not listed are ignored. The reset values hold
-after every reset until a packet changes them, and the packet error bit is 0
-after reset.
+after every reset until a good packet changes them.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 16 8 8 14 12 28
 
    * - Field
-     - Packet, beat
+     - Payload beat
      - Bits
      - Format
      - Scale
      - Reset value
      - Meaning
    * - ``S``
-     - GEOMETRY 0
+     - 0
      - 4:0
      - u5
      - 1
      - 1
      - strips per frame, 1 to 16
    * - ``R``
-     - GEOMETRY 0
+     - 0
      - 16:8
      - u9
      - 1
      - 8
      - grid rows per strip, 8 to 511
    * - ``s``
-     - GEOMETRY 0
+     - 0
      - 28:24
      - s5
      - 1 grid row
      - 0
      - band offset, -15 to 15
    * - ``h00``
-     - HOMOGRAPHY 0
+     - 1
      - 15:0
      - s16
      - 2^-14
      - 16384
      - homography
    * - ``h01``
-     - HOMOGRAPHY 0
+     - 1
      - 31:16
      - s16
      - 2^-14
      - 0
      - homography
    * - ``h10``
-     - HOMOGRAPHY 1
+     - 2
      - 15:0
      - s16
      - 2^-14
      - 0
      - homography
    * - ``h11``
-     - HOMOGRAPHY 1
+     - 2
      - 31:16
      - s16
      - 2^-14
      - 16384
      - homography
    * - ``h02``
-     - HOMOGRAPHY 2
+     - 3
      - 23:0
      - s24
      - 2^-14
      - 0
      - homography
    * - ``h12``
-     - HOMOGRAPHY 3
+     - 4
      - 23:0
      - s24
      - 2^-14
      - 0
      - homography
    * - ``h20``
-     - HOMOGRAPHY 4
+     - 5
      - 15:0
      - s16
      - 2^-24
      - 0
      - homography
    * - ``h21``
-     - HOMOGRAPHY 4
+     - 5
      - 31:16
      - s16
      - 2^-24
      - 0
      - homography
    * - ``h22``
-     - HOMOGRAPHY 5
+     - 6
      - 15:0
      - s16
      - 2^-14
      - 16384
      - homography
    * - ``ex``
-     - EPIPOLE 0
+     - 7
      - 15:0
      - s16
      - 2^-4
      - 0
      - epipole column
    * - ``ey``
-     - EPIPOLE 0
+     - 7
      - 31:16
      - s16
      - 2^-4
      - 0
      - epipole row
    * - ``kscale``
-     - SCALE 0
+     - 8
      - 15:0
      - u16
      - 2^-12
      - 4096
      - depth scale
    * - ``hscale``
-     - SCALE 0
+     - 8
      - 31:16
      - u16
      - 1
      - 4096
      - height scale
    * - ``gain[2i]``
-     - FILTER ``i`` (0 to 7)
+     - ``9 + i`` (``i`` 0 to 7)
      - 8:0
      - u9
      - 2^-8
      - 128
      - filter gain for weight ``2i``, above 256 counts as 256
    * - ``gain[2i+1]``
-     - FILTER ``i`` (0 to 7)
+     - ``9 + i`` (``i`` 0 to 7)
      - 24:16
      - u9
      - 2^-8
      - 128
      - filter gain for weight ``2i + 1``, above 256 counts as 256
    * - ``conf_min``
-     - FILTER 8
+     - 17
      - 7:0
      - u8
      - 1
      - 64
      - confidence at which the weight grows
+   * - ``oa``
+     - 18
+     - 15:0
+     - s16
+     - 2^-6
+     - 0
+     - band column offset of strip 0 at row 0
+   * - ``oja``
+     - 18
+     - 31:16
+     - s16
+     - 2^-6
+     - 0
+     - its change per strip
+   * - ``ob``
+     - 19
+     - 15:0
+     - s16
+     - 2^-14
+     - 0
+     - band column offset per row, strip 0
+   * - ``ojb``
+     - 19
+     - 31:16
+     - s16
+     - 2^-14
+     - 0
+     - its change per strip
 
 Packet errors
 -------------
 
-Every packet error sets the packet error bit, which is collected from the
-previous START (or from reset) to the next START. Every result of the frame
-that this START begins carries it in flag bit 3 (``res_data`` bit 35), and
-the bit then starts again from 0.
+A packet is bad when any of these holds:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 40
+* its header has bits 31:16 other than ``16'hA5C3``;
+* its type is not ``8'h01``;
+* its length is not 20;
+* its geometry is out of range: ``S`` outside 1 to 16, ``R`` below 8, or
+  ``s`` equal to -16.
 
-   * - Error
-     - Condition
-     - Outcome
-   * - bad sync
-     - a beat that should be a header has bits 31:16 other than ``16'hA5C3``
-     - The beat is discarded, and so is every following beat until one
-       carries the sync pattern in bits 31:16. That beat is taken as a
-       header.
-   * - unknown type
-     - good sync, type above 0x05
-     - The header and its ``length`` payload beats are discarded. The shadow
-       set is not changed.
-   * - wrong length
-     - good sync, known type, length other than the table's
-     - The header and its ``length`` payload beats are discarded. The shadow
-       set is not changed. A START with a nonzero length starts no frame.
-   * - GEOMETRY out of range
-     - ``S`` outside 1 to 16, ``R`` below 8, or ``s`` equal to -16
-     - The payload is discarded and the shadow geometry is not changed.
+A bad packet's 21 beats are taken and discarded, whatever its length field
+says. Nothing of it is written, so the shadow set keeps the last good
+packet's values. The frame behind it is processed by count with that set,
+like any other frame, and every result of it has the packet error flag (flag
+bit 3, ``res_data`` bit 35) set. The next packet is judged on its own, so the
+flag covers exactly the frames whose own packet was bad.
 
-The length field is trusted, so after an unknown type or a wrong length the
-stream stays in step. A block that has lost step (a frame sent with no START,
-or a corrupted length) stays out of step until a beat with the sync pattern
-arrives or ``core_rst_n`` is asserted. While the block hunts for a header, any
-pixel beat whose bits 31:16 equal the sync pattern can be taken as one, which
-is why the sources must restart at a frame boundary after every reset.
+If a packet is bad and no good packet has been taken since reset, the block
+stops. It takes and discards every later luma beat and issues no point until
+``core_rst_n`` is asserted. It still accepts band rows as far as the
+retirement rule allows, so ``prev_ready`` stays low once ``5 B`` rows are in.
+
+Because the stream is framed by count, a bad packet that was meant to change
+``S`` or ``R`` leaves the block counting that frame with the old geometry, and
+the block is out of step with both streams from then on. The results carry the
+packet error flag, and you must reset the block and restart both sources.
 
 Band window
 -----------
@@ -485,7 +501,7 @@ Two rules decide when the band moves.
   ``base(j) + min(R - 1, y + s + V)`` has been received completely.
 * **Retirement.** Row ``n`` is accepted only when ``n <= floor + 5 B - 1``,
   where ``floor`` is ``base(j) + max(0, y + s - V)`` for the next point to be
-  issued. When that point belongs to a frame whose START has not been taken
+  issued. When that point belongs to a frame whose packet has not been taken
   yet, ``floor`` is the count of that frame's first band row (0 after reset).
 
 Flow control
@@ -572,9 +588,10 @@ Where requests meet
        finishes with its own set. The first header after a frame's last
        pixel beat is held (``luma_ready`` low) until that frame's first point
        has left the pipeline.
-   * - Two packets between one pair of frames
-     - The order of the types is free. Two packets of one type write the same
-       fields, and the later one wins.
+   * - A bad packet
+     - The frame behind it is processed with the last good set and flagged,
+       so both streams stay in step unless the packet was meant to change the
+       geometry (see *Packet errors*).
    * - ``res_ready`` low
      - Results wait in the output buffer and nothing is lost. Issue stops
        when the buffer has no free entry. Luma and prev then stop by their
@@ -589,7 +606,9 @@ Where requests meet
      - Neither ready output waits on the other stream directly, so the two
        streams cannot deadlock.
    * - Reset against a stream
-     - See *Reset*.
+     - Beats taken at edges ``a`` to ``a + 2`` are discarded. A source must
+       not offer its new first beat before ``core_rst_n`` is high again (see
+       *Reset*).
 
 Reset
 -----
@@ -622,12 +641,14 @@ c + 4      the first transfer can be taken
      - Entering reset
      - Leaving reset
    * - luma
-     - No beat is taken from edge a + 3 on. The points in flight and the
-       census buffers are discarded.
+     - Beats taken at edges a to a + 2 are discarded, and no beat is taken
+       from edge a + 3 on. The points in flight and the census buffers are
+       discarded.
      - A beat offered at edge c + 4 is taken. The first beat taken must be a
-       packet header.
+       packet header, and the first packet must be good.
    * - prev
-     - No beat is taken from edge a + 3 on. The band is discarded.
+     - Beats taken at edges a to a + 2 are discarded, and no beat is taken
+       from edge a + 3 on. The band is discarded.
      - A beat offered at edge c + 4 is taken. The first beat taken must be
        the first word of the first strip's band, which gets row count 0.
    * - result
@@ -635,5 +656,13 @@ c + 4      the first transfer can be taken
        offered, and the results still in the block are discarded.
      - ``res_valid`` rises with the first result of the first frame.
 
-A reset also clears the packet error bit and returns the shadow set to its
-reset values.
+A reset also returns the shadow set to its reset values.
+
+``core_rst_n`` must stay low for at least five rising edges. A source must not
+offer the first beat of its new sequence (a packet header, or band word 0)
+before ``core_rst_n`` is high again, because a beat taken at edge ``a + 2`` or
+earlier is lost in the reset and the stream is then out of step for good. The
+simplest source holds valid low while ``core_rst_n`` is low and offers its
+first beat from the first edge after the release. With the minimum pulse,
+``c`` is at least ``a + 4`` even when the synchroniser misses the first edge
+of the pulse, so the ports are closed before the new sequence can be offered.

@@ -46,7 +46,7 @@ the average of a 2x2 pixel block, ``(p00 + p01 + p10 + p11 + 2) >> 2``, which is
 39) and ``R`` grid rows. The frame column of a point is ``x = 40 j + xl`` for
 strip ``j`` (0 to ``S - 1``), so the frame is ``W = 40 S`` grid columns wide.
 
-The frame geometry comes from the GEOMETRY packet:
+The frame geometry comes from the frame's configuration packet:
 
 ===========  =====================================  ================
 Value        Range                                  Reset value
@@ -61,77 +61,70 @@ A frame is ``S x 2R x 20`` pixel beats.
 Configuration packets
 ---------------------
 
-Packets travel on the luma stream between frames. The first beat of a packet is
-its header:
+The luma stream carries one configuration packet in front of every frame, so
+that from reset on it runs packet, frame, packet, frame. A packet is always 21
+beats: a header and 20 payload beats. The frame's pixel beats follow the last
+payload beat directly.
 
 ========  ===============================================
-Bits      Field
+Bits      Header field
 ========  ===============================================
 31:16     sync pattern, ``16'hA5C3``
-15:8      type
-7:0       length, the number of payload beats that follow
+15:8      type, ``8'h01``
+7:0       length, ``8'd20``
 ========  ===============================================
 
-The packet types and their payloads (unlisted bits are ignored):
+=======  ======================================================
+Beat     Payload bits (unlisted bits are ignored)
+=======  ======================================================
+0        4:0 ``S`` (u5), 16:8 ``R`` (u9), 28:24 ``s`` (s5)
+1        15:0 ``h00``, 31:16 ``h01``
+2        15:0 ``h10``, 31:16 ``h11``
+3        23:0 ``h02``
+4        23:0 ``h12``
+5        15:0 ``h20``, 31:16 ``h21``
+6        15:0 ``h22``
+7        15:0 ``ex``, 31:16 ``ey``
+8        15:0 ``kscale``, 31:16 ``hscale``
+9 to 16  8:0 ``gain[2i]``, 24:16 ``gain[2i+1]`` for beat ``9 + i``
+17       7:0 ``conf_min``
+18       15:0 ``oa``, 31:16 ``oja``
+19       15:0 ``ob``, 31:16 ``ojb``
+=======  ======================================================
 
-=====  ============  ======  ==============================================
-Type   Name          Length  Contents
-=====  ============  ======  ==============================================
-0x00   START         0       the pixel beats of one frame follow
-0x01   GEOMETRY      1       ``S``, ``R``, ``s``
-0x02   HOMOGRAPHY    6       ``h00`` to ``h22``
-0x03   EPIPOLE       1       ``ex``, ``ey``
-0x04   SCALE         1       ``kscale``, ``hscale``
-0x05   FILTER        9       ``gain[0]`` to ``gain[15]``, ``conf_min``
-=====  ============  ======  ==============================================
+A packet is *good* when its header holds the sync pattern, type ``8'h01`` and
+length 20, and its geometry is in range (``S`` from 1 to 16, ``R`` at least 8,
+``s`` not -16). The payload of a good packet is written into the *shadow set*
+as it arrives, and at the end of the packet the shadow set becomes the frame's
+own set, which every result of that frame uses. A packet that arrives while
+the previous frame's points are still in the pipeline changes only the shadow
+set, so that frame finishes with its own coefficients.
 
-========================  ======================================================
-Payload beat              Bits
-========================  ======================================================
-GEOMETRY 0                4:0 ``S`` (u5), 16:8 ``R`` (u9), 28:24 ``s`` (s5)
-HOMOGRAPHY 0              15:0 ``h00``, 31:16 ``h01``
-HOMOGRAPHY 1              15:0 ``h10``, 31:16 ``h11``
-HOMOGRAPHY 2              23:0 ``h02``
-HOMOGRAPHY 3              23:0 ``h12``
-HOMOGRAPHY 4              15:0 ``h20``, 31:16 ``h21``
-HOMOGRAPHY 5              15:0 ``h22``
-EPIPOLE 0                 15:0 ``ex``, 31:16 ``ey``
-SCALE 0                   15:0 ``kscale``, 31:16 ``hscale``
-FILTER 0 to 7             8:0 ``gain[2i]``, 24:16 ``gain[2i+1]`` for beat ``i``
-FILTER 8                  7:0 ``conf_min``
-========================  ======================================================
+Any other packet is *bad*. Its 21 beats are taken and discarded whatever they
+hold, because the length field is not trusted. No payload beat is written, so
+the shadow set keeps the last good packet's values: a bad header is known at
+the header beat and a bad geometry at payload beat 0, before any other field
+arrives. The frame that follows is processed by count with that set, exactly
+like a frame after a good packet, so its pixel beats are taken, its points are
+issued and its band is consumed. Every result of that frame has the *packet
+error* flag set (flag bit 3). The next packet is judged on its own.
 
-A payload beat of a good header is written into the shadow set as it arrives.
-GEOMETRY to FILTER write the *shadow set* of coefficients. START copies the
-shadow set into the frame's own set, which every result of that frame uses, and
-then counts the frame's ``S x 2R x 20`` pixel beats. After the last pixel beat
-the next beat is again a header. Packets that arrive while the previous frame's
-points are still in the pipeline change only the shadow set, so that frame
-finishes with its own coefficients.
+The first packet after reset must be good. If a packet is bad and no good
+packet has been taken since reset, there is no geometry to count the frame
+by, so the block *stops*: it takes and discards every later luma beat and
+issues no point until ``core_rst_n`` is asserted. It still accepts band rows
+as far as the retirement rule allows.
 
-A header is *good* when its sync pattern matches, its type is known and its
-length is the one in the table. A packet error is one of the following:
-
-* **Bad sync.** The beat is discarded, and so is every following beat until one
-  carries the sync pattern in bits 31:16. That beat is taken as a header.
-* **Unknown type** or **wrong length** with a good sync. The header and its
-  ``length`` payload beats are discarded, and the shadow set is not changed.
-  The stream stays in step because the length field is trusted.
-* **GEOMETRY out of range** (``S`` outside 1 to 16, ``R`` below 8, ``s`` equal
-  to -16). The payload is discarded and the shadow geometry is not changed.
-
-Every packet error sets the *packet error* bit of the next frame: the bit is
-collected from the previous START (or from reset) to the next START, and every
-result of the frame that this START begins carries it in flag bit 3. A block that
-has lost step (a frame sent with no START, or a corrupted length) stays out of
-step until a beat with the sync pattern arrives or ``core_rst_n`` is asserted.
-Any pixel beat whose bits 31:16 equal the sync pattern can be taken as a header
-while hunting, which is why the integration notes ask the sources to restart at
-a frame boundary after every reset.
+After the first good packet the stream is framed by count alone, and no beat
+is ever searched for the sync pattern. A bad packet that was meant to change
+``S`` or ``R`` therefore leaves the block counting that frame with the old
+geometry, and it loses step with both streams. Its results carry the packet
+error flag, and the only recovery is a reset.
 
 Reset values of the shadow set are: identity homography (``h00 = h11 = h22 =
 16384``, others 0), ``ex = ey = 0``, ``kscale = 4096``, ``hscale = 4096``,
-``gain[i] = 128`` for every ``i``, ``conf_min = 64``, and the geometry above.
+``gain[i] = 128`` for every ``i``, ``conf_min = 64``, ``oa = oja = ob = ojb =
+0``, and the geometry above.
 
 Warp
 ----
@@ -184,6 +177,40 @@ Epipolar slope, in columns per row::
 
    slope = sat(rnd((xw - ex) * rds, 12), 12)      (s12, scale 2^-8)
 
+Band column offset
+------------------
+
+The band of strip ``j`` is 48 grid columns wide, the strip's 40 and four on
+each side, but the warp can move a point much further than four columns. In
+an outer strip, forward motion moves the road towards the epipole by up to a
+tenth of its distance from it, which is 30 columns at 300 columns from the
+epipole. The band row ``r`` of strip ``j`` is therefore shifted by ``c(j, r)``
+whole columns, which firmware sets with four coefficients:
+
+=============  ======  ===============================
+Coefficient    Format  Scale
+=============  ======  ===============================
+oa, oja        s16     2^-6 columns
+ob, ojb        s16     2^-14 columns per row
+=============  ======  ===============================
+
+For strip ``j`` and frame row ``r`` (0 to ``R - 1``)::
+
+   a(j)    = oa + j * oja                            (scale 2^-6)
+   b(j)    = ob + j * ojb                            (scale 2^-14)
+   c(j, r) = sat(rnd(2^8 a(j) + r b(j), 14), 8)      (s8, grid columns)
+
+Band row ``r`` of strip ``j`` then holds frame columns ``40 j - 4 + c(j, r)``
+to ``40 j + 43 + c(j, r)``. The DMA computes ``c`` with the same formula.
+
+The form follows the road plane. For forward motion over a flat road, a point
+of the previous frame lies at ``x' - ex = g (x - ex)``, where ``1 - g`` is
+proportional to its row distance ``y' - ey``. The shift at the centre of strip
+``j`` is then a product of a term linear in ``j`` and a term linear in the
+previous row ``r``, which ``a(j)`` and ``b(j)`` express. A turn adds a shift
+common to every strip, which goes into ``oa``. With all four coefficients 0
+the band is centred on the strip, as it must be for a still camera.
+
 Candidates
 ----------
 
@@ -199,7 +226,10 @@ Candidate ``k`` is valid when all of these hold:
 * ``0 <= row(k) <= R - 1``;
 * ``row(k)`` lies in the band window of the point (see *Band*);
 * ``0 <= col(k) <= W - 1``;
-* ``40 j - 4 <= col(k) <= 40 j + 43``, the band's columns for strip ``j``.
+* ``40 j - 4 + c(j, row(k)) <= col(k) <= 40 j + 43 + c(j, row(k))``, the
+  band's columns for strip ``j`` and that row.
+
+Its *band column* is ``col(k) - (40 j - 4 + c(j, row(k)))``, from 0 to 47.
 
 Census
 ------
@@ -235,10 +265,14 @@ Cost of candidate ``k``, the Hamming distance of the two census codes::
    cost(k) = popcount(census ^ census_prev(k))    if candidate k is valid
    cost(k) = 17                                   otherwise
 
+The point has a match exactly when candidate 0 is valid. Candidate 0 is the
+road plane's own position, and a search whose centre lies outside the band
+would compare only one side of it, so one of the far candidates would win and
+give flat road a false height. With no match, see *No match* below.
+
 The best candidate ``kb`` has the least cost. Ties go to the centre: among equal
 costs the smallest ``|k|`` wins, and between ``-k`` and ``k`` the negative one
-wins. The point has a match when ``cost(kb) <= 16``. With no match, see
-*No match* below.
+wins.
 
 Neighbour costs ``cm = cost(kb - 1)`` and ``cp = cost(kb + 1)`` are 17 where
 ``kb - 1 < -H`` or ``kb + 1 > H``. With ``c0 = cost(kb)``, ``a = min(cm - c0, 7)``
@@ -293,8 +327,8 @@ Height above the road in millimetres, from the filtered ratio::
 No match
 --------
 
-A point whose candidates are all invalid, or whose warp is invalid, has no
-match. Its own previous state may not be in the band, so it gets a defined
+A point whose candidate 0 is invalid has no match, whether or not other
+candidates are valid. This includes every point whose warp is invalid. Its own previous state may not be in the band, so it gets a defined
 start state: ``conf = 0``, ``r1 = 0`` (the road plane), ``w1 = 0`` and therefore
 ``h = 0``. Its census is still computed and sent.
 
@@ -331,9 +365,9 @@ bits 31:0 the even band column and 63:32 the odd one. A band row is 24 words.
 
 The DMA sends the previous frame's band for each strip, in row order, 24 beats
 a row (``R`` rows per strip), strip after strip and frame after frame. Beat
-``i`` of a row carries band columns ``2i`` and ``2i + 1``, which are frame
-columns ``40 j - 4 + 2i`` and ``40 j - 3 + 2i``. Entries outside the frame are
-sent but never read.
+``i`` of row ``r`` carries band columns ``2i`` and ``2i + 1``, which are frame
+columns ``40 j - 4 + c(j, r) + 2i`` and ``40 j - 3 + c(j, r) + 2i``. Entries
+outside the frame are sent but never read.
 
 The block numbers the band rows it receives with a *running row count* ``n``
 that starts at 0 after reset and runs on across strips and frames. Row ``n``
@@ -354,9 +388,9 @@ the band:
 * **Retirement.** Row ``n`` is accepted only when
   ``n <= floor + 5 B - 1``, where ``floor`` is ``base(j) + max(0, y + s - V)``
   for the next point to be issued. When that point belongs to a frame whose
-  START has not been taken yet, ``floor`` is the count of that frame's first
-  band row (0 after reset). Row ``n`` then
-  replaces row ``n - 5B``, which no point still to be issued can read.
+  packet has not been taken yet, ``floor`` is the count of that frame's first
+  band row (0 after reset). Row ``n`` then replaces row ``n - 5B``, which no
+  point still to be issued can read.
 
 Within one issue cycle the ``2H + 1`` candidate rows are consecutive, so they
 fall in ``2H + 1`` different banks. A band write always goes to the free slot,
@@ -506,9 +540,20 @@ c + 4      the first transfer can be taken
 =========  ==========================================================
 
 A reset discards every point in flight, the band and the census buffers, and
-clears the packet error bit and the shadow set to their reset values. After
-reset the block expects a packet header on the luma stream and the first word
-of the first strip's band on the previous-band stream.
+returns the shadow set to its reset values. After reset the block expects a
+packet header on the luma stream and the first word of the first strip's band
+on the previous-band stream.
+
+``core_rst_n`` must stay low for at least five rising edges of ``core_clk``.
+Beats taken at edges ``a`` to ``a + 2`` are discarded by the reset, so a source
+must not offer the first beat of its new sequence before ``core_rst_n`` is
+high again. The simplest source holds its valid low while ``core_rst_n`` is
+low and offers its first beat from the first edge after the release. A source
+that restarts when reset is asserted can have that beat taken at ``a + 2`` and
+lost, and every later band row or frame is then out of step. The minimum pulse
+makes ``c`` at least ``a + 4`` even when the synchroniser misses the first edge
+of the pulse, so the ports are closed before a source can offer its new
+sequence.
 
 Scan and test
 -------------
