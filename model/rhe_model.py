@@ -6,22 +6,9 @@ import sys
 from dataclasses import dataclass, field
 
 SYNC_PATTERN = 0xA5C3
-
-TYPE_START = 0x00
-TYPE_GEOMETRY = 0x01
-TYPE_HOMOGRAPHY = 0x02
-TYPE_EPIPOLE = 0x03
-TYPE_SCALE = 0x04
-TYPE_FILTER = 0x05
-
-PACKET_LENGTH = {
-    TYPE_START: 0,
-    TYPE_GEOMETRY: 1,
-    TYPE_HOMOGRAPHY: 6,
-    TYPE_EPIPOLE: 1,
-    TYPE_SCALE: 1,
-    TYPE_FILTER: 9,
-}
+TYPE_FRAME = 0x01
+PACKET_PAYLOAD = 20
+PACKET_BEATS = 1 + PACKET_PAYLOAD
 
 STRIP_COLUMNS = 40
 PIXEL_ROW_BEATS = 20
@@ -130,6 +117,10 @@ class Coefficients:
     hscale: int = 4096
     gain: list = field(default_factory=lambda: [128] * 16)
     conf_min: int = 64
+    oa: int = 0
+    oja: int = 0
+    ob: int = 0
+    ojb: int = 0
 
     @property
     def width(self):
@@ -140,7 +131,7 @@ class Coefficients:
         return self.strips * 2 * self.rows * PIXEL_ROW_BEATS
 
 
-# Packet parsing
+# Packets
 
 @dataclass
 class Frame:
@@ -158,116 +149,133 @@ class PacketEvent:
     error: bool
 
 
-def header_word(packet_type, length):
+def header_word(packet_type=TYPE_FRAME, length=PACKET_PAYLOAD):
     return (SYNC_PATTERN << 16) | ((packet_type & 0xFF) << 8) | (length & 0xFF)
 
 
-def write_payload(shadow, packet_type, index, beat):
-    """Write one payload beat into the shadow set. Returns False for a GEOMETRY range error."""
+def geometry_word(strips, rows, band_offset):
+    return (strips & 0x1F) | ((rows & 0x1FF) << 8) | ((band_offset & 0x1F) << 24)
+
+
+def frame_packet(co, junk=None):
+    """Header and 20 payload beats carrying co. junk(mask) gives bits for the ignored positions."""
+    fill = junk or (lambda mask: 0)
+    u16 = lambda value: value & 0xFFFF
+    pair = lambda low, high: u16(low) | (u16(high) << 16)
+    payload = [
+        geometry_word(co.strips, co.rows, co.band_offset) | fill(0xE0FE00E0),
+        pair(co.h00, co.h01),
+        pair(co.h10, co.h11),
+        (co.h02 & 0xFFFFFF) | fill(0xFF000000),
+        (co.h12 & 0xFFFFFF) | fill(0xFF000000),
+        pair(co.h20, co.h21),
+        u16(co.h22) | fill(0xFFFF0000),
+        pair(co.ex, co.ey),
+        pair(co.kscale, co.hscale),
+    ]
+    payload += [(co.gain[2 * i] & 0x1FF) | ((co.gain[2 * i + 1] & 0x1FF) << 16) | fill(0xFE00FE00)
+                for i in range(8)]
+    payload += [
+        (co.conf_min & 0xFF) | fill(0xFFFFFF00),
+        pair(co.oa, co.oja),
+        pair(co.ob, co.ojb),
+    ]
+    return [header_word()] + payload
+
+
+def geometry_in_range(beat):
+    strips = beat & 0x1F
+    rows = (beat >> 8) & 0x1FF
+    offset = signed(beat >> 24, 5)
+    return 1 <= strips <= 16 and rows >= 8 and offset != -16
+
+
+def packet_fault(header, geometry):
+    """Fault of a packet from its header and payload beat 0, or None for a good packet."""
+    if (header >> 16) & 0xFFFF != SYNC_PATTERN:
+        return "bad sync"
+    if (header >> 8) & 0xFF != TYPE_FRAME:
+        return "wrong type"
+    if header & 0xFF != PACKET_PAYLOAD:
+        return "wrong length"
+    if not geometry_in_range(geometry):
+        return "geometry out of range"
+    return None
+
+
+def write_payload(shadow, index, beat):
+    """Write payload beat index (0 to 19) of a good packet into the shadow set."""
     low16 = signed(beat, 16)
     high16 = signed(beat >> 16, 16)
-    if packet_type == TYPE_GEOMETRY:
-        strips = beat & 0x1F
-        rows = (beat >> 8) & 0x1FF
-        offset = signed(beat >> 24, 5)
-        if not 1 <= strips <= 16 or rows < 8 or offset == -16:
-            return False
-        shadow.strips, shadow.rows, shadow.band_offset = strips, rows, offset
-    elif packet_type == TYPE_HOMOGRAPHY:
-        if index == 0:
-            shadow.h00, shadow.h01 = low16, high16
-        elif index == 1:
-            shadow.h10, shadow.h11 = low16, high16
-        elif index == 2:
-            shadow.h02 = signed(beat, 24)
-        elif index == 3:
-            shadow.h12 = signed(beat, 24)
-        elif index == 4:
-            shadow.h20, shadow.h21 = low16, high16
-        else:
-            shadow.h22 = low16
-    elif packet_type == TYPE_EPIPOLE:
+    if index == 0:
+        shadow.strips = beat & 0x1F
+        shadow.rows = (beat >> 8) & 0x1FF
+        shadow.band_offset = signed(beat >> 24, 5)
+    elif index == 1:
+        shadow.h00, shadow.h01 = low16, high16
+    elif index == 2:
+        shadow.h10, shadow.h11 = low16, high16
+    elif index == 3:
+        shadow.h02 = signed(beat, 24)
+    elif index == 4:
+        shadow.h12 = signed(beat, 24)
+    elif index == 5:
+        shadow.h20, shadow.h21 = low16, high16
+    elif index == 6:
+        shadow.h22 = low16
+    elif index == 7:
         shadow.ex, shadow.ey = low16, high16
-    elif packet_type == TYPE_SCALE:
+    elif index == 8:
         shadow.kscale = beat & 0xFFFF
         shadow.hscale = (beat >> 16) & 0xFFFF
-    elif packet_type == TYPE_FILTER:
-        if index < 8:
-            shadow.gain[2 * index] = beat & 0x1FF
-            shadow.gain[2 * index + 1] = (beat >> 16) & 0x1FF
-        else:
-            shadow.conf_min = beat & 0xFF
-    return True
+    elif index <= 16:
+        shadow.gain[2 * (index - 9)] = beat & 0x1FF
+        shadow.gain[2 * (index - 9) + 1] = (beat >> 16) & 0x1FF
+    elif index == 17:
+        shadow.conf_min = beat & 0xFF
+    elif index == 18:
+        shadow.oa, shadow.oja = low16, high16
+    elif index == 19:
+        shadow.ob, shadow.ojb = low16, high16
+    else:
+        raise ValueError(f"payload beat {index} is past the packet")
 
 
 def parse_luma(luma):
-    """Split a luma stream from reset into frames. Returns (frames, events)."""
+    """Split a luma stream from reset into frames. Returns (frames, events).
+
+    A stream whose first packet is bad stops: it gives no frame, and its last
+    event is "stopped" at the beat of that packet.
+    """
     shadow = Coefficients()
-    packet_error = False
+    good_taken = False
     frames = []
     events = []
-    state = "header"
-    remaining = 0
-    packet_type = None
-    payload_index = 0
-    frame = None
+    position = 0
 
-    for index, beat in enumerate(luma):
-        # pixel beats of a started frame
-        if state == "pixels":
-            frame.pixels.append(beat)
-            remaining -= 1
-            if remaining == 0:
-                state = "header"
-            continue
+    while position + PACKET_BEATS <= len(luma):
+        header = luma[position]
+        payload = luma[position + 1:position + PACKET_BEATS]
+        fault = packet_fault(header, payload[0])
 
-        # payload of a good header
-        if state == "payload":
-            if not write_payload(shadow, packet_type, payload_index, beat):
-                packet_error = True
-                events.append(PacketEvent(index, "geometry out of range", True))
-            payload_index += 1
-            remaining -= 1
-            if remaining == 0:
-                state = "header"
-            continue
+        # load the shadow set from a good packet only
+        if fault is None:
+            for index, beat in enumerate(payload):
+                write_payload(shadow, index, beat)
+            good_taken = True
+            events.append(PacketEvent(position, "good", False))
+        else:
+            events.append(PacketEvent(position, fault, True))
+            if not good_taken:
+                events.append(PacketEvent(position, "stopped", False))
+                break
 
-        # payload of a rejected header
-        if state == "discard":
-            remaining -= 1
-            if remaining == 0:
-                state = "header"
-            continue
-
-        # header, or hunting for the sync pattern
-        sync = (beat >> 16) & 0xFFFF
-        packet_type = (beat >> 8) & 0xFF
-        length = beat & 0xFF
-        if sync != SYNC_PATTERN:
-            if state == "header":
-                packet_error = True
-                events.append(PacketEvent(index, "bad sync", True))
-                state = "hunt"
-            continue
-        if packet_type not in PACKET_LENGTH or length != PACKET_LENGTH[packet_type]:
-            packet_error = True
-            kind = "unknown type" if packet_type not in PACKET_LENGTH else "wrong length"
-            events.append(PacketEvent(index, kind, True))
-            state = "discard" if length else "header"
-            remaining = length
-            continue
-        if packet_type == TYPE_START:
-            events.append(PacketEvent(index, "start", False))
-            frame = Frame(len(frames), copy.deepcopy(shadow), packet_error, index + 1)
-            frames.append(frame)
-            packet_error = False
-            state = "pixels"
-            remaining = shadow.frame_beats
-            continue
-        events.append(PacketEvent(index, f"type {packet_type}", False))
-        state = "payload"
-        remaining = length
-        payload_index = 0
+        # count the frame's pixels with the shadow set
+        first = position + PACKET_BEATS
+        co = copy.deepcopy(shadow)
+        frames.append(Frame(len(frames), co, fault is not None, first,
+                            luma[first:first + co.frame_beats]))
+        position = first + co.frame_beats
 
     return frames, events
 
@@ -368,6 +376,35 @@ def warp_point(co, x, y):
                 rw, xw, yw, yi, d, dmag, rd, rds, slope)
 
 
+# Band columns
+
+def column_offset(co, strip, row):
+    """Band column offset c(j, r) in whole grid columns."""
+    a = co.oa + strip * co.oja
+    b = co.ob + strip * co.ojb
+    return sat(rnd((a << 8) + row * b, 14), 8)[0]
+
+
+def band_first_column(co, strip, row):
+    return STRIP_COLUMNS * strip - 4 + column_offset(co, strip, row)
+
+
+def band_column(co, strip, row, column):
+    return column - band_first_column(co, strip, row)
+
+
+def band_row_columns(co, strip, row):
+    """Frame columns of one band row, band column 0 first."""
+    first = band_first_column(co, strip, row)
+    return list(range(first, first + BAND_COLUMNS))
+
+
+def band_row(co, strip, row, entry):
+    """The 24 prev beats of one band row. entry(column) gives the entry of a frame column."""
+    words = [entry(column) for column in band_row_columns(co, strip, row)]
+    return [words[2 * i] | (words[2 * i + 1] << 32) for i in range(BAND_ROW_BEATS)]
+
+
 # Candidates
 
 @dataclass
@@ -376,6 +413,7 @@ class Candidate:
     row: int
     column: int
     valid: bool
+    band_column: int = None
 
 
 def band_window(co, sizes, y):
@@ -392,11 +430,14 @@ def candidates(co, sizes, warp, strip, y):
             continue
         row = warp.yi + k
         column = rnd(16 * warp.xw + k * warp.slope, 8)
-        valid = (0 <= row <= co.rows - 1
+        in_band = None
+        if 0 <= row <= co.rows - 1:
+            in_band = band_column(co, strip, row, column)
+        valid = (in_band is not None
                  and window_low <= row <= window_high
                  and 0 <= column <= co.width - 1
-                 and 40 * strip - 4 <= column <= 40 * strip + 43)
-        result.append(Candidate(k, row, column, valid))
+                 and 0 <= in_band <= BAND_COLUMNS - 1)
+        result.append(Candidate(k, row, column, valid, in_band))
     return result
 
 
@@ -475,11 +516,16 @@ def subrow_offset(a, b):
 
 
 def search(census, prev_census, half_range):
-    """Search over candidate census codes, k = -H to H (None where invalid)."""
+    """Search over candidate census codes, k = -H to H (None where invalid).
+
+    A point whose candidate 0 is invalid has no match, whatever the others hold.
+    """
     ks = range(-half_range, half_range + 1)
     costs = []
     for code in prev_census:
         costs.append(INVALID_COST if code is None else bin(census ^ code).count("1"))
+    if prev_census[half_range] is None:
+        return Search(costs, False)
 
     def cost(k):
         if k < -half_range or k > half_range:
@@ -488,8 +534,6 @@ def search(census, prev_census, half_range):
 
     kb = min(ks, key=lambda k: (cost(k), abs(k), k))
     c0 = cost(kb)
-    if c0 > 16:
-        return Search(costs, False)
 
     # sub-row offset and parallax
     cm = cost(kb - 1)
@@ -655,8 +699,8 @@ def run_stream(luma, prev, half_range=3):
         for strip in range(co.strips):
             grid = strip_grid(frame, strip)
 
-            def read_entry(row, column, strip_base=base, strip=strip):
-                return band.read(running_count(strip_base, row), column - (40 * strip - 4))
+            def read_entry(row, column, strip_base=base, strip=strip, co=co):
+                return band.read(running_count(strip_base, row), band_column(co, strip, row, column))
 
             for y in range(co.rows):
                 count = residency_count(co, sizes, base, y)
