@@ -17,9 +17,9 @@ SUMMARY_BEGIN = ".. begin generated summary"
 SUMMARY_END = ".. end generated summary"
 
 NO_RESET = 0xFFFFFFFF
-MAX_LUMA = 16384
-MAX_PREV = 8192
-MAX_EXPECT = 8192
+MAX_LUMA = 32768
+MAX_PREV = 16384
+MAX_EXPECT = 32768
 WORLD_MARGIN = 64
 
 
@@ -59,6 +59,19 @@ def homography(scale=1.0, shift_x=0.0, shift_y=0.0, centre=(40.0, 0.0), shear=0.
         bits = 24 if name in ("h02", "h12") else 16
         assert -(1 << (bits - 1)) <= value < 1 << (bits - 1), (name, value)
     return coefficients
+
+
+def road_homography(kappa, ex, ey):
+    """Forward motion over a flat road: x' - ex = (x - ex) g, y' - ey = (y - ey) g, 1 - g = kappa (y' - ey)."""
+    return homography(h01=round(16384 * ex * kappa), h02=round(16384 * -ex * kappa * ey),
+                      h11=round(16384 * (1 + ey * kappa)), h12=round(16384 * -kappa * ey * ey),
+                      h21=round((1 << 24) * kappa), h22=round(16384 * (1 - kappa * ey)))
+
+
+def road_offsets(kappa, ex, ey):
+    """Column offsets of the road's shift at the strip centres, -(40 j + 20 - ex) kappa (r - ey)."""
+    return dict(oa=round(64 * kappa * (20 - ex) * ey), oja=round(64 * 40 * kappa * ey),
+                ob=round(16384 * kappa * (ex - 20)), ojb=round(16384 * -40 * kappa))
 
 
 def homography_matrix(h):
@@ -119,16 +132,28 @@ class Plan:
     hscale: int = 4096
     gain: list = field(default_factory=lambda: [128] * 16)
     conf_min: int = 64
+    oa: int = 0
+    oja: int = 0
+    ob: int = 0
+    ojb: int = 0
     objects: list = field(default_factory=list)
     noise: int = 2
-    before: list = field(default_factory=list)
-    after: list = field(default_factory=list)
+    fault: tuple = None
     synthetic_band: bool = False
     state_range: int = 400
 
     @property
     def width(self):
         return 40 * self.strips
+
+    def coefficients(self):
+        h = self.homography
+        return rm.Coefficients(
+            strips=self.strips, rows=self.rows, band_offset=self.band_offset,
+            h00=h["h00"], h01=h["h01"], h02=h["h02"], h10=h["h10"], h11=h["h11"], h12=h["h12"],
+            h20=h["h20"], h21=h["h21"], h22=h["h22"], ex=self.ex, ey=self.ey,
+            kscale=self.kscale, hscale=self.hscale, gain=list(self.gain), conf_min=self.conf_min,
+            oa=self.oa, oja=self.oja, ob=self.ob, ojb=self.ojb)
 
 
 def object_delta(plan, x, y):
@@ -140,40 +165,35 @@ def object_delta(plan, x, y):
 
 # Packets
 
-def packet(packet_type, payload):
-    return [rm.header_word(packet_type, len(payload))] + list(payload)
+def junk_filler(rng):
+    return lambda mask: rng.getrandbits(32) & mask
 
 
-def config_packets(rng, plan):
-    """GEOMETRY to FILTER for a plan, with random values in the ignored bits."""
-    h = plan.homography
-    u16 = lambda v: v & 0xFFFF
-    junk = lambda mask: rng.getrandbits(32) & mask
-    geometry = plan.strips | (plan.rows << 8) | ((plan.band_offset & 0x1F) << 24) | junk(0xE0FE00E0)
-    beats = packet(rm.TYPE_GEOMETRY, [geometry])
-    beats += packet(rm.TYPE_HOMOGRAPHY, [
-        u16(h["h00"]) | (u16(h["h01"]) << 16),
-        u16(h["h10"]) | (u16(h["h11"]) << 16),
-        (h["h02"] & 0xFFFFFF) | junk(0xFF000000),
-        (h["h12"] & 0xFFFFFF) | junk(0xFF000000),
-        u16(h["h20"]) | (u16(h["h21"]) << 16),
-        u16(h["h22"]) | junk(0xFFFF0000),
-    ])
-    beats += packet(rm.TYPE_EPIPOLE, [u16(plan.ex) | (u16(plan.ey) << 16)])
-    beats += packet(rm.TYPE_SCALE, [plan.kscale | (plan.hscale << 16)])
-    filter_beats = [plan.gain[2 * i] | (plan.gain[2 * i + 1] << 16) | junk(0xFE00FE00) for i in range(8)]
-    filter_beats.append(plan.conf_min | junk(0xFFFFFF00))
-    beats += packet(rm.TYPE_FILTER, filter_beats)
-    return beats
+def decoy(co):
+    """Settings that a bad packet carries in place of the frame's own, each field changed."""
+    changed = rm.Coefficients(**co.__dict__)
+    changed.rows = co.rows + 4
+    changed.band_offset = co.band_offset + 2
+    changed.h00, changed.h02 = co.h00 - 400, co.h02 + 40000
+    changed.ex, changed.ey = co.ex + 160, co.ey + 96
+    changed.kscale, changed.hscale = co.kscale ^ 0x0F00, co.hscale + 1234
+    changed.gain = [(g * 3) & 0x1FF for g in co.gain]
+    changed.conf_min = co.conf_min ^ 0x55
+    changed.oa, changed.oja, changed.ob, changed.ojb = co.oa + 500, co.oja - 7, co.ob - 3000, co.ojb + 99
+    return changed
 
 
-def junk_beats(rng, count):
-    """Beats that never carry the sync pattern."""
-    beats = []
-    while len(beats) < count:
-        beat = rng.getrandbits(32)
-        if beat >> 16 != rm.SYNC_PATTERN:
-            beats.append(beat)
+def frame_packet(rng, plan):
+    """The frame's own packet, or a bad one that carries the decoy when the plan has a fault."""
+    co = plan.coefficients()
+    if plan.fault is None:
+        return rm.frame_packet(co, junk_filler(rng))
+    header, geometry = plan.fault
+    beats = rm.frame_packet(decoy(co), junk_filler(rng))
+    if header is not None:
+        beats[0] = header
+    if geometry is not None:
+        beats[1] = geometry | (rng.getrandbits(32) & 0xE0FE00E0)
     return beats
 
 
@@ -236,20 +256,17 @@ def frame_grid(pixels, plan):
 
 # Band
 
-def band_beats(rng, plan, entry):
+def band_beats(rng, co, entry):
     """Band rows of every strip, 24 beats a row. entry(x, y) gives an in-frame entry."""
     beats = []
-    for strip in range(plan.strips):
-        for y in range(plan.rows):
-            words = []
-            for column in range(rm.BAND_COLUMNS):
-                x = 40 * strip - 4 + column
-                words.append(entry(x, y) if 0 <= x < plan.width else rng.getrandbits(32))
-            beats += [words[2 * i] | (words[2 * i + 1] << 32) for i in range(rm.BAND_ROW_BEATS)]
+    for strip in range(co.strips):
+        for y in range(co.rows):
+            beats += rm.band_row(co, strip, y,
+                                 lambda x: entry(x, y) if 0 <= x < co.width else rng.getrandbits(32))
     return beats
 
 
-def synthetic_band(rng, image, plan):
+def synthetic_band(rng, image, plan, co):
     grid = [[int(round(v)) for v in line] for line in image]
     strips = [[line[40 * s:40 * s + 40] for line in grid] for s in range(plan.strips)]
     spread = plan.state_range
@@ -260,12 +277,12 @@ def synthetic_band(rng, image, plan):
         weight = rng.randint(0, 15)
         return (census << 16) | ((ratio & 0xFFF) << 4) | weight
 
-    return band_beats(rng, plan, entry)
+    return band_beats(rng, co, entry)
 
 
-def results_band(rng, results, plan):
+def results_band(rng, results, co):
     words = {(point.x, point.y): point.word & 0xFFFFFFFF for point in results}
-    return band_beats(rng, plan, lambda x, y: words[(x, y)])
+    return band_beats(rng, co, lambda x, y: words[(x, y)])
 
 
 # Phase
@@ -278,6 +295,7 @@ class Phase:
     frames: int
     packet_errors: int
     reset_after: int = NO_RESET
+    notes: list = field(default_factory=list)
 
 
 def build_phase(seed, half_range, plans, reset_fraction=None):
@@ -295,21 +313,26 @@ def build_phase(seed, half_range, plans, reset_fraction=None):
         restart = (index == 0 or plan.synthetic_band
                    or (plans[index - 1].strips, plans[index - 1].rows) != (plan.strips, plan.rows))
 
-        # previous frame and its band
+        # previous frame and its band, in the columns of the frame's own offsets
+        co = plan.coefficients()
         if restart:
             camera = translation(WORLD_MARGIN, WORLD_MARGIN)
             previous = scene_image(world, camera, plan)
-            prev += synthetic_band(rng, previous, plan)
+            prev += synthetic_band(rng, previous, plan, co)
         else:
-            prev += results_band(rng, last_results, plan)
+            prev += results_band(rng, last_results, co)
 
-        # packets and pixels of the current frame
+        # packet and pixels of the current frame
         image = current_image(world, camera, warp, previous, plan)
-        luma += plan.before + config_packets(rng, plan) + plan.after + packet(rm.TYPE_START, [])
+        luma += frame_packet(rng, plan)
         if first_pixel is None:
             first_pixel = len(luma)
         pixels = pixel_beats(rng, image, plan)
         luma += pixels
+
+        # check that the block counts the frame with the plan's settings
+        frame = rm.parse_luma(luma)[0][index]
+        assert frame.coefficients == co and frame.packet_error == (plan.fault is not None), index
 
         # run the model to get the next band
         results = rm.run_stream(luma, prev, half_range)
@@ -349,8 +372,11 @@ def write_case(name, half_range, phases, description):
                   for point in phase.results]
         write_lines(os.path.join(folder, f"expect_p{number}.hex"), expect, 32)
     write_lines(os.path.join(folder, "case.hex"), header, 8)
+    notes = [line for phase in phases for line in phase.notes]
     with open(os.path.join(folder, "README"), "w") as handle:
         handle.write(f"Generated by tests/gen_cases.py, do not edit.\n\n{description}\n")
+        if notes:
+            handle.write("\n" + "\n".join(notes) + "\n")
 
 
 # Summary
@@ -493,27 +519,60 @@ def case_out_of_band():
     return 3, [build_phase(606, 3, plans)]
 
 
-def case_packet_errors():
-    rng = random.Random(7070)
-    base = dict(strips=2, rows=8, homography=homography(scale=0.98, centre=(40.0, -24.0)),
-                objects=[(12, 2, 26, 6, 2)])
+# Bad packets: (header, geometry beat), None keeping the decoy's own
+BAD_SYNC = (0xA5C2_0114, None)
+PIXEL_HEADER = (0x5A3C_0114, None)
+WRONG_TYPE = (rm.header_word(0x00, 20), None)
+WRONG_LENGTH = (rm.header_word(rm.TYPE_FRAME, 0), None)
+TOO_MANY_STRIPS = (None, rm.geometry_word(17, 8, 0))
+TOO_FEW_ROWS = (None, rm.geometry_word(2, 7, 0))
+OFFSET_MINUS_16 = (None, rm.geometry_word(2, 8, -16))
+NO_STRIPS = (None, rm.geometry_word(0, 8, 0))
 
-    # rejected packets sit after the frame's own configuration, so that taking one shows
-    bad_sync = [0xA5C2_0000 | (rm.TYPE_GEOMETRY << 8) | 1] + junk_beats(rng, 5)
-    unknown = packet(0x3C, [rm.header_word(rm.TYPE_GEOMETRY, 1), (8 << 8) | 1, 0xDEADBEEF])
-    wrong_length = [rm.header_word(rm.TYPE_HOMOGRAPHY, 5), 0x4000_4000, 0, 0x0010_0000, 0, 0]
-    bad_geometry = packet(rm.TYPE_GEOMETRY, [(12 << 8) | (5 << 24)])
-    plans = [
-        Plan(**base),
-        Plan(**base, before=bad_sync),
-        Plan(**base),
-        Plan(**base, after=unknown),
-        Plan(**base, after=wrong_length),
-        Plan(**base),
-        Plan(**base, after=bad_geometry),
-        Plan(**base),
-    ]
-    return 3, [build_phase(707, 3, plans)]
+
+def packet_error_plans():
+    """Good settings that change at every good packet, and a bad packet of each kind between them."""
+    def settings(f):
+        return dict(strips=2, rows=8, band_offset=(0, 1, -1, 0, 1)[f],
+                    homography=homography(scale=0.98 + 0.002 * f, shift_x=0.2 * f, centre=(40.0, -24.0)),
+                    ex=640 + 16 * f, ey=-384 - 32 * f, kscale=6000 + 1500 * f, hscale=3000 + 700 * f,
+                    gain=[100 + 8 * i + 5 * f for i in range(16)], conf_min=50 + 15 * f,
+                    oa=(40, -70, 0, 100, -20)[f], oja=(-64, 30, 0, -50, 10)[f],
+                    ob=(-3000, 2500, 0, -1500, 4000)[f], ojb=(900, -700, 0, 300, -1200)[f],
+                    objects=[(12 + 4 * f, 2, 26 + 4 * f, 6, 2), (50, 1, 60, 5, -1.5)])
+
+    sequence = [(0, None), (0, BAD_SYNC), (1, None), (1, WRONG_TYPE), (1, WRONG_LENGTH), (2, None),
+                (2, TOO_MANY_STRIPS), (2, TOO_FEW_ROWS), (2, OFFSET_MINUS_16), (2, NO_STRIPS),
+                (3, None), (4, None)]
+    return [Plan(**settings(f), fault=fault) for f, fault in sequence]
+
+
+def build_stopped_phase(seed, fault):
+    """A bad first packet, then frames that the stopped block discards, good packet included."""
+    rng = random.Random(seed)
+    plan = Plan(strips=2, rows=12, homography=homography(scale=0.98, centre=(40.0, -24.0)))
+    world = make_texture(rng, plan.width + 2 * WORLD_MARGIN, plan.rows + 2 * WORLD_MARGIN)
+    camera = translation(WORLD_MARGIN, WORLD_MARGIN)
+    previous = scene_image(world, camera, plan)
+    image = current_image(world, camera, homography_matrix(plan.homography), previous, plan)
+    co = plan.coefficients()
+    print(f"  stopped: S={plan.strips} R={plan.rows}, first packet bad", flush=True)
+
+    # two frames of luma and two bands, more rows than the banks hold
+    luma = frame_packet(rng, Plan(**{**plan.__dict__, "fault": fault})) + pixel_beats(rng, image, plan)
+    luma += frame_packet(rng, plan) + pixel_beats(rng, image, plan)
+    prev = synthetic_band(rng, previous, plan, co) * 2
+    assert len(prev) > 24 * rm.Sizes(3).band_rows
+
+    frames, events = rm.parse_luma(luma)
+    assert frames == [] and events[-1].kind == "stopped"
+    results = rm.run_stream(luma, prev, 3)
+    assert results == []
+    return Phase(luma, prev, results, 0, sum(1 for e in events if e.error), len(luma) - 64)
+
+
+def case_packet_errors():
+    return 3, [build_stopped_phase(7071, PIXEL_HEADER), build_phase(707, 3, packet_error_plans())]
 
 
 def case_extremes():
@@ -528,11 +587,11 @@ def case_extremes():
              ex=640, ey=4 * 16 + 3, kscale=65535, hscale=65535,
              gain=gains(0, 0, 511, 511, 300, 256, 257, 0), conf_min=0,
              objects=[(4, 0, 16, 2, 3), (24, 5, 36, 7, -3)]),
-        # largest gains and scales, conf_min 255, parallax at both ends
+        # largest gains and scales, conf_min 255, parallax at both ends, column offsets on ties
         Plan(strips=2, rows=8,
              homography=homography(scale=0.99, centre=(40.0, -24.0)),
              ex=640, ey=-384, kscale=65535, hscale=65535,
-             gain=[511] * 16, conf_min=255,
+             gain=[511] * 16, conf_min=255, oa=32, oja=-64, ob=8192,
              objects=[(4, 1, 18, 6, 3), (44, 1, 60, 6, -3)]),
         # denominator at 4096 down to 4095, positions that saturate
         Plan(strips=2, rows=8,
@@ -544,35 +603,95 @@ def case_extremes():
              homography=homography(scale=0.99, centre=(40.0, -24.0)),
              ex=640, ey=-100, kscale=0, hscale=65535,
              gain=gains(0, 511, 0, 511, 0, 511, 0, 511, 0, 511, 0, 511, 0, 511, 0, 511), conf_min=128,
-             objects=[(10, 2, 30, 6, 2)]),
+             oa=-32, ob=-8192, objects=[(10, 2, 30, 6, 2)]),
     ]
     return 3, [build_phase(808, 3, plans)]
 
 
-def epipole_filler(count):
-    """EPIPOLE packets that the frame's own configuration overwrites, to hold its START back."""
-    beats = []
-    for index in range(count):
-        beats += packet(rm.TYPE_EPIPOLE, [(0x3000 + 16 * index) | (0xF000 << 16)])
-    return beats
-
-
 def case_backpressure():
-    # Frames alternate: a frame whose START follows a long pause, so that it begins
-    # with an idle pipeline, then a frame whose START arrives while the one before
-    # still issues its last points, with a new geometry each time
+    # Frames follow each other directly, and every even frame changes the geometry
     late_geometry = [(2, 8, 12), (2, 10, 0), (1, 8, 0), (2, 8, -4), (2, 8, 0)]
     plans = []
     for f in range(11):
         strips, rows, offset = (2, 8, 0) if f % 2 == 1 or f == 0 else late_geometry[f // 2 - 1]
-        filler = 0 if f == 0 else (80 if f % 2 == 1 else 30)
         plans.append(Plan(
             strips=strips, rows=rows, band_offset=offset,
             homography=homography(scale=0.98 - 0.002 * f, shift_x=0.1 * f, shift_y=-0.3, centre=(40.0, -24.0)),
             ex=640, ey=-384, kscale=7000, hscale=4000,
-            objects=[(8 + 2 * f, 2, 20 + 2 * f, 6, 2), (50, 3, 62, 7, -1.5)],
-            before=epipole_filler(filler)))
+            objects=[(8 + 2 * f, 2, 20 + 2 * f, 6, 2), (50, 3, 62, 7, -1.5)]))
     return 3, [build_phase(1111, 3, plans)]
+
+
+ROAD_KAPPA = 0.00189
+ROAD_EPIPOLE = (320, -40)
+
+
+def strip_shifts(co):
+    """Least and largest column shift of the centre candidate in each strip."""
+    shifts = []
+    for strip in range(co.strips):
+        moved = []
+        for y in range(co.rows):
+            for xl in range(rm.STRIP_COLUMNS):
+                warp = rm.warp_point(co, 40 * strip + xl, y)
+                moved.append(rm.rnd(warp.xw, 4) - (40 * strip + xl))
+        shifts.append((min(moved), max(moved)))
+    return shifts
+
+
+def outer_strip_report(phase, plans):
+    """Points with a match per strip and frame, checked against the shift of the outer strips."""
+    strips = plans[0].strips
+    matches = []
+    centred = []
+    for index in range(len(plans)):
+        points = [p for p in phase.results if p.frame == index]
+        matches.append([sum(1 for p in points if p.strip == j and p.match) for j in range(strips)])
+        centred.append([sum(1 for p in points if p.strip == j and p.match and p.search.kb == 0)
+                        for j in range(strips)])
+    co = plans[0].coefficients()
+    shifts = strip_shifts(co)
+    above = [sum(1 for y in range(co.rows) for xl in range(rm.STRIP_COLUMNS)
+                 if rm.warp_point(co, 40 * j + xl, y).yi < 0) for j in range(strips)]
+
+    lines = ["Shift of the centre candidate per strip, in columns: "
+             + " ".join(f"{low}..{high}" for low, high in shifts),
+             f"Points per strip: {co.rows * rm.STRIP_COLUMNS}, of which the previous row lies above "
+             "the frame for: " + " ".join(str(n) for n in above)]
+    for index, plan in enumerate(plans):
+        kind = "fitted offsets" if plan.oa or plan.ob else "offsets 0"
+        lines.append(f"Frame {index} ({kind}), points with match per strip: "
+                     + " ".join(str(m) for m in matches[index]))
+        lines.append(f"Frame {index} ({kind}), of those at k = 0: "
+                     + " ".join(str(m) for m in centred[index]))
+    for line in lines:
+        print("  " + line, flush=True)
+
+    # check that the outer strips move by 20 to 30 columns and match only with the fitted offsets
+    assert 20 <= shifts[0][0] and shifts[0][1] <= 30, shifts[0]
+    assert -30 <= shifts[-1][0] and shifts[-1][1] <= -20, shifts[-1]
+    for index, plan in enumerate(plans):
+        outer = (matches[index][0], matches[index][-1])
+        if plan.oa or plan.ob:
+            assert min(outer) >= 300, (index, outer)
+        else:
+            assert max(outer) <= 200, (index, outer)
+    return lines
+
+
+def outer_strip_plans():
+    ex, ey = ROAD_EPIPOLE
+    road = dict(strips=16, rows=12, homography=road_homography(ROAD_KAPPA, ex, ey), ex=16 * ex, ey=16 * ey,
+                kscale=8192, hscale=3000, objects=[])
+    fitted = road_offsets(ROAD_KAPPA, ex, ey)
+    return [Plan(**road, **fitted), Plan(**road, **fitted), Plan(**road)]
+
+
+def case_outer_strip():
+    plans = outer_strip_plans()
+    phase = build_phase(1212, 3, plans)
+    phase.notes = outer_strip_report(phase, plans)
+    return 3, [phase]
 
 
 def case_h2_workload():
@@ -584,15 +703,16 @@ def case_h4_workload():
 
 
 CASES = [
-    ("workload", case_workload, "Four frames, two strips of 16 rows, all packet types before each frame."),
+    ("workload", case_workload, "Four frames of two strips of 16 rows, for the throughput run."),
     ("stalls", case_stalls, "Three frames for runs with random stalls."),
     ("reset", case_reset, "A stream cut by a reset 40% into its first frame, then a fresh stream."),
     ("frame", case_frame, "Three frames of 32 rows with band offsets 0, +3 and -2."),
     ("strip_bottom", case_strip_bottom, "Three frames of three strips of 8 rows."),
     ("out_of_band", case_out_of_band, "Warps that leave the band, the band window and the valid denominator."),
-    ("packet_errors", case_packet_errors, "Bad sync, unknown type, wrong length and GEOMETRY range errors."),
-    ("extremes", case_extremes, "Arithmetic limits of the warp, search, filter and height."),
-    ("backpressure", case_backpressure, "Frames whose START arrives late, alternately after a pause and while the frame before still issues, for res_ready stalls at frame ends."),
+    ("packet_errors", case_packet_errors, "A bad first packet that stops the block until the reset, then a stream with a bad packet of each kind before frames counted with the last good settings."),
+    ("extremes", case_extremes, "Arithmetic limits of the warp, search, filter and height, and column offsets on rounding ties."),
+    ("backpressure", case_backpressure, "Eleven short frames back to back, every even one with a new geometry, for res_ready stalls at frame ends."),
+    ("outer_strip", case_outer_strip, "Forward motion over a flat road across 16 strips: two frames with fitted column offsets, then one with all offsets 0."),
     ("h2_workload", case_h2_workload, "Workload for a search half-range of 2."),
     ("h4_workload", case_h4_workload, "Workload for a search half-range of 4."),
 ]
