@@ -4,15 +4,20 @@ module burrow_rhe_tb;
 
   // Case format limits
   localparam int PHASE_LIMIT = 2;
-  localparam int LUMA_LIMIT = 16384;
-  localparam int PREV_LIMIT = 8192;
-  localparam int EXPECT_LIMIT = 8192;
+  localparam int LUMA_LIMIT = 32768;
+  localparam int PREV_LIMIT = 16384;
+  localparam int EXPECT_LIMIT = 32768;
   localparam int FRAME_LIMIT = 128;
   localparam logic [31:0] NO_RESET = 32'hFFFF_FFFF;
   localparam logic [31:0] NO_INDEX = 32'hFFFF_FFFF;
 
   // Interface constants
   localparam logic [15:0] SYNC = 16'hA5C3;
+  localparam logic [7:0] FRAME_TYPE = 8'h01;
+  localparam logic [7:0] PACKET_LENGTH = 8'd20;
+  localparam int PACKET_BEATS = 21;
+  localparam int RESET_EDGES_MIN = 5;
+  localparam int OUT_DEPTH = 18;
   localparam int CORE_DELAY = 16;
   localparam int BAND_DELAY = 18;
   localparam int ISSUE_DEPTH = 14;
@@ -24,7 +29,7 @@ module burrow_rhe_tb;
   localparam int THROUGHPUT_GOAL = 1000;
 
   // Bench settings
-  localparam int RESET_HOLD = 8;
+  localparam int RESET_EDGES = 8;
   localparam int STALL_LIMIT = 5000;
   localparam int DRAIN_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
@@ -32,6 +37,9 @@ module burrow_rhe_tb;
   localparam int FRAME_STALL_LEAD = 27;
   localparam int FRAME_STALL_CYCLES = 200;
   localparam int LONG_STALL_CYCLES = 900;
+  localparam int FLUSH_STALL = 64;
+  localparam int FLUSH_MARGIN = 20;
+  localparam int PLAN_DELAY = 100;
   localparam int NEVER = 32'h3FFF_FFFF;
 
   // Ports of the design
@@ -75,6 +83,12 @@ module burrow_rhe_tb;
   bit source_gaps;
   bit sink_stalls;
   bit sink_backpressure;
+  bit sink_patterns;
+  int reset_edges;
+  bit early_luma;
+  bit early_prev;
+  int drop_result;
+  int repeat_result;
   int period_ps;
 
   // Case contents
@@ -92,6 +106,8 @@ module burrow_rhe_tb;
 
   // Frames found in each phase's luma stream
   int frame_total [PHASE_LIMIT];
+  int frame_point_total [PHASE_LIMIT];
+  int stopped_beat [PHASE_LIMIT];
   int frame_first_beat [PHASE_LIMIT][FRAME_LIMIT];
   int frame_first_point [PHASE_LIMIT][FRAME_LIMIT];
   int frame_first_row [PHASE_LIMIT][FRAME_LIMIT];
@@ -109,6 +125,7 @@ module burrow_rhe_tb;
   // Source and sink state
   int phase = 0;
   int next_phase = 0;
+  bit phase_open = 1'b0;
   bit sources_on = 1'b0;
   int luma_taken = 0;
   int prev_taken = 0;
@@ -123,6 +140,28 @@ module burrow_rhe_tb;
   bit phase_reset_started = 1'b0;
   int drain_left = -1;
   bit run_done = 1'b0;
+  int result_transfers = 0;
+
+  // Sources that restart on the assertion, before the ports close
+  bit early_active = 1'b0;
+  int early_phase = 0;
+  int early_luma_taken = 0;
+  int early_prev_taken = 0;
+
+  // res_ready plan of the directed run, one entry per edge
+  bit ready_plan [$];
+  int plan_mark [$];
+  string plan_label [$];
+  int plan_start_edge = NEVER;
+  int plan_used = 0;
+
+  // Output buffer drain after a long res_ready stall
+  int ready_low_cycles = 0;
+  int flush_edge = NEVER;
+  int flush_first = 0;
+  int flush_count = 0;
+  int flush_checks = 0;
+  int full_flushes = 0;
 
   // Transfers seen before the coming edge
   bit luma_fire;
@@ -162,6 +201,8 @@ module burrow_rhe_tb;
   int latency_max = -1;
   int mismatch_count = 0;
   int schedule_count = 0;
+  int source_count = 0;
+  int flush_failures = 0;
   int failure_count = 0;
   string first_failure = "";
   bit finished = 1'b0;
@@ -293,7 +334,7 @@ module burrow_rhe_tb;
     staging.delete();
   endtask
 
-  // Follow the packets of a phase's luma stream
+  // Frame a phase's luma stream by count, one packet before every frame
   task automatic find_frames(input int p);
     int index;
     int frames;
@@ -302,12 +343,10 @@ module burrow_rhe_tb;
     int strips;
     int grid_rows;
     int offset;
-    bit packet_error;
-    logic [31:0] beat;
-    logic [31:0] payload;
-    int kind;
-    int length;
-    int wanted;
+    bit settled;
+    bit good;
+    logic [31:0] header;
+    logic [31:0] geometry;
     index = 0;
     frames = 0;
     points = 0;
@@ -315,64 +354,44 @@ module burrow_rhe_tb;
     strips = 1;
     grid_rows = 8;
     offset = 0;
-    packet_error = 1'b0;
-    while (index < luma_total[p]) begin
-      beat = luma_beats[p][index];
-      kind = int'(beat[15:8]);
-      length = int'(beat[7:0]);
+    settled = 1'b0;
+    stopped_beat[p] = -1;
+    while (index + PACKET_BEATS <= luma_total[p]) begin
+      header = luma_beats[p][index];
+      geometry = luma_beats[p][index + 1];
+      good = (header == {SYNC, FRAME_TYPE, PACKET_LENGTH}) && geometry[4:0] >= 1 && geometry[4:0] <= 16
+             && geometry[16:8] >= 8 && geometry[28:24] != 5'b10000;
 
-      // Drop beats until a sync pattern
-      if (beat[31:16] != SYNC) begin
-        packet_error = 1'b1;
-        index++;
-        continue;
+      // Stop on a bad packet before any good one, since there is no set to count by
+      if (!good && !settled) begin
+        stopped_beat[p] = index;
+        break;
       end
 
-      case (kind)
-        0: wanted = 0;
-        1: wanted = 1;
-        2: wanted = 6;
-        3: wanted = 1;
-        4: wanted = 1;
-        5: wanted = 9;
-        default: wanted = -1;
-      endcase
-      if (length != wanted) begin
-        packet_error = 1'b1;
-        index += 1 + length;
-        continue;
+      // Count a bad packet's frame with the last good geometry
+      if (good) begin
+        settled = 1'b1;
+        strips = int'(geometry[4:0]);
+        grid_rows = int'(geometry[16:8]);
+        offset = int'($signed(geometry[28:24]));
       end
 
-      if (kind == 1) begin
-        payload = (index + 1 < luma_total[p]) ? luma_beats[p][index + 1] : '0;
-        if (payload[4:0] >= 1 && payload[4:0] <= 16 && payload[16:8] >= 8 && payload[28:24] != 5'b10000) begin
-          strips = int'(payload[4:0]);
-          grid_rows = int'(payload[16:8]);
-          offset = int'($signed(payload[28:24]));
-        end else begin
-          packet_error = 1'b1;
-        end
-      end
-
-      if (kind == 0) begin
-        if (frames == FRAME_LIMIT)
-          abort_run($sformatf("phase %0d has more frames than the bench holds", p));
-        frame_first_beat[p][frames] = index + 1;
-        frame_first_point[p][frames] = points;
-        frame_first_row[p][frames] = rows;
-        frame_strips[p][frames] = strips;
-        frame_rows[p][frames] = grid_rows;
-        frame_offset[p][frames] = offset;
-        frame_error[p][frames] = packet_error;
-        packet_error = 1'b0;
-        points += strips * grid_rows * STRIP_COLUMNS;
-        rows += strips * grid_rows;
-        index += strips * grid_rows * 2 * PIXEL_ROW_BEATS;
-        frames++;
-      end
-      index += 1 + length;
+      if (frames == FRAME_LIMIT)
+        abort_run($sformatf("phase %0d has more frames than the bench holds", p));
+      frame_first_beat[p][frames] = index + PACKET_BEATS;
+      frame_first_point[p][frames] = points;
+      frame_first_row[p][frames] = rows;
+      frame_strips[p][frames] = strips;
+      frame_rows[p][frames] = grid_rows;
+      frame_offset[p][frames] = offset;
+      frame_error[p][frames] = !good;
+      points += strips * grid_rows * STRIP_COLUMNS;
+      rows += strips * grid_rows;
+      index += PACKET_BEATS + strips * grid_rows * 2 * PIXEL_ROW_BEATS;
+      frames++;
     end
     frame_total[p] = frames;
+    frame_point_total[p] = points;
   endtask
 
   // Completing beats of a point from the stream's framing
@@ -421,11 +440,14 @@ module burrow_rhe_tb;
     int wrong;
     for (int p = 0; p < phase_total; p++) begin
       find_frames(p);
-      $display("case %s phase %0d: %0d frames", case_name, p, frame_total[p]);
+      $display("case %s phase %0d: %0d frames, %0d points", case_name, p, frame_total[p], frame_point_total[p]);
       for (int f = 0; f < frame_total[p] && f < 8; f++)
         $display("  frame %0d: %0d strips of %0d grid rows, band offset %0d, packet error %0d, first point %0d",
                  f, frame_strips[p][f], frame_rows[p][f], frame_offset[p][f], frame_error[p][f],
                  frame_first_point[p][f]);
+      if (stopped_beat[p] >= 0)
+        $display("  bad packet at luma beat %0d before any good one: the block stops, no result is expected",
+                 stopped_beat[p]);
 
       // Count the points whose window completes inside the stream
       reachable = 0;
@@ -511,13 +533,14 @@ module burrow_rhe_tb;
     return frame_first_row[phase][last] + frame_strips[phase][last] * frame_rows[phase][last];
   endfunction
 
-  function automatic int start_edge(input int f);
-    int header;
-    header = frame_first_beat[phase][f] - 1;
-    return (header < luma_taken && header < LUMA_LIMIT) ? luma_edge[phase][header] : NEVER;
+  // Edge of the last beat of a frame's packet
+  function automatic int packet_edge(input int f);
+    int last;
+    last = frame_first_beat[phase][f] - 1;
+    return (last < luma_taken && last < LUMA_LIMIT) ? luma_edge[phase][last] : NEVER;
   endfunction
 
-  // Retirement floor for the next point to issue, with its frame's START taken by edge t
+  // Retirement floor for the next point to issue, with its frame's packet taken by edge t
   function automatic int band_floor(input int index, input int t);
     int f;
     int local_index;
@@ -527,7 +550,7 @@ module burrow_rhe_tb;
     f = point_frame(index);
     if (f < 0)
       return rows_after_frames();
-    if (start_edge(f) > t)
+    if (packet_edge(f) > t)
       return frame_first_row[phase][f];
     local_index = index - frame_first_point[phase][f];
     strip = local_index / (frame_rows[phase][f] * STRIP_COLUMNS);
@@ -610,6 +633,7 @@ module burrow_rhe_tb;
     int row_count;
     bit justified;
     int first_count;
+    bit unknown_tail;
 
     // Bound the issue edge of every listed point
     band_rows = 5 * (2 * search_range + 2);
@@ -634,6 +658,10 @@ module burrow_rhe_tb;
     end
     first_count = ready_count;
 
+    // Points past the list of a reset phase may have issued unseen; a phase
+    // whose list holds every point of its frames has no such tail
+    unknown_tail = by_reset && issue_known < frame_point_total[phase];
+
     // prev_ready low: the judged beat starts a row past the retirement limit
     foreach (prev_low[k]) begin
       t = prev_low[k].at - 1;
@@ -652,7 +680,7 @@ module burrow_rhe_tb;
     foreach (prev_accept[k]) begin
       t = prev_accept[k].at;
       next = issued_by(t, 1'b1);
-      if (next >= issue_known && by_reset)
+      if (next >= issue_known && unknown_tail)
         continue;
       floor_row = band_floor(next, t);
       row_count = prev_accept[k].beat / BAND_ROW_BEATS;
@@ -691,7 +719,7 @@ module burrow_rhe_tb;
       if (!on_pixel || grid_row < ROW_BUFFERS)
         continue;
       next = issued_by(t, 1'b1);
-      if (next >= issue_known && by_reset)
+      if (next >= issue_known && unknown_tail)
         continue;
       reader = last_reader(grid_row - ROW_BUFFERS);
       if (reader >= next)
@@ -706,9 +734,19 @@ module burrow_rhe_tb;
   // Start a new phase of the sources
   task automatic start_phase(input int p);
     phase = p;
+    phase_open = 1'b1;
     sources_on = 1'b1;
     luma_taken = 0;
     prev_taken = 0;
+
+    // Take over the beats that an early source sent before the ports closed
+    if (early_active) begin
+      luma_taken = early_luma_taken;
+      prev_taken = early_prev_taken;
+      early_active = 1'b0;
+      $display("edge %0d: phase %0d sources restarted early, %0d luma and %0d prev beats taken before the ports closed",
+               edge_count, p, luma_taken, prev_taken);
+    end
     luma_gap = 0;
     prev_gap = 0;
     results_taken = 0;
@@ -725,15 +763,23 @@ module burrow_rhe_tb;
     prev_accept.delete();
     luma_idle = 1'b0;
     prev_idle = 1'b0;
+    result_transfers = 0;
+    ready_low_cycles = 0;
+    flush_edge = NEVER;
     $display("edge %0d: phase %0d starts", edge_count, p);
   endtask
 
   task automatic close_phase(input bit by_reset);
+    if (!phase_open)
+      return;
+    phase_open = 1'b0;
     $display("edge %0d: phase %0d ends: %0d of %0d results, %0d of %0d luma beats, %0d of %0d prev beats",
              edge_count, phase, results_taken, expect_total[phase], luma_taken, luma_total[phase],
              prev_taken, prev_total[phase]);
     check_ready_rules(by_reset);
     if (!by_reset) begin
+      if (results_taken != expect_total[phase])
+        fail($sformatf("phase %0d: %0d results taken, the case lists %0d", phase, results_taken, expect_total[phase]));
       if (luma_taken != luma_total[phase])
         fail($sformatf("phase %0d: %0d of %0d luma beats were taken", phase, luma_taken, luma_total[phase]));
       if (prev_taken != prev_total[phase])
@@ -803,6 +849,62 @@ module burrow_rhe_tb;
                edge_number, phase, results_taken, expect_total[phase], luma_taken, prev_taken);
   endtask
 
+  // Count the results that a long stall surely left in the output buffer
+  task automatic start_flush(input int at);
+    int index;
+    int census_beat;
+    int band_beat;
+    int ready_edge;
+    flush_edge = at;
+    flush_first = results_taken;
+    flush_count = 0;
+    while (flush_count < OUT_DEPTH) begin
+      index = flush_first + flush_count;
+      if (index >= expect_total[phase])
+        break;
+      census_beat = int'(expected[phase][index][63:32]);
+      band_beat = int'(expected[phase][index][31:0]);
+      if (census_beat >= luma_taken || (expected[phase][index][31:0] != NO_INDEX && band_beat >= prev_taken))
+        break;
+      ready_edge = luma_edge[phase][census_beat] + CORE_DELAY;
+      if (expected[phase][index][31:0] != NO_INDEX && prev_edge[phase][band_beat] + BAND_DELAY > ready_edge)
+        ready_edge = prev_edge[phase][band_beat] + BAND_DELAY;
+      if (ready_edge > at - FLUSH_MARGIN)
+        break;
+      flush_count++;
+    end
+    $display("edge %0d: res_ready high after %0d low cycles, %0d buffered results (%0d to %0d) must leave at one per edge",
+             at, ready_low_cycles, flush_count, flush_first, flush_first + flush_count - 1);
+    if (flush_count == 0)
+      flush_edge = NEVER;
+  endtask
+
+  // Hold the buffered results to one per edge while res_ready stays high
+  task automatic check_flush(input int at);
+    int wanted;
+    if (res_ready !== 1'b1) begin
+      $display("edge %0d: res_ready low again after %0d of %0d buffered results, drain check ends there",
+               at, at - flush_edge, flush_count);
+      flush_edge = NEVER;
+      return;
+    end
+    wanted = flush_first + (at - flush_edge) + 1;
+    if (results_taken != wanted) begin
+      flush_failures++;
+      fail($sformatf("phase %0d: %0d results recorded by edge %0d, %0d expected: buffered result %0d did not leave %0d edges after res_ready returned at edge %0d",
+                     phase, results_taken, at, wanted, wanted - 1, at - flush_edge, flush_edge));
+      flush_edge = NEVER;
+      return;
+    end
+    if (at == flush_edge + flush_count - 1) begin
+      flush_checks++;
+      if (flush_count == OUT_DEPTH)
+        full_flushes++;
+      $display("edge %0d: the %0d buffered results left at edges %0d to %0d", at, flush_count, flush_edge, at);
+      flush_edge = NEVER;
+    end
+  endtask
+
   // Sample the ports before the coming edge
   task automatic sample_ports();
     int coming;
@@ -811,6 +913,14 @@ module burrow_rhe_tb;
     luma_fire = (luma_valid === 1'b1) && (luma_ready === 1'b1);
     prev_fire = (prev_valid === 1'b1) && (prev_ready === 1'b1);
     result_fire = (res_valid === 1'b1) && (res_ready === 1'b1);
+
+    // Hold the bench's own sources to the restart rule
+    if (core_rst_n === 1'b0 && (luma_valid !== 1'b0 || prev_valid !== 1'b0)) begin
+      source_count++;
+      if (source_count <= REPORT_LIMIT)
+        fail($sformatf("reset %0d: a source offers a beat for edge %0d while core_rst_n is low (luma_valid %b, prev_valid %b)",
+                       reset_count, coming, luma_valid, prev_valid));
+    end
 
     // Hold the ports closed through reset
     closed = (coming >= fall_edge + 3) && (coming <= rise_edge + 3);
@@ -849,6 +959,10 @@ module burrow_rhe_tb;
     if (sources_on && res_ready !== 1'b1)
       exact_schedule = 1'b0;
 
+    // Open a drain check when res_ready returns after a long stall
+    if (sources_on && core_rst_n && res_ready === 1'b1 && ready_low_cycles >= FLUSH_STALL)
+      start_flush(coming);
+
     // Keep the ready samples of the open ports for the flow-control rules
     if (sources_on && rise_edge != NEVER && coming >= rise_edge + 4) begin
       if (luma_ready === 1'b0)
@@ -863,19 +977,45 @@ module burrow_rhe_tb;
     luma_idle = (luma_ready === 1'b1) && (luma_valid !== 1'b1);
     prev_idle = (prev_ready === 1'b1) && (prev_valid !== 1'b1);
 
-    // Record the transfers of the coming edge
-    if (luma_fire) begin
+    // Record the transfers of the coming edge, an early source's in its own phase
+    if (luma_fire && early_active && early_luma) begin
+      luma_edge[early_phase][early_luma_taken] = coming;
+      early_luma_taken++;
+    end else if (luma_fire) begin
       if (luma_taken < LUMA_LIMIT)
         luma_edge[phase][luma_taken] = coming;
       luma_taken++;
     end
-    if (prev_fire) begin
+    if (prev_fire && early_active && early_prev) begin
+      prev_edge[early_phase][early_prev_taken] = coming;
+      early_prev_taken++;
+    end else if (prev_fire) begin
       if (prev_taken < PREV_LIMIT)
         prev_edge[phase][prev_taken] = coming;
       prev_taken++;
     end
-    if (result_fire)
-      check_result(coming);
+
+    // Drop or repeat a result in the record when asked, to see the checks fail
+    if (result_fire) begin
+      if (phase == 0 && result_transfers == drop_result) begin
+        $display("edge %0d: result %0d left out of the record (+drop_result)", coming, result_transfers);
+      end else begin
+        check_result(coming);
+        if (phase == 0 && result_transfers == repeat_result) begin
+          $display("edge %0d: result %0d recorded twice (+repeat_result)", coming, result_transfers);
+          check_result(coming);
+        end
+      end
+      result_transfers++;
+    end
+    if (flush_edge != NEVER)
+      check_flush(coming);
+
+    // Count the res_ready low cycles of the open ports
+    if (sources_on && core_rst_n && rise_edge != NEVER && coming > rise_edge + 4 && res_ready !== 1'b1)
+      ready_low_cycles++;
+    else
+      ready_low_cycles = 0;
 
     // Watch for progress
     if (luma_fire || prev_fire || result_fire)
@@ -888,9 +1028,38 @@ module burrow_rhe_tb;
       abort_run($sformatf("run exceeds %0d cycles", edge_limit));
   endtask
 
+  // Assert the pin for the next phase
+  task automatic assert_pin();
+    core_rst_n = 1'b0;
+    fall_edge = edge_count + 1;
+    rise_edge = NEVER;
+    reset_count++;
+    next_phase = phase + 1;
+    flush_edge = NEVER;
+
+    // Restart a source on the assertion, which the interface forbids
+    if (early_luma || early_prev) begin
+      string streams;
+      streams = early_prev ? "prev source restarts" : "luma source restarts";
+      if (early_luma && early_prev)
+        streams = "luma and prev sources restart";
+      early_active = 1'b1;
+      early_phase = next_phase;
+      early_luma_taken = 0;
+      early_prev_taken = 0;
+      if (early_luma)
+        luma_gap = 0;
+      if (early_prev)
+        prev_gap = 0;
+      $display("edge %0d: %s on the assertion, while the ports are still open", edge_count, streams);
+    end
+  endtask
+
   // Drive the inputs for the next edge
   task automatic drive_ports();
     int threshold;
+    bit luma_open;
+    bit prev_open;
 
     // Advance the sources past the beats just taken
     if (luma_fire) begin
@@ -910,16 +1079,15 @@ module burrow_rhe_tb;
         if (frame_first_point[phase][f] - results_taken == FRAME_STALL_LEAD + f / 2 - 1)
           frame_stall_edge = edge_count + 1;
 
-    // Release the pin after the hold, switch the sources once the ports are closed
-    if (!core_rst_n && edge_count == fall_edge + RESET_HOLD - 1) begin
+    // Release the pin after the pulse, switch the sources once the ports are closed
+    if (!core_rst_n && edge_count == fall_edge + reset_edges - 1) begin
       core_rst_n = 1'b1;
       rise_edge = edge_count + 1;
       if (reset_count == 0)
         first_rise_edge = rise_edge;
     end
     if (edge_count == fall_edge + 2) begin
-      if (reset_count > 0)
-        close_phase(1'b1);
+      close_phase(1'b1);
       start_phase(next_phase);
     end
 
@@ -927,12 +1095,9 @@ module burrow_rhe_tb;
     if (sources_on && core_rst_n && !phase_reset_started && reset_after[phase] != NO_RESET
         && luma_taken >= int'(reset_after[phase])) begin
       phase_reset_started = 1'b1;
-      core_rst_n = 1'b0;
-      fall_edge = edge_count + 1;
-      rise_edge = NEVER;
-      reset_count++;
-      next_phase = phase + 1;
-      $display("edge %0d: pin asserted after %0d luma beats, a = %0d", edge_count, luma_taken, fall_edge);
+      assert_pin();
+      $display("edge %0d: pin asserted after %0d luma beats, a = %0d, %0d edges low", edge_count, luma_taken,
+               fall_edge, reset_edges);
     end
 
     // Close the phase after the last result and a quiet drain
@@ -944,31 +1109,34 @@ module burrow_rhe_tb;
     if (drain_left == 0) begin
       close_phase(1'b0);
       drain_left = -1;
-      if (phase + 1 < phase_total) begin
-        core_rst_n = 1'b0;
-        fall_edge = edge_count + 1;
-        rise_edge = NEVER;
-        reset_count++;
-        next_phase = phase + 1;
-        sources_on = 1'b0;
-      end else begin
-        sources_on = 1'b0;
+      sources_on = 1'b0;
+      if (phase + 1 < phase_total)
+        assert_pin();
+      else
         run_done = 1'b1;
-      end
     end
 
-    // Withdraw a waiting beat now and then, which the interface allows
-    if (source_gaps && luma_gap == 0 && luma_valid && !luma_fire && $urandom_range(99, 0) < 2)
-      luma_gap = $urandom_range(4, 1);
-    if (source_gaps && prev_gap == 0 && prev_valid && !prev_fire && $urandom_range(99, 0) < 2)
-      prev_gap = $urandom_range(4, 1);
+    // Withdraw a waiting beat now and then, which the interface allows, once the ports are open
+    if (source_gaps && edge_count + 1 > rise_edge + 4) begin
+      if (luma_gap == 0 && luma_valid && !luma_fire && $urandom_range(99, 0) < 2)
+        luma_gap = $urandom_range(4, 1);
+      if (prev_gap == 0 && prev_valid && !prev_fire && $urandom_range(99, 0) < 2)
+        prev_gap = $urandom_range(4, 1);
+    end
+
+    // Hold valid low while the pin is low, unless a source restarts early
+    luma_open = core_rst_n || (early_luma && reset_count > 0);
+    prev_open = core_rst_n || (early_prev && reset_count > 0);
 
     // Offer the next luma beat
     if (luma_gap > 0) begin
       luma_gap--;
       luma_valid = 1'b0;
       luma_data = $urandom;
-    end else if (sources_on && luma_taken < luma_total[phase]) begin
+    end else if (early_active && early_luma && early_luma_taken < luma_total[early_phase]) begin
+      luma_valid = 1'b1;
+      luma_data = luma_beats[early_phase][early_luma_taken];
+    end else if (!early_active && sources_on && luma_open && luma_taken < luma_total[phase]) begin
       luma_valid = 1'b1;
       luma_data = luma_beats[phase][luma_taken];
     end else begin
@@ -981,7 +1149,10 @@ module burrow_rhe_tb;
       prev_gap--;
       prev_valid = 1'b0;
       prev_data = {$urandom, $urandom};
-    end else if (sources_on && prev_taken < prev_total[phase]) begin
+    end else if (early_active && early_prev && early_prev_taken < prev_total[early_phase]) begin
+      prev_valid = 1'b1;
+      prev_data = prev_beats[early_phase][early_prev_taken];
+    end else if (!early_active && sources_on && prev_open && prev_taken < prev_total[phase]) begin
       prev_valid = 1'b1;
       prev_data = prev_beats[phase][prev_taken];
     end else begin
@@ -994,6 +1165,19 @@ module burrow_rhe_tb;
       res_ready = 1'b0;
     end else if (!core_rst_n || edge_count + 1 <= rise_edge + 4) begin
       res_ready = 1'b1;
+    end else if (sink_patterns) begin
+      if (plan_start_edge == NEVER && results_taken > 0)
+        plan_start_edge = edge_count + PLAN_DELAY;
+      res_ready = 1'b1;
+      if (edge_count >= plan_start_edge && ready_plan.size() > 0) begin
+        if (plan_mark.size() > 0 && plan_used == plan_mark[0]) begin
+          $display("edge %0d: res_ready %s (result %0d)", edge_count, plan_label[0], results_taken);
+          void'(plan_mark.pop_front());
+          void'(plan_label.pop_front());
+        end
+        res_ready = ready_plan.pop_front();
+        plan_used++;
+      end
     end else begin
       if (sink_backpressure && edge_count == frame_stall_edge) begin
         sink_hold = FRAME_STALL_CYCLES;
@@ -1019,6 +1203,53 @@ module burrow_rhe_tb;
       if (sink_hold > 0)
         sink_hold--;
     end
+  endtask
+
+  // Lay out the res_ready plan of the directed run, one entry per edge
+  task automatic plan_add(input int high, input int low, input int times);
+    repeat (times) begin
+      repeat (high)
+        ready_plan.push_back(1'b1);
+      repeat (low)
+        ready_plan.push_back(1'b0);
+    end
+  endtask
+
+  task automatic plan_step(input string label);
+    plan_mark.push_back(ready_plan.size());
+    plan_label.push_back(label);
+  endtask
+
+  task automatic plan_ready_patterns();
+    plan_step("every other cycle for 600 cycles");
+    plan_add(1, 1, 300);
+
+    plan_step("low for single cycles after 1 to 8 high cycles");
+    for (int pass = 0; pass < 10; pass++)
+      for (int high = 1; high <= 8; high++)
+        plan_add(high, 1, 1);
+
+    plan_step("in short bursts of 1 to 5 cycles");
+    for (int pass = 0; pass < 20; pass++) begin
+      plan_add(2, 3, 1);
+      plan_add(4, 1, 1);
+      plan_add(3, 2, 1);
+      plan_add(5, 4, 1);
+      plan_add(1, 3, 1);
+      plan_add(2, 2, 1);
+    end
+
+    plan_step("low for 300 cycles, then high for 400");
+    plan_add(0, 300, 1);
+    plan_add(400, 0, 1);
+
+    plan_step("every other cycle for 300 cycles");
+    plan_add(1, 1, 150);
+
+    plan_step("low for 120 cycles, then high to the end");
+    plan_add(0, 120, 1);
+    plan_add(1, 0, 1);
+    $display("res_ready plan: %0d edges, starting %0d edges after the first result", ready_plan.size(), PLAN_DELAY);
   endtask
 
   // Measure the workload figures
@@ -1064,6 +1295,7 @@ module burrow_rhe_tb;
     int drive_delay_ps;
     int low_ps;
     real period_ns;
+    string early;
     process self_process;
 
     // Read the run options
@@ -1081,12 +1313,36 @@ module burrow_rhe_tb;
     self_process = process::self();
     self_process.srandom(seed);
 
+    if (!$value$plusargs("reset_edges=%d", reset_edges))
+      reset_edges = RESET_EDGES;
+    if (reset_edges < RESET_EDGES_MIN)
+      abort_run($sformatf("+reset_edges=%0d is below the specification's minimum pulse of %0d edges",
+                          reset_edges, RESET_EDGES_MIN));
+    if (!$value$plusargs("drop_result=%d", drop_result))
+      drop_result = -1;
+    if (!$value$plusargs("repeat_result=%d", repeat_result))
+      repeat_result = -1;
+
+    // Choose the sources that restart early, both when no stream is named
+    early_luma = 1'b0;
+    early_prev = 1'b0;
+    if ($value$plusargs("early_restart=%s", early)) begin
+      early_luma = (early == "luma" || early == "both");
+      early_prev = (early == "prev" || early == "both");
+      if (!early_luma && !early_prev)
+        abort_run($sformatf("+early_restart=%s names no stream (luma, prev or both)", early));
+    end else if ($test$plusargs("early_restart")) begin
+      early_luma = 1'b1;
+      early_prev = 1'b1;
+    end
+
     case_name = test_name;
     source_gaps = 1'b0;
     sink_stalls = 1'b0;
     sink_backpressure = 1'b0;
+    sink_patterns = 1'b0;
     case (test_name)
-      "workload", "reset", "frame", "strip_bottom", "out_of_band", "packet_errors", "extremes": ;
+      "workload", "reset", "frame", "strip_bottom", "out_of_band", "outer_strip", "packet_errors", "extremes": ;
       "stalls": begin
         source_gaps = 1'b1;
         sink_stalls = (seed % 2 == 0);
@@ -1094,12 +1350,23 @@ module burrow_rhe_tb;
       "backpressure": begin
         sink_backpressure = 1'b1;
       end
+      "res_ready": begin
+        sink_patterns = 1'b1;
+        case_name = "workload";
+      end
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     if ($value$plusargs("case=%s", case_name))
       $display("case %s replaces the run's own", case_name);
-    $display("test %s: case %s, seed %0d, period %0d ps, source gaps %0d, res_ready stalls %0d, backpressure %0d",
-             test_name, case_name, seed, period_ps, source_gaps, sink_stalls, sink_backpressure);
+    $display("test %s: case %s, seed %0d, period %0d ps, source gaps %0d, res_ready stalls %0d, backpressure %0d, res_ready patterns %0d",
+             test_name, case_name, seed, period_ps, source_gaps, sink_stalls, sink_backpressure, sink_patterns);
+    $display("reset pulse %0d edges", reset_edges);
+    if (early_luma || early_prev)
+      $display("sources restart on the assertion (this run must fail)");
+    if (drop_result >= 0 || repeat_result >= 0)
+      $display("result %0d left out, result %0d recorded twice (this run must fail)", drop_result, repeat_result);
+    if (sink_patterns)
+      plan_ready_patterns();
 
     load_case();
     check_case_framing();
@@ -1133,6 +1400,14 @@ module burrow_rhe_tb;
       $display("latency %0d to %0d cycles", latency_min, latency_max);
     if (test_name == "workload")
       report_workload();
+
+    // Report the drain checks, and fail the directed run without a full buffer
+    $display("res_ready drain checks: %0d passed, %0d with all %0d results buffered, %0d failed",
+             flush_checks, full_flushes, OUT_DEPTH, flush_failures);
+    if (sink_patterns && full_flushes == 0)
+      fail($sformatf("res_ready: no long stall left all %0d results in the output buffer", OUT_DEPTH));
+    if (sink_patterns && ready_plan.size() > 0)
+      fail($sformatf("res_ready: the run ended with %0d edges of its plan unused", ready_plan.size()));
     finish_run();
   end
 

@@ -20,6 +20,18 @@ default_runs=(
   "+test=backpressure"
 )
 
+# Runs with a fault of their own, each with a line that its log must hold
+must_fail_runs=(
+  "+test=reset +reset_edges=5 +early_restart|phase 1: 0 of [0-9]+ results"
+  "+test=reset +reset_edges=5 +early_restart=prev|phase 1 result [0-9]+: got"
+  "+test=res_ready +drop_result=1105|buffered result 1105 did not leave"
+  "+test=res_ready +repeat_result=1105|results taken, the case lists"
+)
+must_fail=0
+if [ "${1:-}" = "--must-fail" ]; then
+  must_fail=1
+fi
+
 # Read the design description when it exists
 design_field() {
   python3 - "$1" <<'EOF'
@@ -53,7 +65,9 @@ else
   rtl_files="rtl/rhe_pkg.sv $(ls rtl/*.sv tests/models/*.sv 2>/dev/null | grep -v '^rtl/rhe_pkg.sv$' | tr '\n' ' ')"
 fi
 
-if [ -n "${BENCH_RUNS:-}" ]; then
+if [ $must_fail = 1 ]; then
+  runs=("${must_fail_runs[@]}")
+elif [ -n "${BENCH_RUNS:-}" ]; then
   IFS=';' read -r -a runs <<< "$BENCH_RUNS"
 elif [ -f design.json ]; then
   IFS=';' read -r -a runs <<< "$(design_field runs)"
@@ -81,6 +95,8 @@ passed=0
 failed=0
 total_start=$(date +%s.%N)
 for entry in "${runs[@]}"; do
+  wanted=${entry#*|}
+  entry=${entry%%|*}
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
@@ -91,6 +107,17 @@ for entry in "${runs[@]}"; do
 
   # Judge by the last line of the bench, past the simulator's own closing report
   last=$(grep -v '^- ' "$log" | tail -1)
+  if [ $must_fail = 1 ]; then
+    # A fault run must end in BENCH FAIL and show the failure that its fault causes
+    if [ $status -eq 0 ] && [[ "$last" == "BENCH FAIL"* ]] && grep -q -E "$wanted" "$log"; then
+      passed=$((passed + 1))
+      printf 'FAILS as it must  %-40s %6.2f s\n' "$name" "$seconds"
+    else
+      failed=$((failed + 1))
+      printf 'WRONG  %-40s %6.2f s  exit %d, no line matching "%s": %s\n' "$name" "$seconds" "$status" "$wanted" "$last"
+    fi
+    continue
+  fi
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
     printf 'PASS  %-26s %6.2f s\n' "$name" "$seconds"
@@ -107,5 +134,9 @@ if [ "$(echo "$total > $time_limit" | bc)" = 1 ]; then
   echo "the runs exceed the time limit"
   failed=$((failed + 1))
 fi
-echo "$passed passed, $failed failed"
+if [ $must_fail = 1 ]; then
+  echo "$passed failed as they must, $failed wrong"
+else
+  echo "$passed passed, $failed failed"
+fi
 [ $failed -eq 0 ]
