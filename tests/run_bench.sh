@@ -11,13 +11,15 @@ default_runs=(
   "+test=workload"
   "+test=stalls +seed=1"
   "+test=stalls +seed=2"
-  "+test=reset"
+  "+test=reset +reset_edges=5"
   "+test=frame"
   "+test=strip_bottom"
   "+test=out_of_band"
+  "+test=outer_strip"
   "+test=packet_errors"
   "+test=extremes"
   "+test=backpressure"
+  "+test=res_ready"
 )
 
 # Runs with a fault of their own, each with a line that its log must hold
