@@ -33,8 +33,8 @@ module rhe_config
   typedef enum logic [1:0] {
     PARSE_HEADER,
     PARSE_PAYLOAD,
-    PARSE_DISCARD,
-    PARSE_PIXELS
+    PARSE_PIXELS,
+    PARSE_STOPPED
   } parse_state_t;
 
   logic rst_unit;
@@ -45,9 +45,9 @@ module rhe_config
 
   // Parser
   parse_state_t state;
-  logic [7:0] remaining;
-  logic [2:0] payload_type;
-  logic [3:0] payload_index;
+  logic [4:0] payload_index;
+  logic settings_taken;
+  logic start_now;
   logic mark_pending;
   coeff_t shadow;
 
@@ -64,20 +64,20 @@ module rhe_config
   logic sync_match;
   logic [7:0] header_type;
   logic [7:0] header_length;
-  logic type_known;
-  logic [7:0] type_length;
   logic header_good;
-  logic start_now;
   logic header_now;
   logic payload_now;
-  logic discard_now;
-  logic last_remaining;
+  logic payload_last;
+  logic packet_end;
 
   // Payload fields
   logic [4:0] geometry_strips;
   logic [8:0] geometry_rows;
   logic [4:0] geometry_offset;
   logic geometry_good;
+  logic packet_bad;
+  logic payload_write;
+  logic [2:0] gain_pair;
 
   // Counter steps
   logic pixel_now;
@@ -126,30 +126,12 @@ module rhe_config
   assign sync_match = luma_word[31:16] == SYNC_PATTERN;
   assign header_type = luma_word[15:8];
   assign header_length = luma_word[7:0];
-
-  always_comb begin
-    type_known = 1'b1;
-    unique case (header_type)
-      TYPE_START:      type_length = 8'd0;
-      TYPE_GEOMETRY:   type_length = 8'd1;
-      TYPE_HOMOGRAPHY: type_length = 8'd6;
-      TYPE_EPIPOLE:    type_length = 8'd1;
-      TYPE_SCALE:      type_length = 8'd1;
-      TYPE_FILTER:     type_length = 8'd9;
-      default: begin
-        type_known = 1'b0;
-        type_length = 8'd0;
-      end
-    endcase
-  end
-
-  assign header_good = sync_match & type_known & (header_length == type_length);
+  assign header_good = sync_match & (header_type == TYPE_FRAME) & (header_length == PACKET_LENGTH);
   assign header_now = luma_taken & (state == PARSE_HEADER);
-  assign start_now = header_now & header_good & (header_type == TYPE_START);
   assign payload_now = luma_taken & (state == PARSE_PAYLOAD);
-  assign discard_now = luma_taken & (state == PARSE_DISCARD);
   assign pixel_now = luma_taken & (state == PARSE_PIXELS);
-  assign last_remaining = remaining == 8'd1;
+  assign payload_last = payload_index == 5'(PACKET_LENGTH - 8'd1);
+  assign packet_end = payload_now & payload_last;
 
   // Decode the geometry payload
   assign geometry_strips = luma_word[4:0];
@@ -158,6 +140,12 @@ module rhe_config
   assign geometry_good = (geometry_strips != 5'd0) & (geometry_strips <= 5'd16)
                        & (geometry_rows >= 9'd8) & (geometry_offset != 5'b10000);
 
+  // Judge the packet: a bad header is known at the header and a bad geometry
+  // at payload beat 0, so a bad packet never writes the shadow set
+  assign packet_bad = shadow.packet_error | ((payload_index == 5'd0) & ~geometry_good);
+  assign payload_write = payload_now & ~packet_bad;
+  assign gain_pair = 3'(payload_index - 5'd9);
+
   // Step the frame counters
   assign at_last_pixel_row = pixel_row == last_pixel_row;
   assign at_last_strip = strip == last_strip;
@@ -165,33 +153,44 @@ module rhe_config
   assign strip_end = row_end & at_last_pixel_row;
   assign frame_end = strip_end & at_last_strip;
 
-  // Step the parser
+  // Step the parser. Every packet is 21 beats whatever its header holds. A
+  // bad packet with no good one since reset leaves nothing to count a frame
+  // by, so the parser then discards every beat until reset.
   always_ff @(posedge clk) begin
     if (rst_unit) begin
       state <= PARSE_HEADER;
-      remaining <= '0;
-      payload_type <= '0;
       payload_index <= '0;
     end else if (header_now) begin
-      payload_type <= header_type[2:0];
+      state <= PARSE_PAYLOAD;
       payload_index <= '0;
-      remaining <= header_length;
-      if (start_now)
-        state <= PARSE_PIXELS;
-      else if (sync_match && header_length != 8'd0)
-        state <= header_good ? PARSE_PAYLOAD : PARSE_DISCARD;
-    end else if (payload_now || discard_now) begin
-      payload_index <= payload_index + 4'd1;
-      remaining <= remaining - 8'd1;
-      if (last_remaining)
-        state <= PARSE_HEADER;
+    end else if (payload_now) begin
+      payload_index <= payload_index + 5'd1;
+      if (payload_last)
+        state <= (packet_bad && !settings_taken) ? PARSE_STOPPED : PARSE_PIXELS;
     end else if (pixel_now && frame_end) begin
       state <= PARSE_HEADER;
     end
   end
 
-  // Write payload beats into the shadow set and collect packet errors
-  // there, so that START copies both
+  // Note a good packet since reset
+  always_ff @(posedge clk) begin
+    if (rst_unit)
+      settings_taken <= 1'b0;
+    else if (packet_end && !packet_bad)
+      settings_taken <= 1'b1;
+  end
+
+  // Start the frame one edge after its packet, once the last payload beat
+  // is in the shadow set
+  always_ff @(posedge clk) begin
+    if (rst_unit)
+      start_now <= 1'b0;
+    else
+      start_now <= packet_end & (settings_taken | ~packet_bad);
+  end
+
+  // Write payload beats into the shadow set, and keep the packet's error
+  // there, so that the frame start copies both
   always_ff @(posedge clk) begin
     if (rst_unit) begin
       shadow.strips <= 5'd1;
@@ -208,69 +207,70 @@ module rhe_config
       shadow.h22 <= 16'sd16384;
       shadow.ex <= '0;
       shadow.ey <= '0;
+      shadow.oa <= '0;
+      shadow.oja <= '0;
+      shadow.ob <= '0;
+      shadow.ojb <= '0;
       shadow.kscale <= 16'd4096;
       shadow.hscale <= 16'd4096;
       shadow.gain <= {16{9'd128}};
       shadow.conf_min <= 8'd64;
       shadow.packet_error <= 1'b0;
     end else begin
-      if (start_now)
-        shadow.packet_error <= 1'b0;
-      else if (header_now && !header_good)
-        shadow.packet_error <= 1'b1;
-      else if (payload_now && payload_type == TYPE_GEOMETRY[2:0] && !geometry_good)
-        shadow.packet_error <= 1'b1;
+      if (header_now)
+        shadow.packet_error <= ~header_good;
+      else if (payload_now)
+        shadow.packet_error <= packet_bad;
 
-      if (payload_now) begin
-        unique case (payload_type)
-          TYPE_GEOMETRY[2:0]: begin
-            if (geometry_good) begin
-              shadow.strips <= geometry_strips;
-              shadow.rows <= geometry_rows;
-              shadow.band_offset <= geometry_offset;
-            end
+      if (payload_write) begin
+        unique case (payload_index)
+          5'd0: begin
+            shadow.strips <= geometry_strips;
+            shadow.rows <= geometry_rows;
+            shadow.band_offset <= geometry_offset;
           end
-          TYPE_HOMOGRAPHY[2:0]: begin
-            unique case (payload_index[2:0])
-              3'd0: begin
-                shadow.h00 <= luma_word[15:0];
-                shadow.h01 <= luma_word[31:16];
-              end
-              3'd1: begin
-                shadow.h10 <= luma_word[15:0];
-                shadow.h11 <= luma_word[31:16];
-              end
-              3'd2: shadow.h02 <= luma_word[23:0];
-              3'd3: shadow.h12 <= luma_word[23:0];
-              3'd4: begin
-                shadow.h20 <= luma_word[15:0];
-                shadow.h21 <= luma_word[31:16];
-              end
-              default: shadow.h22 <= luma_word[15:0];
-            endcase
+          5'd1: begin
+            shadow.h00 <= luma_word[15:0];
+            shadow.h01 <= luma_word[31:16];
           end
-          TYPE_EPIPOLE[2:0]: begin
+          5'd2: begin
+            shadow.h10 <= luma_word[15:0];
+            shadow.h11 <= luma_word[31:16];
+          end
+          5'd3: shadow.h02 <= luma_word[23:0];
+          5'd4: shadow.h12 <= luma_word[23:0];
+          5'd5: begin
+            shadow.h20 <= luma_word[15:0];
+            shadow.h21 <= luma_word[31:16];
+          end
+          5'd6: shadow.h22 <= luma_word[15:0];
+          5'd7: begin
             shadow.ex <= luma_word[15:0];
             shadow.ey <= luma_word[31:16];
           end
-          TYPE_SCALE[2:0]: begin
+          5'd8: begin
             shadow.kscale <= luma_word[15:0];
             shadow.hscale <= luma_word[31:16];
           end
+          5'd17: shadow.conf_min <= luma_word[7:0];
+          5'd18: begin
+            shadow.oa <= luma_word[15:0];
+            shadow.oja <= luma_word[31:16];
+          end
+          5'd19: begin
+            shadow.ob <= luma_word[15:0];
+            shadow.ojb <= luma_word[31:16];
+          end
           default: begin
-            if (payload_index == 4'd8) begin
-              shadow.conf_min <= luma_word[7:0];
-            end else begin
-              shadow.gain[{payload_index[2:0], 1'b0}] <= luma_word[8:0];
-              shadow.gain[{payload_index[2:0], 1'b1}] <= luma_word[24:16];
-            end
+            shadow.gain[{gain_pair, 1'b0}] <= luma_word[8:0];
+            shadow.gain[{gain_pair, 1'b1}] <= luma_word[24:16];
           end
         endcase
       end
     end
   end
 
-  // Copy the shadow set at START
+  // Copy the shadow set at the frame start
   rhe_clock_gate u_frame_gate (
     .clk         (clk),
     .enable      (start_now),

@@ -20,14 +20,10 @@ package rhe_pkg;
   // Output buffer entries, the core depth plus the credit loop
   localparam int OUT_DEPTH = 18;
 
-  // Packet header
+  // Frame packet header
   localparam logic [15:0] SYNC_PATTERN = 16'hA5C3;
-  localparam logic [7:0] TYPE_START = 8'h00;
-  localparam logic [7:0] TYPE_GEOMETRY = 8'h01;
-  localparam logic [7:0] TYPE_HOMOGRAPHY = 8'h02;
-  localparam logic [7:0] TYPE_EPIPOLE = 8'h03;
-  localparam logic [7:0] TYPE_SCALE = 8'h04;
-  localparam logic [7:0] TYPE_FILTER = 8'h05;
+  localparam logic [7:0] TYPE_FRAME = 8'h01;
+  localparam logic [7:0] PACKET_LENGTH = 8'd20;
 
   // Coefficient set of one frame
   typedef struct packed {
@@ -45,6 +41,10 @@ package rhe_pkg;
     logic signed [15:0] h22;
     logic signed [15:0] ex;
     logic signed [15:0] ey;
+    logic signed [15:0] oa;
+    logic signed [15:0] oja;
+    logic signed [15:0] ob;
+    logic signed [15:0] ojb;
     logic [15:0] kscale;
     logic [15:0] hscale;
     logic [15:0][8:0] gain;

@@ -13,7 +13,7 @@ import rhe_model as rm  # noqa: E402
 OUT_DIR = os.path.join(HERE, "..", "cases", "unit_front")
 SEED = 20261220
 STREAMS = 4
-FRAMES_PER_STREAM = 6
+FRAMES_PER_STREAM = 8
 SCHEDULES = 3
 SCHEDULE_FRAMES = 5
 HALF_WINDOW = rm.Sizes(3).window_half
@@ -25,7 +25,8 @@ COEFF_FIELDS = (
     ("h00", 16), ("h01", 16), ("h02", 24),
     ("h10", 16), ("h11", 16), ("h12", 24),
     ("h20", 16), ("h21", 16), ("h22", 16),
-    ("ex", 16), ("ey", 16), ("kscale", 16), ("hscale", 16),
+    ("ex", 16), ("ey", 16), ("oa", 16), ("oja", 16), ("ob", 16), ("ojb", 16),
+    ("kscale", 16), ("hscale", 16),
 )
 COEFF_BITS = sum(width for _, width in COEFF_FIELDS) + 16 * 9 + 8 + 1
 
@@ -42,61 +43,63 @@ def pack_set(coefficients, packet_error):
 
 
 def pixel_word(rng):
-    # Keep the sync pattern out of pixel beats, so that hunting ends only at headers
-    while True:
-        word = rng.getrandbits(32)
-        if (word >> 16) != rm.SYNC_PATTERN:
-            return word
+    # Some pixel beats look like a header, which a stream framed by count must take as pixels
+    if rng.random() < 0.02:
+        return rm.header_word()
+    return rng.getrandbits(32)
 
 
-def payload(rng, packet_type, geometry_good=True):
-    if packet_type == rm.TYPE_GEOMETRY:
-        if geometry_good:
-            strips = rng.randint(1, 2)
-            rows = rng.randint(8, 10)
-            offset = rng.randint(-15, 15)
-        else:
-            strips, rows, offset = rng.choice(((0, 8, 0), (17, 8, 0), (1, 7, 0), (1, 8, -16), (31, 0, -16)))
-        return [(strips & 0x1F) | ((rows & 0x1FF) << 8) | ((offset & 0x1F) << 24)
-                | (rng.getrandbits(3) << 5) | (rng.getrandbits(7) << 17) | (rng.getrandbits(3) << 29)]
-    return [rng.getrandbits(32) for _ in range(rm.PACKET_LENGTH[packet_type])]
+def random_set(rng):
+    """A coefficient set of small frames with every field random."""
+    co = rm.Coefficients()
+    co.strips = rng.randint(1, 2)
+    co.rows = rng.randint(8, 10)
+    co.band_offset = rng.randint(-15, 15)
+    for name in ("h00", "h01", "h10", "h11", "h20", "h21", "h22", "ex", "ey", "oa", "oja", "ob", "ojb"):
+        setattr(co, name, rng.randint(-32768, 32767))
+    co.h02 = rng.randint(-(1 << 23), (1 << 23) - 1)
+    co.h12 = rng.randint(-(1 << 23), (1 << 23) - 1)
+    co.kscale = rng.getrandbits(16)
+    co.hscale = rng.getrandbits(16)
+    co.gain = [rng.getrandbits(9) for _ in range(16)]
+    co.conf_min = rng.getrandbits(8)
+    return co
 
 
-def stream(rng):
-    """One luma stream from reset, with every kind of packet and error."""
+BAD_KINDS = ("bad sync", "wrong type", "wrong length", "geometry out of range")
+
+
+def bad_packet(rng, kind):
+    """A packet of 21 beats that the parser must reject, whose other beats look good."""
+    beats = rm.frame_packet(random_set(rng), lambda mask: rng.getrandbits(32) & mask)
+    if kind == "bad sync":
+        beats[0] ^= rng.randint(1, 0xFFFF) << 16
+    elif kind == "wrong type":
+        beats[0] = rm.header_word(rng.choice([t for t in range(256) if t != rm.TYPE_FRAME]))
+    elif kind == "wrong length":
+        beats[0] = rm.header_word(length=rng.choice([n for n in range(256) if n != rm.PACKET_PAYLOAD]))
+    else:
+        strips, rows, offset = rng.choice(((0, 8, 0), (17, 8, 0), (1, 7, 0), (1, 8, -16), (31, 0, -16)))
+        beats[1] = rm.geometry_word(strips, rows, offset) | (rng.getrandbits(32) & 0xE0FE00E0)
+    return beats
+
+
+def stream(rng, stop_first, kinds):
+    """One luma stream from reset, a packet and a frame's pixels at a time, about a third of
+    the packets bad, of the kinds taken in turn from kinds. With stop_first the first packet is
+    bad, and every later beat is discarded."""
     beats = []
     geometry = (1, 8)
-    frames = 0
-    while frames < FRAMES_PER_STREAM:
-        roll = rng.random()
-        if roll < 0.35:
-            packet_type = rng.choice((rm.TYPE_GEOMETRY, rm.TYPE_HOMOGRAPHY, rm.TYPE_EPIPOLE,
-                                      rm.TYPE_SCALE, rm.TYPE_FILTER))
-            good = not (packet_type == rm.TYPE_GEOMETRY and rng.random() < 0.3)
-            words = payload(rng, packet_type, good)
-            if packet_type == rm.TYPE_GEOMETRY and good:
-                geometry = (words[0] & 0x1F, (words[0] >> 8) & 0x1FF)
-            beats.append(rm.header_word(packet_type, len(words)))
-            beats += words
-        elif roll < 0.45:
-            # unknown type, its payload discarded by its length
-            length = rng.randint(0, 3)
-            beats.append(rm.header_word(rng.randint(6, 255), length))
-            beats += [rng.getrandbits(32) for _ in range(length)]
-        elif roll < 0.55:
-            # known type with a wrong length
-            packet_type = rng.choice(list(rm.PACKET_LENGTH))
-            length = rng.choice([n for n in range(0, 11) if n != rm.PACKET_LENGTH[packet_type]])
-            beats.append(rm.header_word(packet_type, length))
-            beats += [rng.getrandbits(32) for _ in range(length)]
-        elif roll < 0.62:
-            # beats without the sync pattern where a header belongs
-            beats += [pixel_word(rng) for _ in range(rng.randint(1, 4))]
+    for frame in range(FRAMES_PER_STREAM):
+        if (frame == 0 and stop_first) or (frame > 0 and rng.random() < 0.35):
+            kinds.append(kinds.pop(0))
+            beats += bad_packet(rng, kinds[-1])
         else:
-            strips, rows = geometry
-            beats.append(rm.header_word(rm.TYPE_START, 0))
-            beats += [pixel_word(rng) for _ in range(strips * 2 * rows * rm.PIXEL_ROW_BEATS)]
-            frames += 1
+            co = random_set(rng)
+            geometry = (co.strips, co.rows)
+            beats += rm.frame_packet(co, lambda mask: rng.getrandbits(32) & mask)
+        strips, rows = geometry
+        beats += [pixel_word(rng) for _ in range(strips * 2 * rows * rm.PIXEL_ROW_BEATS)]
     return beats
 
 
@@ -110,13 +113,13 @@ def schedule_stream(rng):
         strips = rng.randint(1, 2)
         rows = rng.choice((8, 9, 10, 12))
         offset = rng.choice((-15, -7, 0, 3, 15, rng.randint(-15, 15)))
-        geometry = strips | (rows << 8) | ((offset & 0x1F) << 24)
 
-        # packets, sometimes long after the previous frame's end
+        # packet, sometimes long after the previous frame's end
+        co = rm.Coefficients()
+        co.strips, co.rows, co.band_offset = strips, rows, offset
         pause = rng.choice((0, 0, rng.randint(200, 900)))
-        luma.append((pause, 0, rm.header_word(rm.TYPE_GEOMETRY, 1)))
-        luma.append((0, 0, geometry))
-        luma.append((0, 0, rm.header_word(rm.TYPE_START, 0)))
+        for index, word in enumerate(rm.frame_packet(co, lambda mask: rng.getrandbits(32) & mask)):
+            luma.append((pause if index == 0 else 0, 0, word))
         first_beat = len(luma)
         for strip in range(strips):
             for pixel_row in range(2 * rows):
@@ -160,8 +163,10 @@ def main():
     rng = random.Random(SEED)
     os.makedirs(OUT_DIR, exist_ok=True)
     summary = []
+    kinds = list(BAD_KINDS)
+    seen = {}
     for index in range(STREAMS):
-        beats = stream(rng)
+        beats = stream(rng, index == STREAMS - 1, kinds)
         frames, events = rm.parse_luma(beats)
         expected = [pack_set(frame.coefficients, frame.packet_error) for frame in frames]
         beats_per_frame = [frame.coefficients.frame_beats for frame in frames]
@@ -173,7 +178,12 @@ def main():
             for word, count in zip(expected, beats_per_frame):
                 handle.write(f"{word:0{(COEFF_BITS + 3) // 4}x}\n")
         errors = sum(1 for event in events if event.error)
-        summary.append(f"stream {index}: {len(beats)} beats, {len(frames)} frames, {errors} packet errors")
+        for event in events:
+            if event.error:
+                seen[event.kind] = seen.get(event.kind, 0) + 1
+        stopped = any(event.kind == "stopped" for event in events)
+        summary.append(f"stream {index}: {len(beats)} beats, {len(frames)} frames, {errors} packet errors"
+                       + (", stopped at its first packet" if stopped else ""))
         print(summary[-1])
     for index in range(SCHEDULES):
         luma, prev, points = schedule_stream(rng)
@@ -187,10 +197,16 @@ def main():
             handle.writelines(f"{word:032x}\n" for word in points)
         summary.append(f"schedule {index}: {len(luma)} luma beats, {len(prev)} prev beats, {len(points)} points")
         print(summary[-1])
+    print("bad packets: " + ", ".join(f"{kind} {seen.get(kind, 0)}" for kind in BAD_KINDS))
+    missing = [kind for kind in BAD_KINDS if kind not in seen]
+    if missing:
+        print("missing bad packets: " + ", ".join(missing))
+        return 1
     with open(os.path.join(OUT_DIR, "README"), "w") as handle:
         handle.write("Generated by tests/unit/gen_front_vectors.py, do not edit.\n\n")
         handle.write("\n".join(summary) + "\n")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

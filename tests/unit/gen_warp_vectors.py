@@ -33,7 +33,8 @@ def pack_coefficients(co):
         (co.h00, 16), (co.h01, 16), (co.h02, 24),
         (co.h10, 16), (co.h11, 16), (co.h12, 24),
         (co.h20, 16), (co.h21, 16), (co.h22, 16),
-        (co.ex, 16), (co.ey, 16), (co.kscale, 16), (co.hscale, 16),
+        (co.ex, 16), (co.ey, 16), (co.oa, 16), (co.oja, 16), (co.ob, 16), (co.ojb, 16),
+        (co.kscale, 16), (co.hscale, 16),
     ]
     fields += [(co.gain[i], 9) for i in reversed(range(16))]
     fields += [(co.conf_min, 8), (0, 1)]

@@ -76,6 +76,9 @@ module rhe_config_tb;
   int mark_countdown = -1;
   bit mark_owed = 1'b0;
   bit after_frame = 1'b0;
+  bit frame_open = 1'b0;
+  bit start_owed = 1'b0;
+  int early_starts = 0;
   int lag_step = 0;
   int beats_in_hold = 0;
   bit lagging;
@@ -133,8 +136,15 @@ module rhe_config_tb;
       check(!mark_owed, "a START before the previous frame's mark came back");
       strip_rows = 2 * int'(frame_set.rows);
       frame_beats = int'(frame_set.strips) * strip_rows * 20;
-      frame_pixels = 0;
-      pixel_row = 0;
+      if (start_owed) begin
+        start_owed = 1'b0;
+        early_starts++;
+      end else begin
+        check(!frame_open, "a frame start inside a frame");
+        frame_pixels = 0;
+        pixel_row = 0;
+      end
+      frame_open = 1'b1;
       frames_seen++;
       mark_owed = 1'b1;
       mark_countdown = $urandom_range(int'(frame_set.rows) * 60, 20);
@@ -146,6 +156,12 @@ module rhe_config_tb;
     if (mark_countdown >= 0)
       mark_countdown--;
 
+    // the start follows the packet's last beat, so the frame's first pixel can be one edge ahead of it
+    if (start_owed && !frame_start) begin
+      check(1'b0, "a frame's first pixel beat more than one edge before its start");
+      start_owed = 1'b0;
+    end
+
     // no beat may be taken after a frame's last pixel until its mark is back
     if (after_frame && mark_owed && luma_valid && luma_ready)
       beats_in_hold++;
@@ -154,6 +170,15 @@ module rhe_config_tb;
 
     // pixel beat, its position and its row buffer
     if (pixel_valid) begin
+      if (!frame_open) begin
+        check(frames_seen < frame_total, "a pixel beat outside every frame");
+        start_owed = 1'b1;
+        frame_open = 1'b1;
+        frame_pixels = 0;
+        frame_beats = 1 << 30;
+        pixel_row = 0;
+        strip_rows = 16;
+      end
       check(pixel_data == taken_word, "pixel data");
       check(pixel_beat == 5'(frame_pixels % 20),
             $sformatf("pixel beat %0d, expected %0d", pixel_beat, frame_pixels % 20));
@@ -177,6 +202,7 @@ module rhe_config_tb;
         pixel_row = (pixel_row + 1) % strip_rows;
       end
       if (frame_pixels == frame_beats) begin
+        frame_open = 1'b0;
         after_frame = 1'b1;
         if (mark_owed && luma_valid && luma_ready)
           beats_in_hold++;
@@ -203,7 +229,7 @@ module rhe_config_tb;
     int edges = 0;
     while (rst_sync)
       @(posedge clk);
-    check(beat_total > 0 && frame_total > 0, "vectors read");
+    check(beat_total > 0, "vectors read");
     while (edges < EDGE_LIMIT && !(sent >= beat_total && !luma_valid && mark_countdown < 0)) begin
       @(posedge clk);
       edges++;
@@ -214,6 +240,7 @@ module rhe_config_tb;
     check(sent == beat_total, $sformatf("%0d of %0d beats taken", sent, beat_total));
     check(frames_seen == frame_total, $sformatf("%0d of %0d frames started", frames_seen, frame_total));
     check(beats_in_hold == 0, $sformatf("%0d beats taken before a frame's mark came back", beats_in_hold));
+    $display("%0d of %0d frames had their first pixel beat one edge before their start", early_starts, frames_seen);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
       $display("BENCH PASS");
