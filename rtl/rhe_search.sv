@@ -116,7 +116,7 @@ module rhe_search
     for (int c = 0; c < CANDIDATES; c++) begin
       s2_state[c] <= s1_entry[c][15:0];
     end
-    s2_match <= |s1_cand_valid;
+    s2_match <= s1_cand_valid[H];
   end
 
   // Rank candidates pairwise; equal costs fall to the tie order
@@ -168,7 +168,7 @@ module rhe_search
     end
   end
 
-  // Points with no valid candidate start from the road plane
+  // Points without a valid centre candidate start from the road plane
   always_ff @(posedge clk) begin
     s3_best_cost <= best_cost;
     s3_second_cost <= second_cost;

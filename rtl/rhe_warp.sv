@@ -47,11 +47,12 @@ module rhe_warp
 
   typedef struct packed {
     logic saturated;
-    logic first_strip;
-    logic last_strip;
+    logic mark;
+    logic new_strip;
     logic negative;
     logic signed [16:0] distance;
-    logic signed [15:0] column_base;
+    logic signed [12:0] column_base;
+    logic [8:0] row;
     logic [CANDIDATES-1:0] row_valid;
     logic [BANK_INDEX_BITS-1:0] rotation;
     logic [3:0] slot_offset;
@@ -392,6 +393,8 @@ module rhe_warp
   logic signed [16:0] distance_x_neg;
   logic signed [12:0] distance_row;
   logic signed [20:0] distance_base;
+  logic distance_mark;
+  logic distance_new_strip;
 
   always_ff @(posedge stage_clk[STAGE_DISTANCE]) begin
     if (rst_q) begin
@@ -410,14 +413,14 @@ module rhe_warp
     distance_x_neg <= position_ex - position_x;
     distance_row <= 13'((17'(position_y) + 17'sd8) >>> 4);
     distance_base <= (21'(position_x) <<< 4) - 21'(position_column_offset);
+    distance_mark <= position_mark;
+    distance_new_strip <= position_step == STEP_STRIP;
   end
 
   // Row geometry, band offset and running row count for the point in this stage
   logic [8:0] distance_rows;
   logic signed [4:0] distance_offset;
   logic signed [10:0] distance_window_row;
-  logic [3:0] distance_strips_left;
-  logic distance_first_strip;
   logic [COUNT_BITS-1:0] distance_count;
   logic [COUNT_BITS-1:0] distance_count_base;
   logic [COUNT_BITS-1:0] count_next;
@@ -444,8 +447,6 @@ module rhe_warp
         distance_rows <= frame_set.rows;
         distance_offset <= frame_set.band_offset;
         distance_window_row <= 11'(frame_set.band_offset);
-        distance_strips_left <= 4'(frame_set.strips - 5'd1);
-        distance_first_strip <= 1'b1;
         if (count_base_start < 0) begin
           distance_count_base <= COUNT_BITS'(count_base_start + BAND_ROWS);
         end else if (count_base_start >= BAND_ROWS) begin
@@ -455,8 +456,6 @@ module rhe_warp
         end
       end else if (position_step == STEP_STRIP) begin
         distance_window_row <= 11'(distance_offset);
-        distance_strips_left <= distance_strips_left - 4'd1;
-        distance_first_strip <= 1'b0;
         distance_count_base <= count_base_next;
       end else if (position_step != STEP_COLUMN) begin
         distance_window_row <= distance_window_row + 11'sd1;
@@ -476,13 +475,15 @@ module rhe_warp
   logic signed [12:0] divisor_window;
   logic signed [12:0] divisor_below;
   logic signed [12:0] divisor_row;
-  logic signed [15:0] divisor_column_base;
-  logic divisor_first_strip;
-  logic divisor_last_strip;
+  logic signed [12:0] divisor_column_base;
+  logic divisor_mark;
+  logic divisor_new_strip;
   logic [COUNT_BITS-1:0] divisor_count_base;
   logic base_over;
 
-  assign base_over = distance_base[20:15] != {6{distance_base[20]}};
+  // Carry the base in sixteenths, since its four low bits are zero. A valid candidate has it within
+  // 256 columns of the strip's band at c = 0, whatever c is.
+  assign base_over = distance_base[20:16] != {5{distance_base[20]}};
 
   always_ff @(posedge stage_clk[STAGE_DIVISOR]) begin
     if (rst_q) begin
@@ -507,12 +508,12 @@ module rhe_warp
     divisor_below <= $signed({4'b0000, distance_rows}) + 13'(~distance_row);
     divisor_row <= distance_row;
     if (base_over) begin
-      divisor_column_base <= {distance_base[20], {15{!distance_base[20]}}};
+      divisor_column_base <= {distance_base[20], {12{!distance_base[20]}}};
     end else begin
-      divisor_column_base <= distance_base[15:0];
+      divisor_column_base <= distance_base[16:4];
     end
-    divisor_first_strip <= distance_first_strip;
-    divisor_last_strip <= distance_strips_left == 4'd0;
+    divisor_mark <= distance_mark;
+    divisor_new_strip <= distance_new_strip;
     divisor_count_base <= distance_count_base;
   end
 
@@ -536,9 +537,10 @@ module rhe_warp
   logic band_saturated;
   logic band_negative;
   logic signed [16:0] band_distance;
-  logic signed [15:0] band_column_base;
-  logic band_first_strip;
-  logic band_last_strip;
+  logic signed [12:0] band_column_base;
+  logic [8:0] band_row;
+  logic band_mark;
+  logic band_new_strip;
   logic [CANDIDATES-1:0] band_row_valid;
   logic [COUNT_BITS-1:0] band_count;
   logic [CANDIDATES-1:0] row_valid;
@@ -568,14 +570,18 @@ module rhe_warp
     end
   end
 
+  // A point whose centre row fails these checks has no match, so none of its candidates is read.
+  // Every other point has its centre row in 0 to R - 1, which the nine row bits for the column
+  // offset hold.
   always_ff @(posedge stage_clk[STAGE_BAND]) begin
     band_saturated <= divisor_saturated;
     band_negative <= divisor_negative;
     band_distance <= divisor_distance;
     band_column_base <= divisor_column_base;
-    band_first_strip <= divisor_first_strip;
-    band_last_strip <= divisor_last_strip;
-    band_row_valid <= row_valid;
+    band_row <= divisor_row[8:0];
+    band_mark <= divisor_mark;
+    band_new_strip <= divisor_new_strip;
+    band_row_valid <= row_valid & {CANDIDATES{row_valid[H]}};
     if (count_raw < 0) begin
       band_count <= COUNT_BITS'(count_raw + 8'(BAND_ROWS));
     end else if (count_raw >= 8'(BAND_ROWS)) begin
@@ -605,11 +611,12 @@ module rhe_warp
   // Word offsets of the slot and of the next slot, in eights
   always_comb begin
     side_in.saturated = band_saturated;
-    side_in.first_strip = band_first_strip;
-    side_in.last_strip = band_last_strip;
+    side_in.mark = band_mark;
+    side_in.new_strip = band_new_strip;
     side_in.negative = band_negative;
     side_in.distance = band_distance;
     side_in.column_base = band_column_base;
+    side_in.row = band_row;
     side_in.row_valid = band_row_valid;
     side_in.rotation = rotation;
     side_in.slot_offset = 4'(3 * slot);
@@ -648,14 +655,42 @@ module rhe_warp
     end
   end
 
+  // Column offset coefficients a(j) and b(j), stepped per strip, for the point in the last side stage
+
+  logic offset_enter;
+  logic offset_mark;
+  logic offset_new_strip;
+  logic signed [19:0] offset_a;
+  logic signed [19:0] offset_b;
+  logic signed [15:0] offset_a_step;
+  logic signed [15:0] offset_b_step;
+
+  assign offset_enter = side_delay[SIDE_STAGES-2].valid;
+  assign offset_mark = side_delay[SIDE_STAGES-2].entry.mark;
+  assign offset_new_strip = side_delay[SIDE_STAGES-2].entry.new_strip;
+
+  always_ff @(posedge stage_clk[STAGE_GRADIENT - 1]) begin
+    if (offset_enter) begin
+      if (offset_mark) begin
+        offset_a <= 20'(frame_set.oa);
+        offset_b <= 20'(frame_set.ob);
+        offset_a_step <= frame_set.oja;
+        offset_b_step <= frame_set.ojb;
+      end else if (offset_new_strip) begin
+        offset_a <= offset_a + 20'(offset_a_step);
+        offset_b <= offset_b + 20'(offset_b_step);
+      end
+    end
+  end
+
   // Signed reciprocal and slope
 
   side_t tail;
   logic gradient_valid;
   logic gradient_saturated;
-  logic gradient_first_strip;
-  logic gradient_last_strip;
-  logic signed [15:0] gradient_column_base;
+  logic gradient_mark;
+  logic gradient_new_strip;
+  logic signed [12:0] gradient_column_base;
   logic [CANDIDATES-1:0] gradient_row_valid;
   logic [BANK_INDEX_BITS-1:0] gradient_rotation;
   logic [3:0] gradient_slot_offset;
@@ -663,6 +698,8 @@ module rhe_warp
   logic signed [21:0] gradient_rds;
   logic signed [27:0] gradient_high;
   logic signed [27:0] gradient_low;
+  logic signed [29:0] gradient_offset_base;
+  logic signed [19:0] gradient_offset_b;
 
   assign tail = side_delay[SIDE_STAGES-1].entry;
 
@@ -677,8 +714,8 @@ module rhe_warp
   // Multiply by the halves of rd, with the rounding half of rnd(., 12) in the low half
   always_ff @(posedge stage_clk[STAGE_GRADIENT]) begin
     gradient_saturated <= tail.saturated;
-    gradient_first_strip <= tail.first_strip;
-    gradient_last_strip <= tail.last_strip;
+    gradient_mark <= tail.mark;
+    gradient_new_strip <= tail.new_strip;
     gradient_column_base <= tail.column_base;
     gradient_row_valid <= tail.row_valid;
     gradient_rotation <= tail.rotation;
@@ -693,11 +730,16 @@ module rhe_warp
     gradient_low <= tail.distance * $signed({1'b0, rd[9:0]}) + 28'sd2048;
   end
 
+  // Offset numerator of the point's own row, 2^8 a + yi b, with the rounding half of rnd(., 14).
+  // Row k of the point then adds k b.
+  always_ff @(posedge stage_clk[STAGE_GRADIENT]) begin
+    gradient_offset_base <= (30'(offset_a) <<< 8) + $signed({1'b0, tail.row}) * offset_b + 30'sd8192;
+    gradient_offset_b <= offset_b;
+  end
+
   logic slope_valid;
   logic slope_saturated;
-  logic slope_first_strip;
-  logic slope_last_strip;
-  logic signed [15:0] slope_column_base;
+  logic signed [12:0] slope_column_base;
   logic [CANDIDATES-1:0] slope_row_valid;
   logic [BANK_INDEX_BITS-1:0] slope_rotation;
   logic [3:0] slope_slot_offset;
@@ -723,8 +765,6 @@ module rhe_warp
   // Add the halves, round and saturate to s12
   always_ff @(posedge stage_clk[STAGE_SLOPE]) begin
     slope_saturated <= gradient_saturated || gradient_over;
-    slope_first_strip <= gradient_first_strip;
-    slope_last_strip <= gradient_last_strip;
     slope_column_base <= gradient_column_base;
     slope_row_valid <= gradient_row_valid;
     slope_rotation <= gradient_rotation;
@@ -735,6 +775,49 @@ module rhe_warp
       slope <= {gradient_round[25], {11{!gradient_round[25]}}};
     end else begin
       slope <= gradient_round[11:0];
+    end
+  end
+
+  // Column offset c of each candidate row, saturated to s8. Since k b lies within 2^21, every c
+  // saturates once the numerator leaves s23, and the sums need only its low 24 bits.
+  logic [CANDIDATES-1:0][7:0] slope_offset;
+  logic offset_far;
+
+  assign offset_far = gradient_offset_base[29:22] != {8{gradient_offset_base[29]}};
+
+  for (genvar c = 0; c < CANDIDATES; c++) begin : offset_round
+    localparam int K = c - H;
+
+    logic signed [23:0] offset_sum;
+    logic offset_over;
+    logic offset_negative;
+
+    assign offset_sum = $signed(gradient_offset_base[23:0]) + 24'(K) * gradient_offset_b;
+    assign offset_over = offset_far || offset_sum[23:21] != {3{offset_sum[23]}};
+    assign offset_negative = offset_far ? gradient_offset_base[29] : offset_sum[23];
+
+    always_ff @(posedge stage_clk[STAGE_SLOPE]) begin
+      if (offset_over) begin
+        slope_offset[c] <= {offset_negative, {7{!offset_negative}}};
+      end else begin
+        slope_offset[c] <= offset_sum[21:14];
+      end
+    end
+  end
+
+  // Band positions of frame columns 0 and W - 1 in the strip of the point in this stage
+  logic signed [10:0] slope_frame_first;
+  logic signed [10:0] slope_frame_last;
+
+  always_ff @(posedge stage_clk[STAGE_SLOPE]) begin
+    if (gradient_valid) begin
+      if (gradient_mark) begin
+        slope_frame_first <= 11'sd4;
+        slope_frame_last <= $signed(11'(frame_set.strips) * 11'd40 + 11'd3);
+      end else if (gradient_new_strip) begin
+        slope_frame_first <= slope_frame_first - 11'sd40;
+        slope_frame_last <= slope_frame_last - 11'sd40;
+      end
     end
   end
 
@@ -750,19 +833,26 @@ module rhe_warp
   logic [CANDIDATES-1:0] candidate_half;
   logic [CANDIDATES-1:0][4:0] candidate_word;
   logic [CANDIDATES-1:0] column_valid;
-  logic [CANDIDATES-1:0][8:0] band_column;
+  logic [CANDIDATES-1:0][10:0] band_column;
 
-  // Band column rnd(16 xw + k slope, 8) - (40 j - 4) and its bounds in the frame
+  // Frame column rnd(16 xw + k slope, 8) relative to the strip's band at c = 0 checked against the
+  // frame, and relative to the band of the candidate row checked against its 48 columns
   for (genvar c = 0; c < CANDIDATES; c++) begin : column_check
     localparam int K = c - H;
 
     logic signed [17:0] band_position;
+    logic signed [10:0] frame_position;
+    logic signed [18:0] offset_position;
+    logic inside_frame;
+    logic inside_band;
 
-    assign band_position = 18'(slope_column_base) + 18'(K) * 18'(slope);
-    assign band_column[c] = band_position[16:8];
-    assign column_valid[c] = !band_position[17]
-                             && (!slope_first_strip || band_position[16:8] >= 9'd4)
-                             && band_position[16:8] <= (slope_last_strip ? 9'd43 : 9'd47);
+    assign band_position = (18'(slope_column_base) <<< 4) + 18'(K) * 18'(slope);
+    assign frame_position = 11'($signed(band_position[17:8]));
+    assign offset_position = (19'(slope_column_base) <<< 4) + 19'(K) * 19'(slope) - (19'($signed(slope_offset[c])) <<< 8);
+    assign band_column[c] = offset_position[18:8];
+    assign inside_frame = frame_position >= slope_frame_first && frame_position <= slope_frame_last;
+    assign inside_band = !offset_position[18] && offset_position[18:8] <= 11'd47;
+    assign column_valid[c] = inside_frame && inside_band;
   end
 
   always_ff @(posedge stage_clk[STAGE_CANDIDATE]) begin

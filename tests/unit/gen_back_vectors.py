@@ -179,6 +179,8 @@ def expected_word(co, packet_error, census, entries, valid, rds, edge, warp_satu
     else:
         conf, r1, w1 = 0, 0, 0
         notes.add("no match")
+        if any(valid):
+            notes.add("no match, centre invalid and others valid")
     flags = ((rm.FLAG_MATCH if found.match else 0) | (rm.FLAG_EDGE if edge else 0)
              | (rm.FLAG_SATURATED if saturated else 0)
              | (rm.FLAG_PACKET_ERROR if packet_error else 0))
@@ -267,7 +269,7 @@ def main():
 
     for note in sorted(notes_count):
         print(f"  {note}: {notes_count[note]}")
-    for needed in ("no match", "m saturated", "h saturated", "tie for the least cost",
+    for needed in ("no match", "no match, centre invalid and others valid", "m saturated", "h saturated", "tie for the least cost",
                    "best at a range end", "neighbour cost 17", "gain 0", "gain 256",
                    "gain above 256", "weight up", "weight down"):
         if notes_count.get(needed, 0) == 0:

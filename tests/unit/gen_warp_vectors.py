@@ -17,7 +17,8 @@ OUT_DIR = os.path.join(ROOT, "tests", "cases", "unit_warp")
 # Frame control word
 CONTROL_ABORT = 1
 
-# Large frames are checked at every SPARSE_PITCH-th point and wherever wq is near the range ends
+# Large frames are checked at every SPARSE_PITCH-th point, wherever wq is near the range ends, and
+# along the centre column of the last strip, which holds the review's example point
 SPARSE_LIMIT = 20000
 SPARSE_PITCH = 97
 
@@ -64,11 +65,23 @@ def pack_entry(sizes, bank_addr, bank_read, rotation, half, cand_valid, rds, sat
     return word
 
 
+def row_checks(co, sizes, warp, y, cand):
+    """The row conditions of a candidate's validity: frame rows and band window."""
+    window_low, window_high = rm.band_window(co, sizes, y)
+    return warp.valid and 0 <= cand.row <= co.rows - 1 and window_low <= cand.row <= window_high
+
+
 def expected_entry(co, sizes, base, strip, xl, y):
-    """Packed entry and the warp-valid flag of one point."""
+    """Packed entry, the warp-valid flag and the model's candidates of one point.
+
+    A point whose centre candidate fails the row checks has no match, and the warp unit reads none
+    of its candidates, so their valid bits are expected clear. Every other candidate is valid
+    exactly as the model has it.
+    """
     x = rm.STRIP_COLUMNS * strip + xl
     warp = rm.warp_point(co, x, y)
     cands = rm.candidates(co, sizes, warp, strip, y)
+    centre_rows = row_checks(co, sizes, warp, y, cands[sizes.half_range])
     bank_addr = [0] * sizes.banks
     bank_read = 0
     rotation = 0
@@ -77,9 +90,9 @@ def expected_entry(co, sizes, base, strip, xl, y):
     if warp.valid:
         rotation = (base + cands[0].row) % sizes.banks
     for c, cand in enumerate(cands):
-        if not cand.valid:
+        if not (cand.valid and centre_rows):
             continue
-        bank, _, address, column_half = rm.band_location(base + cand.row, cand.column - (40 * strip - 4), sizes)
+        bank, _, address, column_half = rm.band_location(base + cand.row, cand.band_column, sizes)
         assert bank == (rotation + c) % sizes.banks
         cand_valid |= 1 << c
         half |= column_half << c
@@ -87,7 +100,40 @@ def expected_entry(co, sizes, base, strip, xl, y):
         bank_addr[bank] = address
     rds = warp.rds if warp.valid else 0
     word = pack_entry(sizes, bank_addr, bank_read, rotation, half, cand_valid, rds, warp.saturated)
-    return word, warp.valid
+    return word, warp.valid, cands, centre_rows
+
+
+def offset_features(co, sizes, strip, y, warp, cands, centre_rows):
+    """Column offset cases that a point shows, for the tally."""
+    features = set()
+    if not warp.valid:
+        return features
+    width = co.width
+    for cand in cands:
+        if not row_checks(co, sizes, warp, y, cand):
+            continue
+        a = co.oa + strip * co.oja
+        b = co.ob + strip * co.ojb
+        raw = rm.rnd((a << 8) + cand.row * b, 14)
+        offset = rm.column_offset(co, strip, cand.row)
+        if cand.valid and offset != 0:
+            features.add("valid with nonzero offset")
+        if cand.valid and raw != offset:
+            features.add("valid with saturated offset")
+        middle = 0 < strip < co.strips - 1
+        if middle and 0 <= cand.band_column <= rm.BAND_COLUMNS - 1:
+            if cand.column < 0:
+                features.add("in band left of the frame, middle strip")
+            if cand.column > width - 1:
+                features.add("in band right of the frame, middle strip")
+    if centre_rows and not cands[sizes.half_range].valid and any(cand.valid for cand in cands):
+        features.add("centre invalid, others valid")
+    return features
+
+
+OFFSET_FEATURES = ("valid with nonzero offset", "valid with saturated offset",
+                   "in band left of the frame, middle strip", "in band right of the frame, middle strip",
+                   "centre invalid, others valid")
 
 
 def coefficients(**values):
@@ -149,6 +195,31 @@ def frame_list(rng):
     add("wq at 65535 in band", strips=16, rows=400, band_offset=15, h00=32767, h01=32767, h02=8388607,
         h10=9000, h11=32767, h12=7400000, h20=32767, h21=32767, h22=32767, ey=2000, ex=4000)
 
+    # Forward motion, previous frame 0.9 times the current about the epipole (column 320, row 10).
+    # Without an offset the review's example point (column 620, row 90) loses its centre candidate;
+    # with c = 30 - 4 j, the shift at each strip's centre, it keeps it.
+    motion = dict(strips=16, rows=96, h00=14746, h11=14746, h02=32 * 16384, h12=16384, ex=320 * 16, ey=160)
+    add("forward motion, no offset", **motion)
+    add("forward motion, offset per strip", oa=30 * 64, oja=-4 * 64, **motion)
+
+    # Offsets that saturate: c = -64 j against x' = x - 132, c = 64 j against x' = x + 131, and
+    # c = 2 r against x' = x + 2 y, each clamped from strip 2 or row 64 on
+    add("offsets saturating low", strips=5, rows=10, h02=-132 * 16384, oja=-4096, ey=-30000)
+    add("offsets saturating high", strips=7, rows=10, h02=131 * 16384, oja=4096, ey=-30000)
+    add("offsets saturating by row", strips=6, rows=72, h01=32767, ob=32767, ey=-30000)
+
+    # Offset numerators of 2^22 j, far past the clamp, against x' = x + 131
+    add("offsets far past the clamp", strips=9, rows=10, h02=131 * 16384, oja=16384, ey=-30000)
+
+    # Bands reaching past the frame in middle strips: x' = 2 x - 100 with c = -40 in strip 1 and
+    # c = 40 in strip 3
+    add("bands past the frame", strips=5, rows=10, h00=32767, h02=-100 * 16384, oa=-80 * 64, oja=40 * 64,
+        ex=100 * 16, ey=-30000)
+
+    # Offsets per row, against a warp that shears the rows
+    add("offsets per row", strips=3, rows=48, band_offset=4, h01=-2000, h02=16384 * 6, h11=16000,
+        oa=6 * 64, oja=-64, ob=-2048, ojb=300, ey=-2000, ex=1900)
+
     # Random near-identity sets
     for index in range(6):
         add(f"random near {index}", strips=rng.randint(1, 3), rows=rng.randint(8, 20),
@@ -159,7 +230,9 @@ def frame_list(rng):
             h12=rng.randint(-16384 * 25, 16384 * 25),
             h20=rng.randint(-3000, 3000), h21=rng.randint(-6000, 6000),
             h22=16384 + rng.randint(-3000, 3000),
-            ex=rng.randint(-32768, 32767), ey=rng.randint(-4000, 12000))
+            ex=rng.randint(-32768, 32767), ey=rng.randint(-4000, 12000),
+            oa=rng.randint(-1280, 1280), oja=rng.randint(-320, 320),
+            ob=rng.randint(-4000, 4000), ojb=rng.randint(-1000, 1000))
 
     # Random sets over the whole ranges
     for index in range(4):
@@ -171,7 +244,9 @@ def frame_list(rng):
             h12=rng.randint(-(1 << 23), (1 << 23) - 1),
             h20=rng.randint(-2000, 2000), h21=rng.randint(-2000, 2000),
             h22=rng.randint(2000, 32767),
-            ex=rng.randint(-32768, 32767), ey=rng.randint(-32768, 32767))
+            ex=rng.randint(-32768, 32767), ey=rng.randint(-32768, 32767),
+            oa=rng.randint(-32768, 32767), oja=rng.randint(-32768, 32767),
+            ob=rng.randint(-32768, 32767), ojb=rng.randint(-32768, 32767))
 
     # Identity again, back to back with the random sets
     add("identity again", strips=1, rows=8)
@@ -190,6 +265,7 @@ def write_case(sizes, frames):
     base = 0
     index = 0
     tally = dict.fromkeys(["warp invalid", "saturated", "no candidate", "some candidates", "all candidates"], 0)
+    features = dict.fromkeys(OFFSET_FEATURES, 0)
     for name, co, control, abort_after in frames:
         points = co.strips * co.rows * rm.STRIP_COLUMNS
         frame_lines.append(f"{pack_coefficients(co):x}")
@@ -203,11 +279,14 @@ def write_case(sizes, frames):
                 for xl in range(rm.STRIP_COLUMNS):
                     x = rm.STRIP_COLUMNS * strip + xl
                     keep = (not sparse or point % SPARSE_PITCH == 0 or near_ends(co, x, y)
-                            or point >= points - 200)
+                            or point >= points - 200 or (strip == co.strips - 1 and xl == 20))
                     if control & CONTROL_ABORT and point >= abort_after:
                         keep = False
                     if keep:
-                        word, valid = expected_entry(co, sizes, base, strip, xl, y)
+                        word, valid, cands, centre_rows = expected_entry(co, sizes, base, strip, xl, y)
+                        warp = rm.warp_point(co, x, y)
+                        for feature in offset_features(co, sizes, strip, y, warp, cands, centre_rows):
+                            features[feature] += 1
                         records.append((index + point) << (bits + 4) | int(valid) << bits | word)
                         checked += 1
                         candidates = (word >> 23) & ((1 << sizes.candidates) - 1)
@@ -234,7 +313,13 @@ def write_case(sizes, frames):
         for record in records:
             handle.write(f"{record:0{digits}x}\n")
     print("  checked points: " + ", ".join(f"{key} {value}" for key, value in tally.items()))
+    print("  column offset cases: " + ", ".join(f"{key} {value}" for key, value in features.items()))
+    missing = [key for key, value in features.items() if value == 0]
+    if missing:
+        print(f"  H={sizes.half_range} lacks: " + ", ".join(missing))
+        return False
     print(f"wrote {prefix}_frames.hex and _entries.hex: {len(frames)} frames, {len(records)} entries")
+    return True
 
 
 def main():
@@ -245,10 +330,12 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(OUT_DIR, exist_ok=True)
+    complete = True
     for half_range in (3, 2, 4):
         rng = random.Random(args.seed + half_range)
-        write_case(rm.Sizes(half_range), frame_list(rng))
+        complete = write_case(rm.Sizes(half_range), frame_list(rng)) and complete
+    return 0 if complete else 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
