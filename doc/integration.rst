@@ -118,7 +118,7 @@ north         none
 
 The outline is a rectangle of 2.2:1 with its long axis east-west, so the
 block fits the strip between the ISP and the DMA. It was fixed at RTL freeze
-at 199.530 x 90.720 um, with a core of 194.130 x 86.400 um (specification,
+at 204.336 x 92.880 um, with a core of 197.856 x 88.560 um (specification,
 section Size and floorplan). Signals route on M1
 to M7 and the power mesh uses M8 and M9, so top-level signals must go around
 the block. The exact pin positions are in the abstract LEF.

@@ -580,29 +580,34 @@ design gave 33,716 cells at ``H = 3``, and a trial at ``H = 4`` (ten banks)
 only 35,220, because the larger search adds two Hamming units and two bank
 words while the warp, census and filter keep their size. The requirements fix
 eight banks, so ``H`` stays 3 and the planned size is corrected to the measured
-one: about 34,000 cells after synthesis, 40,500 placed with taps, and 45,300 in
-the routed layout with the clock tree and the hold buffers.
+one. The packet and band column offset changes of the second plan review
+added about 2,700 cells, most of them for the seven offset sums, the row
+product and the frame column checks in the warp unit. The design now has
+36,843 cells after synthesis.
 
-The outline is derived from the netlist of the RTL freeze. With the flop area
-grown by the scan flops, the cell area ``Ac`` is 5,535 + 731 = 6,266 um2, and
-the floorplan allows 6% for port buffers, repair and taps. The eight banks take
-``Ab = 8 x 8.36 x 33.6 = 2,247 um2``. At the starting utilization of 53%::
+The outline is derived from the netlist of the RTL freeze, and the changes of
+the second plan review froze the RTL again, with a larger outline. With the
+flop area grown by the scan flops, the cell area ``Ac`` is 5,883 + 758 =
+6,641 um2, and the floorplan allows 6% for port buffers, repair and taps. The
+eight banks take ``Ab = 8 x 8.36 x 33.6 = 2,247 um2``. At the starting
+utilization of 53%::
 
-   core area   = (1.06 Ac + Ab) / 0.53                            = 16,771 um2
-   core height = sqrt(16,771 / 2.2), rounded to 2.16 um (8 rows)  = 86.400 um
-   core width  = 16,771 / 86.4, rounded to the 0.054 um site      = 194.130 um
+   core area   = (1.06 Ac + Ab) / 0.53                            = 17,522 um2
+   core height = sqrt(17,522 / 2.2), rounded to 2.16 um (8 rows)  = 88.560 um
+   core width  = 17,522 / 88.56, rounded to the 0.054 um site     = 197.856 um
 
-The rounded core is 16,773 um2.
+The rounded core is 17,522 um2.
 
-The die adds 2.16 um above and below the core and 2.70 um at each side, which
-gives 199.530 x 90.720 um, 2.199:1. The core size is frozen in the flow
-settings, so a later netlist no longer moves the outline.
+The die adds 2.16 um above and below the core and 3.24 um at each side, which
+gives 204.336 x 92.880 um, 2.200:1. The core size is frozen in the flow
+settings, so a later netlist no longer moves the outline. The first freeze
+had a core of 194.130 x 86.400 um, on which the changed RTL placed at 55.1%.
 
 The banks stand in two rows of four at the middle of the long axis, one row
 flush with the north core edge and one with the south. Each row holds two
 face-to-face pairs: the west bank of a pair is mirrored so that its pins, all
 on M4 at the bank's west edge, face the 10 um pin channel of the pair. The
-channel between the rows, 19.2 um high, holds the search unit. West of the
+channel between the rows, 21.36 um high, holds the search unit. West of the
 banks lie the input registers, the configuration, the census and the warp;
 east of them the triangulation, the filter and the output buffer. The input
 stream pins and the clock are on the west edge, the result pins on the east

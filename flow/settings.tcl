@@ -55,7 +55,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set target_utilization 53.0
 # Core width and height in microns, frozen at RTL freeze from the netlist of
 # that commit at 53% and 2.2:1 (specification, section Size and floorplan)
-set frozen_core {194.130 86.400}
+set frozen_core {197.856 88.560}
 set aspect_ratio 2.2
 set cell_growth 1.06
 set site_width 0.054
