@@ -1,8 +1,9 @@
 burrow-rhe design review
 ========================
 
-The plan of burrow-rhe was reviewed once, before any design work, from the
-requirements and the plan alone. Concrete cases were worked through it step by
+The plan of burrow-rhe was reviewed before any design work, from the
+requirements and the plan alone, and a second time from the same documents
+once the first layout was signed off by the sign-off command. Concrete cases were worked through it step by
 step, and only faults that could be shown with a failing case were kept. The
 table gives each finding with its severity, the change made to the plan (or
 the reason why none is possible), and the test or run that covers it. A finding
@@ -74,7 +75,8 @@ are reviewed in the same way.
        has a sync pattern, and bad sync, unknown type and wrong length have
        defined outcomes that set the packet error flag.
      - The testbench runs ``reset`` and ``packet_errors``.
-     - closed: the runs ``reset`` and ``packet_errors`` pass (run 05)
+     - closed in part: the runs ``reset`` and ``packet_errors`` passed (run
+       05), but a bad header still left the band a frame behind, see R10
    * - R6
      - With the handshake flops reset from the unit copies, the ports closed
        one edge after the units entered reset, so a beat taken at that edge
@@ -105,3 +107,64 @@ are reviewed in the same way.
      - The sign-off power and IR checks, with the per-bank figure quoted in
        the run record.
      - closed: power and IR pass; each bank draws 2.2 to 2.4 mW by its Liberty on the workload, 3.7 mW with the 1.5 mW added, and the worst drop is 0.97% (run 05)
+   * - R9
+     - The plan registers ``res_ready`` at the pin. The output register must
+       then choose its next word at the very edge at which the receiver takes
+       the current one, so it either repeats a result, loses one, or runs at
+       one result per two cycles.
+     - high
+     - None needed, because the design does not register ``res_ready``. It
+       enables the output register directly, with the next result waiting at
+       the buffer head, and only the credit return is registered. The path
+       has 941 - 28 - 423 = 490 ps.
+     - The testbench run ``res_ready`` (every other cycle, single-cycle lows,
+       bursts and long stalls, with every result checked in order and the
+       buffered results required to leave at one per cycle after a stall),
+       and the sign-off timing of the ``res_ready`` paths.
+     - already handled: the run ``res_ready`` passes, and its check fails
+       when a taken result is dropped or repeated
+   * - R10
+     - A header that failed its sync check made the block discard the
+       frame's pixels, while the frame's band stayed at the DMA. The next
+       frame was matched against that band with the wrong homography and no
+       packet error flag, and the result stream was one frame short.
+     - high
+     - One packet of fixed length in front of every frame. A bad packet is
+       skipped by count and its frame is processed with the last good
+       settings, consuming its band, with every result flagged. A bad first
+       packet after reset stops the block until reset. A bad packet that
+       was meant to change the geometry still loses step, and the
+       specification says so.
+     - The model's self-tests, and the testbench run ``packet_errors`` (a bad
+       packet of each kind, and a stopped phase ended by a reset).
+     - fixed: the run ``packet_errors`` passes bit-exactly
+   * - R11
+     - The band covered only four columns beyond each side of its strip. In
+       an outer strip of a 640-column frame, forward motion moves the road by
+       up to 30 columns, so the centre candidate fell outside the band and a
+       far candidate, the only valid one, gave flat road a false height.
+     - high
+     - A band column offset per strip and previous row, bilinear in both,
+       set by four packet coefficients and used alike by the DMA and the
+       validity test. A point whose centre candidate is outside the band has
+       no match.
+     - The model's self-tests (the failing example worked through), the warp
+       unit testbench, and the testbench run ``outer_strip`` (16 strips, with
+       and without fitted offsets).
+     - fixed: the run ``outer_strip`` passes bit-exactly. With fitted
+       offsets every point whose previous row lies in the frame has a match
+       in every strip, and with the offsets at 0 the outer strips lose about
+       half their matches but give no false one
+   * - R12
+     - A source that restarts when reset is asserted can have its new first
+       beat taken at one of the three edges before the ports close. The beat
+       is lost in the reset and every later band row or frame is shifted.
+     - medium
+     - The ports cannot close sooner, because the pin is synchronised. The
+       specification requires a reset pulse of at least five edges and a
+       restart on the release, not on the assertion.
+     - The testbench run ``reset`` at the minimum pulse, whose sources hold
+       valid low during reset, and its ``+early_restart`` option, which shows
+       the loss and must fail.
+     - fixed: the run ``reset`` passes, and the early restart fails as it
+       should

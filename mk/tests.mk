@@ -1,6 +1,6 @@
 # Model self-tests, unit benches and the other search sizes
 
-.PHONY: model-tests unit-tests sizes
+.PHONY: model-tests unit-tests sizes bench-faults
 
 model-tests:
 	@echo "== model self-tests"
@@ -16,3 +16,8 @@ unit-tests:
 sizes:
 	@echo "== workload at search half-ranges 2 and 4"
 	@bash tests/run_sizes.sh
+
+# Runs with a deliberate fault, each of which the testbench must fail
+bench-faults:
+	@echo "== testbench runs that must fail"
+	@BENCH_BUILD=$(BUILD)/tb/faults bash tests/run_bench.sh --must-fail
