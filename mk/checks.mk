@@ -32,7 +32,7 @@ scan-shift-broken: $(SCAN_NETLIST)
 	    > $(CHECKS)/scan_broken/swap.log 2>&1; then \
 	  echo "the scan check passed a netlist with a swapped wire"; exit 1; \
 	fi
-	@grep "FAIL chain 4 breaks" $(CHECKS)/scan_broken/swap.log
+	@grep -E "FAIL chain 4 (breaks|forks)" $(CHECKS)/scan_broken/swap.log
 	@python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(CHECKS)/scan_broken/enable.v --mode enable --chain 4
 	@if tests/scan/run_shift.sh $(CHECKS)/scan_broken/enable.v $(CHECKS)/scan_broken/enable \
 	    > $(CHECKS)/scan_broken/enable.log 2>&1; then \
