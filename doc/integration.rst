@@ -136,8 +136,9 @@ feeds one balanced tree, which also clocks the banks. The block generates no
 clock. Clock gates (``rhe_clock_gate``, around the kit's integrated clock
 gate) take their test enable from ``scan_en``, so every register shifts in
 scan mode. Each bank gates its own read and write clocks with its enables.
-The block's Liberty models give the clock insertion delay. The routed layout
-has 222 ps of latency at SS and 30 ps of skew (runs, record 06).
+The block's Liberty models give the clock insertion delay. In the routed layout
+the port registers are clocked 208 ps after the pin on average at SS, with
+10 ps of skew between them (runs, record 08).
 
 Reset
 -----
@@ -156,8 +157,8 @@ The block has ten scan chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``,
 whose lengths match within 10%. They are stitched by location after the first
 global placement. ``scan_en`` must be held at 0 in functional operation and at
 1 during shift. Shift runs at 100 MHz (10 ns), with 4 ns of input and output
-delay on every port. Each chain holds 1,002 or 1,003 flops. Chains 1, 3,
-5, 7 and 9 invert the shifted data, and the others do not. The reset
+delay on every port. Each chain holds 1,039 or 1,040 flops. Chains 3, 6 and
+9 pass the shifted data as it is, and the others invert it. The reset
 synchroniser's first stage is the one flop outside every chain.
 
 Power
@@ -170,9 +171,9 @@ and M2 rails, straps on M5 and M6, and the M8 and M9 mesh.
 The block's own static IR drop is held to 3% of each rail at the workload's
 power, with each bank counted at its Liberty figure plus the specification's
 1.5 mW. The drop in the SoC grid up to the M9 straps adds to it, so the two
-levels must share the budget. The first whole sign-off run (runs, record 05)
-measured 47.3 mW at TT on the workload on that basis and a drop of 0.83% on
-VDD and 0.97% on VSS, fed from the block's own M9 straps. Leave the rest of
+levels must share the budget. The sign-off run of record 08 measured 47.1 mW
+at TT on the workload on that basis and a drop of 0.59% on VDD and 0.76% on
+VSS, fed from the block's own M9 straps. Leave the rest of
 the 3% to the SoC grid.
 
 Hand-off views

@@ -562,7 +562,7 @@ last point of a strip (the 120-point burst)         117
 The three last grid rows of a strip complete on its last pixel row, so their
 120 points complete within 20 beats and leave over 120 cycles. These figures
 are computed from the schedule for a band that is always ahead. The workload
-run measures 41 to 297 cycles (runs, record 05). Its first frame waits 401
+run measures 50 to 300 cycles (runs, record 08). Its first frame waits 401
 cycles for the band to fill while windows complete, and results then leave
 at one per cycle, as fast as the luma stream brings points, so that backlog
 drains only in the gaps between frames. The target stands in the sign-off

@@ -438,7 +438,7 @@ in 40 cycles, so points of one row cannot share a latency. The latency
 about 37 cycles along a grid row and to about 117 cycles at the bottom of a
 strip, where the last odd pixel row completes three grid rows (120 points) at
 once. The requirements' latency target of at most 17 cycles, constant, cannot be
-met by any design at this throughput. The workload run measures 41 to 297
+met by any design at this throughput. The workload run measures 50 to 300
 cycles, the most in its first frame, which waits for the band to fill while
 windows complete. The target is listed as a miss in the sign-off pending
 list.

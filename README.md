@@ -4,34 +4,35 @@ burrow-rhe is the road-height estimator of a driver-assist vision SoC. For each
 point of a half-resolution grid it warps the previous frame onto the current one
 with a road-plane homography, searches the residual parallax along the epipolar
 line over seven candidate rows, converts the parallax to a height in millimetres
-and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
+and filters it over frames. It is one flat ASAP7 macro of about 47,000 placed
 cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C. It takes one grid point per cycle, sustained.
 
 ![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
 
 The picture shows the placed cells and the two rows of four banks at the middle
-of the 199.5 x 90.7 um die (`make picture`; the routed layout with its fill is
+of the 204.3 x 92.9 um die (`make picture`; the routed layout with its fill is
 `doc/layout_routed.png`, from `make picture-routed`).
 
 ## Status
 
 The design is **not signed off**. The sign-off command passes every check on
-the routed layout: run 06 at commit 2c4a8d8 ended `SIGNOFF PASS burrow_rhe: 28
-passed` (`runs/r06-signoff-at-freeze.rst`). The project's own checks pass too,
-except one: the requirements' latency of at most 17 cycles, constant, from the
-beat that completes a point's census window is missed, and no design can meet
-it at one point per cycle (specification, section Throughput and schedule).
-It stands in `signoff/pending` with its figure, and `make signoff` fails on
-it. `make signoff` in a clean clone of commit f6bef8a (run 07) rebuilt the
-same layout and gave `SIGNOFF PASS burrow_rhe: 29 passed`, with the record
-check matching `runs/signoff.csv`.
+the routed layout: run 08, on the layout of commit 38e5060, ended `SIGNOFF PASS
+burrow_rhe: 28 passed` (`runs/r08-second-review.rst`). The project's own
+checks pass too, except one: the requirements' latency of at most 17 cycles,
+constant, from the beat that completes a point's census window is missed, and
+no design can meet it at one point per cycle (specification, section
+Throughput and schedule). It stands in `signoff/pending` with its figure, and
+`make signoff` fails on it.
 
-The RTL is frozen at commit dc0fcb8 (the last RTL change, which made every
-array read defined for the equivalence proof). The outline is frozen at
-199.530 x 90.720 um from that commit's netlist (specification, section Size
-and floorplan). An RTL change from now on needs a reason from a report, a
-review or a failing test, named in its commit.
+The second plan review (design review, R9 to R12) changed the configuration
+packet, added a band column offset per strip and row, made the centre
+candidate a condition of every match, and added a minimum reset pulse and a
+restart rule for the sources. The RTL was frozen again at commit 1cf5502 with
+those changes, and the outline was derived again from that netlist: 204.336 x
+92.880 um (specification, section Size and floorplan). An RTL change from now
+on needs a reason from a report, a review or a failing test, named in its
+commit.
 
 Known limits of what is here:
 
@@ -40,34 +41,37 @@ Known limits of what is here:
 - Four mutants survive; each changes nothing at the ports, for the reason
   given in `tb/README.rst`. One other is caught by a single stall timing of
   the backpressure run only.
-- The previous-band stream carries no framing; the block stays in step only
-  if the DMA and the ISP restart at a frame boundary after every reset, as
-  the integration notes require.
+- The previous-band stream carries no framing. The block stays in step only
+  if the DMA and the ISP restart at a frame boundary after every reset, on
+  the release and with a pulse of at least five edges, as the integration
+  notes require. A bad packet that was meant to change the frame geometry
+  still loses step until reset; its results carry the packet error flag.
 
 ## Targets and measured results
 
-Figures are from the whole sign-off run 06 at commit 2c4a8d8 (recorded in
-`runs/signoff.csv`) and from `make signoff-checks` on the same layout, unless
+Figures are from the whole sign-off run 08 on the layout of commit 38e5060
+(recorded in `runs/signoff.csv`) and from the project's checks on the same
+layout, unless
 the row names another source. Power figures are at TT on the workload run and count each bank
 at its Liberty figure plus the specification's 1.5 mW, which overstates the
 drop.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +98.4 ps at SS (func), +898 ps in shift | met |
-| Hold, every corner | hold uncertainty 8 ps | +9.5 ps at FF, +29.5 ps at SS | met |
-| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes | met |
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +79.7 ps at SS (func), +876 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +10.4 ps at FF, +34.1 ps at SS | met |
+| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +131 ps at SS | met |
 | Throughput | 1000 points per 1000 cycles | 1001 (bench workload run) | met |
-| Latency | at most 17 cycles, constant | 41 to 297 cycles (workload run); the specified schedule holds for every point of every run | **missed** |
-| Scan | 10 chains within 10%, shift at 100 MHz | 10 chains of 1,002 to 1,003 flops; every bit shifted through (`make scan-shift`) | met |
-| SLVT share | at most 28% of cells | 1.4% of the routed netlist | met |
-| Starting utilization | 53% | 53.08% at placement | met |
-| Outline | 2.2:1, long axis east-west | 199.530 x 90.720 um (2.199:1) | met |
+| Latency | at most 17 cycles, constant | 50 to 300 cycles (workload run); the specified schedule holds for every point of every run | **missed** |
+| Scan | 10 chains within 10%, shift at 100 MHz | 10 chains of 1,039 to 1,040 flops; every bit shifted through (`make scan-shift`) | met |
+| SLVT share | at most 28% of cells | 3.5% of the routed netlist | met |
+| Starting utilization | 53% | 52.77% at placement | met |
+| Outline | 2.2:1, long axis east-west | 204.336 x 92.880 um (2.200:1) | met |
 | Pins | streams and clock west, result east, scan south | `make check-floorplan` passes | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | met |
-| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.83% on VDD, 0.97% on VSS (47.3 mW at TT) | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.59% on VDD, 0.76% on VSS (47.1 mW at TT) | met |
 | Register fanout | at most 40 sinks | no net over 40 sinks | met |
-| Placed cells | about 50,000 (plan) | 34,146 after synthesis, 45,329 routed with taps | plan corrected |
+| Placed cells | about 50,000 (plan) | 36,843 after synthesis, 47,357 routed with taps | plan corrected |
 | DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Test command
@@ -77,8 +81,8 @@ make ci
 ```
 
 `.ci/run` calls it from a fresh checkout. It runs the model's self-tests, the
-unit benches, the workload at search half-ranges 2 and 4, the four-state reset
-checks, the sign-off command's lock, design, bench, mutants and coverage
+unit benches, the workload at search half-ranges 2 and 4, the testbench's
+fault runs (which must fail), the four-state reset checks, the sign-off command's lock, design, bench, mutants and coverage
 checks, the layout flow through detailed placement, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks on the
 placed design, and the floorplan and scan check (also on a broken copy, which
