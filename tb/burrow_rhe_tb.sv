@@ -40,6 +40,8 @@ module burrow_rhe_tb;
   localparam int FLUSH_STALL = 64;
   localparam int FLUSH_MARGIN = 20;
   localparam int PLAN_DELAY = 100;
+  localparam int ODD_FRAME_PAUSE = 240;
+  localparam int EVEN_FRAME_PAUSE = 80;
   localparam int NEVER = 32'h3FFF_FFFF;
 
   // Ports of the design
@@ -84,6 +86,9 @@ module burrow_rhe_tb;
   bit sink_stalls;
   bit sink_backpressure;
   bit sink_patterns;
+  bit luma_pauses;
+  int odd_pause;
+  int even_pause;
   int reset_edges;
   bit early_luma;
   bit early_prev;
@@ -134,6 +139,7 @@ module burrow_rhe_tb;
   int sink_hold = 0;
   int sink_stretch = 0;
   int frame_stall_edge = NEVER;
+  int pause_length [FRAME_LIMIT];
   int results_taken = 0;
   int last_result_edge = 0;
   bit exact_schedule = 1'b1;
@@ -731,6 +737,76 @@ module burrow_rhe_tb;
              phase, luma_low.size(), prev_low.size(), ready_count - first_count);
   endtask
 
+  // Results taken by edge t
+  function automatic int taken_by(input int t);
+    int count;
+    count = 0;
+    while (count < results_taken && result_edge[phase][count] <= t)
+      count++;
+    return count;
+  endfunction
+
+  // Judge where each held-back packet fell against the frame before
+  task automatic report_pauses();
+    int last;
+    int packet_first;
+    int packet_last;
+    int issued;
+    int left;
+    int most;
+    int run_first;
+    int run_last;
+    for (int f = 1; f < frame_total[phase]; f++) begin
+      if (pause_length[f] < 0) begin
+        fail($sformatf("luma pause: the packet of frame %0d was never held back", f));
+        continue;
+      end
+      last = frame_first_point[phase][f] - 1;
+      packet_first = luma_edge[phase][frame_first_beat[phase][f] - PACKET_BEATS];
+      packet_last = luma_edge[phase][frame_first_beat[phase][f] - 1];
+      if (last + 1 >= results_taken) begin
+        fail($sformatf("luma pause: frame %0d has no result to judge its packet by", f));
+        continue;
+      end
+
+      // Odd frames: the frame before has left the pipeline
+      if (f % 2 == 1) begin
+        $display("frame %0d: luma low %0d cycles, packet at edges %0d to %0d, %0d edges after frame %0d's last result (edge %0d)",
+                 f, pause_length[f], packet_first, packet_last, packet_first - result_edge[phase][last], f - 1,
+                 result_edge[phase][last]);
+        if (result_edge[phase][last] >= packet_first)
+          fail($sformatf("luma pause: frame %0d's packet began at edge %0d, before frame %0d's last result left at edge %0d, so the frame does not start on an idle pipeline",
+                         f, packet_first, f - 1, result_edge[phase][last]));
+        continue;
+      end
+
+      // Even frames: the frame before still issues. The points issued by the
+      // packet's last beat are bounded by their earliest issue edges and by the
+      // results taken plus 18, since every issued point holds a buffer entry.
+      issued = issued_by(packet_last, 1'b1);
+      if (taken_by(packet_last) + OUT_DEPTH < issued)
+        issued = taken_by(packet_last) + OUT_DEPTH;
+      left = last + 1 - issued;
+      most = last + 1 - issued_by(packet_last, 1'b0);
+
+      // Find the run of results at one per edge across the frame boundary
+      run_first = last;
+      while (run_first > 0 && result_edge[phase][run_first - 1] == result_edge[phase][run_first] - 1)
+        run_first--;
+      run_last = last;
+      while (run_last + 1 < results_taken && result_edge[phase][run_last + 1] == result_edge[phase][run_last] + 1)
+        run_last++;
+      $display("frame %0d: luma low %0d cycles, packet at edges %0d to %0d, %0d to %0d points of frame %0d still to issue; results %0d to %0d left at one per edge (edges %0d to %0d), %0d of them from frame %0d",
+               f, pause_length[f], packet_first, packet_last, (left > 0) ? left : 0, most, f - 1, run_first, run_last,
+               result_edge[phase][run_first], result_edge[phase][run_last], run_last - last, f);
+      if (left <= 0)
+        fail($sformatf("luma pause: frame %0d's packet ended at edge %0d, when frame %0d may have issued all its points",
+                       f, packet_last, f - 1));
+      if (run_last == last)
+        fail($sformatf("luma pause: results did not leave at one per edge across the start of frame %0d", f));
+    end
+  endtask
+
   // Start a new phase of the sources
   task automatic start_phase(input int p);
     phase = p;
@@ -757,6 +833,8 @@ module burrow_rhe_tb;
     sink_hold = 0;
     sink_stretch = 0;
     frame_stall_edge = NEVER;
+    foreach (pause_length[f])
+      pause_length[f] = -1;
     luma_low.delete();
     prev_low.delete();
     luma_accept.delete();
@@ -777,6 +855,8 @@ module burrow_rhe_tb;
              edge_count, phase, results_taken, expect_total[phase], luma_taken, luma_total[phase],
              prev_taken, prev_total[phase]);
     check_ready_rules(by_reset);
+    if (luma_pauses && !by_reset)
+      report_pauses();
     if (!by_reset) begin
       if (results_taken != expect_total[phase])
         fail($sformatf("phase %0d: %0d results taken, the case lists %0d", phase, results_taken, expect_total[phase]));
@@ -1073,6 +1153,16 @@ module burrow_rhe_tb;
         drain_left = DRAIN_CYCLES;
     end
 
+    // Hold luma valid low before the packet of every frame after the first
+    if (luma_fire && luma_pauses)
+      for (int f = 1; f < frame_total[phase]; f++)
+        if (luma_taken == frame_first_beat[phase][f] - PACKET_BEATS) begin
+          luma_gap = (f % 2 == 1) ? odd_pause : even_pause;
+          pause_length[f] = luma_gap;
+          $display("edge %0d: luma valid low for %0d cycles before the packet of frame %0d (%0d results taken)",
+                   edge_count, luma_gap, f, results_taken);
+        end
+
     // Plan a res_ready stall before each even frame, a few results earlier each time
     if (result_fire && sink_backpressure)
       for (int f = 2; f < frame_total[phase]; f += 2)
@@ -1341,6 +1431,7 @@ module burrow_rhe_tb;
     sink_stalls = 1'b0;
     sink_backpressure = 1'b0;
     sink_patterns = 1'b0;
+    luma_pauses = 1'b0;
     case (test_name)
       "workload", "reset", "frame", "strip_bottom", "out_of_band", "outer_strip", "packet_errors", "extremes": ;
       "stalls": begin
@@ -1349,6 +1440,7 @@ module burrow_rhe_tb;
       end
       "backpressure": begin
         sink_backpressure = 1'b1;
+        luma_pauses = 1'b1;
       end
       "res_ready": begin
         sink_patterns = 1'b1;
@@ -1361,6 +1453,15 @@ module burrow_rhe_tb;
     $display("test %s: case %s, seed %0d, period %0d ps, source gaps %0d, res_ready stalls %0d, backpressure %0d, res_ready patterns %0d",
              test_name, case_name, seed, period_ps, source_gaps, sink_stalls, sink_backpressure, sink_patterns);
     $display("reset pulse %0d edges", reset_edges);
+    if (!$value$plusargs("odd_pause=%d", odd_pause))
+      odd_pause = ODD_FRAME_PAUSE;
+    if (!$value$plusargs("even_pause=%d", even_pause))
+      even_pause = EVEN_FRAME_PAUSE;
+    if (odd_pause < 0 || even_pause < 0)
+      abort_run($sformatf("+odd_pause=%0d and +even_pause=%0d must not be negative", odd_pause, even_pause));
+    if (luma_pauses)
+      $display("luma valid low for %0d cycles before the packet of each odd frame, %0d before each even frame",
+               odd_pause, even_pause);
     if (early_luma || early_prev)
       $display("sources restart on the assertion (this run must fail)");
     if (drop_result >= 0 || repeat_result >= 0)
