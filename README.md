@@ -18,7 +18,10 @@ of the 204.3 x 92.9 um die (`make picture`; the routed layout with its fill is
 
 The design is **not signed off**. The sign-off command passes every check on
 the routed layout: run 08, on the layout of commit 38e5060, ended `SIGNOFF PASS
-burrow_rhe: 28 passed` (`runs/r08-second-review.rst`). The project's own
+burrow_rhe: 28 passed` (`runs/r08-second-review.rst`), and `make signoff` in
+a clean clone of commit 97d3368 (run 09) rebuilt the same layout and gave
+`SIGNOFF PASS burrow_rhe: 29 passed`, with the record check matching
+`runs/signoff.csv`. The project's own
 checks pass too, except one: the requirements' latency of at most 17 cycles,
 constant, from the beat that completes a point's census window is missed, and
 no design can meet it at one point per cycle (specification, section
@@ -38,9 +41,11 @@ Known limits of what is here:
 
 - The bank has one Liberty view, which serves as typical only, so every
   figure on a path through a bank is an estimate (derated by 10%).
-- Four mutants survive; each changes nothing at the ports, for the reason
-  given in `tb/README.rst`. One other is caught by a single stall timing of
-  the backpressure run only.
+- Four mutants of the sign-off draw survive (29 of 30 caught, and 17 of 20
+  in control logic, run 09); each changes nothing at the
+  ports, for the reason given in `tb/README.rst`. Two others (the warp unit's
+  gap closing behind a stalled queue and the issue unit's pending frame
+  start) are caught only by the luma pauses of the backpressure run.
 - The previous-band stream carries no framing. The block stays in step only
   if the DMA and the ISP restart at a frame boundary after every reset, on
   the release and with a pulse of at least five edges, as the integration
@@ -82,17 +87,17 @@ make ci
 
 `.ci/run` calls it from a fresh checkout. It runs the model's self-tests, the
 unit benches, the workload at search half-ranges 2 and 4, the testbench's
-fault runs (which must fail), the four-state reset checks, the sign-off command's lock, design, bench, mutants and coverage
-checks, the layout flow through detailed placement, the equivalence proof of
+fault runs (which must fail), the four-state reset checks, the sign-off
+command's lock, design, bench, mutants and coverage checks, the layout flow through detailed placement, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks on the
 placed design, and the floorplan and scan check (also on a broken copy, which
-must fail). It ends with a line `ci: N passed, N failed` and takes about 20
+must fail). It ends with a line `ci: N passed, N failed` and takes about 15
 minutes on 15 cores.
 
 `make signoff` builds everything from the checkout to GDS and the hand-off
 views, then runs the whole sign-off command and the project's own checks on
 the final netlist (scan shift, four-state reset, floorplan, SLVT share,
-latency figures, other sizes). It took 33 minutes on 15 cores (run 07), and
+latency figures, other sizes). It took 31 minutes on 15 cores (run 09), and
 it ends in an error while the latency target is open.
 
 ## Tools
