@@ -88,10 +88,10 @@ make ci
 `.ci/run` calls it from a fresh checkout. It runs the model's self-tests, the
 unit benches, the workload at search half-ranges 2 and 4, the testbench's
 fault runs (which must fail), the four-state reset checks, the sign-off
-command's lock, design, bench, mutants and coverage checks, the layout flow through detailed placement, the equivalence proof of
-the placed netlist against the RTL, the sign-off command's early checks on the
-placed design, and the floorplan and scan check (also on a broken copy, which
-must fail). It ends with a line `ci: N passed, N failed` and takes about 15
+command's lock, design, bench, mutants and coverage checks, the layout flow
+through detailed placement, the equivalence proof of the placed netlist
+against the RTL, the sign-off command's early checks on the placed design,
+and the floorplan and scan check (also on a broken copy, which must fail). It ends with a line `ci: N passed, N failed` and takes about 15
 minutes on 15 cores.
 
 `make signoff` builds everything from the checkout to GDS and the hand-off
