@@ -125,9 +125,11 @@ are reviewed in the same way.
        when a taken result is dropped or repeated
    * - R10
      - A header that failed its sync check made the block discard the
-       frame's pixels, while the frame's band stayed at the DMA. The next
-       frame was matched against that band with the wrong homography and no
-       packet error flag, and the result stream was one frame short.
+       frame's pixels, while the frame's band stayed at the DMA. Every later
+       frame was then matched against the band sent for the frame before it,
+       only the first of them carried the packet error flag, and the result
+       stream was one frame short. The reference model of the first design
+       gave three frames of results for four sent with one bad START.
      - high
      - One packet of fixed length in front of every frame. A bad packet is
        skipped by count and its frame is processed with the last good
