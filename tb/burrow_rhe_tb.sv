@@ -3,7 +3,7 @@
 module burrow_rhe_tb;
 
   // Case format limits
-  localparam int PHASE_LIMIT = 2;
+  localparam int PHASE_LIMIT = 5;
   localparam int LUMA_LIMIT = 32768;
   localparam int PREV_LIMIT = 16384;
   localparam int EXPECT_LIMIT = 32768;

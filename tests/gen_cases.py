@@ -572,7 +572,10 @@ def build_stopped_phase(seed, fault):
 
 
 def case_packet_errors():
-    return 3, [build_stopped_phase(7071, PIXEL_HEADER), build_phase(707, 3, packet_error_plans())]
+    # A bad first packet of each kind stops the block until the next reset
+    stopped = [build_stopped_phase(7071 + number, fault)
+               for number, fault in enumerate([PIXEL_HEADER, WRONG_TYPE, WRONG_LENGTH, TOO_FEW_ROWS])]
+    return 3, stopped + [build_phase(707, 3, packet_error_plans())]
 
 
 def case_extremes():
@@ -709,7 +712,7 @@ CASES = [
     ("frame", case_frame, "Three frames of 32 rows with band offsets 0, +3 and -2."),
     ("strip_bottom", case_strip_bottom, "Three frames of three strips of 8 rows."),
     ("out_of_band", case_out_of_band, "Warps that leave the band, the band window and the valid denominator."),
-    ("packet_errors", case_packet_errors, "A bad first packet that stops the block until the reset, then a stream with a bad packet of each kind before frames counted with the last good settings."),
+    ("packet_errors", case_packet_errors, "A bad first packet of four kinds, each stopping the block until the reset, then a stream with a bad packet of each kind before frames counted with the last good settings."),
     ("extremes", case_extremes, "Arithmetic limits of the warp, search, filter and height, and column offsets on rounding ties."),
     ("backpressure", case_backpressure, "Eleven short frames back to back, every even one with a new geometry, for res_ready stalls at frame ends."),
     ("outer_strip", case_outer_strip, "Forward motion over a flat road across 16 strips: two frames with fitted column offsets, then one with all offsets 0."),
