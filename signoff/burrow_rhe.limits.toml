@@ -82,3 +82,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_points_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 204.336 x 92.880 um, 2.2:1, from the frozen
+# netlist at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18978
+max = 18979
