@@ -438,10 +438,35 @@ in 40 cycles, so points of one row cannot share a latency. The latency
 about 37 cycles along a grid row and to about 117 cycles at the bottom of a
 strip, where the last odd pixel row completes three grid rows (120 points) at
 once. The requirements' latency target of at most 17 cycles, constant, cannot be
-met by any design at this throughput. The workload run measures 50 to 300
-cycles, the most in its first frame, which waits for the band to fill while
-windows complete. The target is listed as a miss in the sign-off pending
-list.
+met by any design at this throughput.
+
+A camera leaves a vertical blanking interval between frames, in which the luma
+stream pauses while the band source may run on. Once the gap before a packet
+has drained the wait that the first frame's band fill leaves (below), every
+result of the later frames leaves at the latency that the input order forces:
+16 cycles at the start of a grid row, 17 to 37 along it, and 16 to 117 in the
+last three grid rows of a strip. In the workload runs of the testbench at
+commit 28d9e46, a gap of 300 cycles gives exactly these figures in the three
+frames after the first, 16 to 117 cycles. The gap is longer than the first
+point's wait of 279 cycles, and while the band source keeps ahead no later
+result can wait longer than that over its bound, so the gap drains whatever is
+left of the wait. The workload case needs at least 76 cycles.
+
+The first frame after reset waits for the band to fill. Its first point leaves
+279 cycles after its completing beat. Meanwhile the luma stream runs on until
+the eight row buffers are full, and is then held, so the first point of each
+later grid row of that frame waits 113 cycles. From then on every result leaves
+one cycle after the one before, and the frame measures 113 to 300 cycles. Each
+cycle in which the luma stream pauses takes one cycle of that wait off the
+results that follow, since results keep leaving at one per cycle while every
+later window completes one cycle later. The 21 beats of each packet are such a
+pause. Without a blanking gap the later frames therefore carry the rest of the
+wait: the same runs measure 92 to 193, 71 to 172 and 50 to 151 cycles in the
+three frames after the first. The wait left at the end of the first frame (97
+cycles) must be covered by the packet and the blanking together, which gives
+the 76 cycles above. The extremes run of the same testbench, whose frames have
+8 grid rows and no gap, reaches 16 to 117 cycles in its fifth frame. The target
+is listed as a miss in the sign-off pending list.
 
 With both inputs always valid and ``res_ready`` high, the luma stream is never
 stopped inside a frame and results leave at one per cycle: 40 beats of a grid

@@ -86,8 +86,13 @@ fourstate-broken:
 	@grep -q '^  prev_ready unknown' $(CHECKS)/fourstate_broken/sim.log
 	@echo "The four-state check failed the broken copy, as it should"
 
-# Latency from the completing beat, from a fresh workload run of the testbench
+# Latency from the completing beat, from fresh workload runs of the testbench,
+# without and with a blanking gap between frames
+LATENCY_BLANKING := 300
+
 latency-figures:
-	@echo "== workload run for the latency figures"
-	@BENCH_BUILD=$(CHECKS)/bench BENCH_RUNS="+test=workload" tests/run_bench.sh
-	@python3 scripts/latency_figures.py "$(CHECKS)/bench/logs/test=workload.log"
+	@echo "== workload runs for the latency figures"
+	@BENCH_BUILD=$(CHECKS)/bench BENCH_RUNS="+test=workload;+test=workload +blanking=$(LATENCY_BLANKING)" \
+	  tests/run_bench.sh
+	@python3 scripts/latency_figures.py "$(CHECKS)/bench/logs/test=workload.log" \
+	  "$(CHECKS)/bench/logs/test=workload,blanking=$(LATENCY_BLANKING).log"

@@ -94,6 +94,7 @@ module burrow_rhe_tb;
   bit early_prev;
   int drop_result;
   int repeat_result;
+  int blanking;
   int period_ps;
 
   // Case contents
@@ -212,6 +213,31 @@ module burrow_rhe_tb;
   int failure_count = 0;
   string first_failure = "";
   bit finished = 1'b0;
+
+  // Latency split by frame group, binding term and position in the strip.
+  // The bound entries hold the schedule without its band term, which the
+  // input order alone forces.
+  localparam int FIRST_FRAME = 0;
+  localparam int LATER_FRAMES = 1;
+  localparam int ALL_POINTS = 0;
+  localparam int PIPELINE_TERM = 1;
+  localparam int BAND_TERM = 2;
+  localparam int PORT_TERM = 3;
+  localparam int ROW_START = 4;
+  localparam int ALONG_ROW = 5;
+  localparam int STRIP_BOTTOM = 6;
+  localparam int BOUND_OFFSET = 3;
+  localparam int SPLITS = 10;
+  localparam int BOTTOM_ROWS = 3;
+  int split_points [2][SPLITS];
+  int split_min [2][SPLITS];
+  int split_max [2][SPLITS];
+  int order_edge = 0;
+  int frame_latency_points [FRAME_LIMIT];
+  int frame_latency_min [FRAME_LIMIT];
+  int frame_latency_max [FRAME_LIMIT];
+  int at_bound_count = 0;
+  int past_bound_count = 0;
 
   // Record failures
   task automatic fail(input string reason);
@@ -835,6 +861,11 @@ module burrow_rhe_tb;
     frame_stall_edge = NEVER;
     foreach (pause_length[f])
       pause_length[f] = -1;
+    foreach (frame_latency_points[f]) begin
+      frame_latency_points[f] = 0;
+      frame_latency_min[f] = NEVER;
+      frame_latency_max[f] = -1;
+    end
     luma_low.delete();
     prev_low.delete();
     luma_accept.delete();
@@ -854,6 +885,10 @@ module burrow_rhe_tb;
     $display("edge %0d: phase %0d ends: %0d of %0d results, %0d of %0d luma beats, %0d of %0d prev beats",
              edge_count, phase, results_taken, expect_total[phase], luma_taken, luma_total[phase],
              prev_taken, prev_total[phase]);
+    for (int f = 0; f < frame_total[phase]; f++)
+      if (frame_latency_points[f] > 0)
+        $display("phase %0d frame %0d: latency %0d to %0d cycles over %0d results", phase, f,
+                 frame_latency_min[f], frame_latency_max[f], frame_latency_points[f]);
     check_ready_rules(by_reset);
     if (luma_pauses && !by_reset)
       report_pauses();
@@ -865,6 +900,88 @@ module burrow_rhe_tb;
       if (prev_taken != prev_total[phase])
         fail($sformatf("phase %0d: %0d of %0d prev beats were taken", phase, prev_taken, prev_total[phase]));
     end
+  endtask
+
+  task automatic add_split(input int group, input int split, input int latency);
+    split_points[group][split]++;
+    if (latency < split_min[group][split])
+      split_min[group][split] = latency;
+    if (latency > split_max[group][split])
+      split_max[group][split] = latency;
+  endtask
+
+  // Place a result's latency by frame, binding term and position. A tie
+  // between terms counts under the first of them in the schedule, and a
+  // result that meets no term, which only a low res_ready can cause, counts
+  // under the port.
+  task automatic split_latency(input int index, input int at, input int census_edge, input int band_edge,
+                               input bit has_band);
+    int f;
+    int group;
+    int local_index;
+    int row;
+    int term;
+    int position;
+    int bound_edge;
+    string term_name;
+    f = point_frame(index);
+    if (f < 0) begin
+      fail($sformatf("phase %0d result %0d lies in no frame of the case", phase, index));
+      return;
+    end
+    group = (f == 0) ? FIRST_FRAME : LATER_FRAMES;
+
+    // Find the position class
+    local_index = index - frame_first_point[phase][f];
+    row = (local_index / STRIP_COLUMNS) % frame_rows[phase][f];
+    if (row >= frame_rows[phase][f] - BOTTOM_ROWS)
+      position = STRIP_BOTTOM;
+    else if (local_index % STRIP_COLUMNS == 0)
+      position = ROW_START;
+    else
+      position = ALONG_ROW;
+
+    // Find the binding term
+    if (at == census_edge + CORE_DELAY)
+      term = PIPELINE_TERM;
+    else if (has_band && at == band_edge + BAND_DELAY)
+      term = BAND_TERM;
+    else
+      term = PORT_TERM;
+    term_name = "port";
+    if (term == PIPELINE_TERM)
+      term_name = "pipeline";
+    else if (term == BAND_TERM)
+      term_name = "band";
+
+    // Run the schedule without its band term
+    bound_edge = census_edge + CORE_DELAY;
+    if (index > 0 && order_edge + 1 > bound_edge)
+      bound_edge = order_edge + 1;
+    order_edge = bound_edge;
+
+    // Hold every later result to the bound when the source blanks between frames
+    if (blanking >= 0 && group == LATER_FRAMES) begin
+      if (at == bound_edge) begin
+        at_bound_count++;
+      end else begin
+        past_bound_count++;
+        if (past_bound_count <= REPORT_LIMIT)
+          fail($sformatf("blanking: later-frame result %0d (frame %0d) left at edge %0d, %0d cycles after the bound %0d that the input order forces (C %0d, B %0d, %s term)",
+                         index, f, at, at - bound_edge, bound_edge, census_edge, has_band ? band_edge : -1,
+                         term_name));
+      end
+    end
+
+    add_split(group, ALL_POINTS, at - census_edge);
+    frame_latency_points[f]++;
+    if (at - census_edge < frame_latency_min[f])
+      frame_latency_min[f] = at - census_edge;
+    if (at - census_edge > frame_latency_max[f])
+      frame_latency_max[f] = at - census_edge;
+    add_split(group, term, at - census_edge);
+    add_split(group, position, at - census_edge);
+    add_split(group, position + BOUND_OFFSET, bound_edge - census_edge);
   endtask
 
   // Check one result against the case and the schedule
@@ -919,6 +1036,8 @@ module burrow_rhe_tb;
         latency_min = edge_number - census_edge;
       if (edge_number - census_edge > latency_max)
         latency_max = edge_number - census_edge;
+      split_latency(results_taken, edge_number, census_edge, band_edge,
+                    expected[phase][results_taken][31:0] != NO_INDEX);
     end
 
     result_edge[phase][results_taken] = edge_number;
@@ -1154,10 +1273,13 @@ module burrow_rhe_tb;
     end
 
     // Hold luma valid low before the packet of every frame after the first
-    if (luma_fire && luma_pauses)
+    if (luma_fire && (luma_pauses || blanking > 0))
       for (int f = 1; f < frame_total[phase]; f++)
         if (luma_taken == frame_first_beat[phase][f] - PACKET_BEATS) begin
-          luma_gap = (f % 2 == 1) ? odd_pause : even_pause;
+          if (luma_pauses)
+            luma_gap = (f % 2 == 1) ? odd_pause : even_pause;
+          else
+            luma_gap = blanking;
           pause_length[f] = luma_gap;
           $display("edge %0d: luma valid low for %0d cycles before the packet of frame %0d (%0d results taken)",
                    edge_count, luma_gap, f, results_taken);
@@ -1342,6 +1464,60 @@ module burrow_rhe_tb;
     $display("res_ready plan: %0d edges, starting %0d edges after the first result", ready_plan.size(), PLAN_DELAY);
   endtask
 
+  function automatic string split_name(input int split);
+    case (split)
+      PIPELINE_TERM: return "_pipeline";
+      BAND_TERM: return "_band";
+      PORT_TERM: return "_port";
+      ROW_START: return "_row_start";
+      ALONG_ROW: return "_along_row";
+      STRIP_BOTTOM: return "_strip_bottom";
+      ROW_START + BOUND_OFFSET: return "_row_start_bound";
+      ALONG_ROW + BOUND_OFFSET: return "_along_row_bound";
+      STRIP_BOTTOM + BOUND_OFFSET: return "_strip_bottom_bound";
+      default: return "";
+    endcase
+  endfunction
+
+  // Print the latency split, with a count for every class and a range for each that occurs
+  task automatic report_latency_split();
+    string prefix;
+    string label;
+    for (int group = FIRST_FRAME; group <= LATER_FRAMES; group++) begin
+      prefix = "latency_later";
+      label = "later frames";
+      if (group == FIRST_FRAME) begin
+        prefix = "latency_first";
+        label = "first frame after reset";
+      end
+      $display("%s: %0d points, %0d to %0d cycles; bound by the pipeline %0d, the band %0d, the port %0d",
+               label, split_points[group][ALL_POINTS],
+               split_min[group][ALL_POINTS], split_max[group][ALL_POINTS], split_points[group][PIPELINE_TERM],
+               split_points[group][BAND_TERM], split_points[group][PORT_TERM]);
+      for (int split = ALL_POINTS; split < SPLITS; split++) begin
+        if (split < ROW_START + BOUND_OFFSET)
+          $display("FIGURE %s%s_points %0d", prefix, split_name(split), split_points[group][split]);
+        if (split_points[group][split] > 0) begin
+          $display("FIGURE %s%s_min %0d", prefix, split_name(split), split_min[group][split]);
+          $display("FIGURE %s%s_max %0d", prefix, split_name(split), split_max[group][split]);
+        end
+      end
+    end
+  endtask
+
+  // Report the blanking check, which fails without a later frame to judge
+  task automatic report_blanking();
+    $display("blanking: %0d later-frame results left at the bound that the input order forces, %0d after it",
+             at_bound_count, past_bound_count);
+    $display("FIGURE blanking_cycles %0d", blanking);
+    $display("FIGURE latency_later_at_bound_points %0d", at_bound_count);
+    if (at_bound_count + past_bound_count == 0)
+      fail("blanking: the case has no result after its first frame, so the bound was never checked");
+    if (past_bound_count > 0)
+      fail($sformatf("blanking: %0d of %0d later-frame results left after the bound that the input order forces",
+                     past_bound_count, at_bound_count + past_bound_count));
+  endtask
+
   // Measure the workload figures
   task automatic report_workload();
     int frame;
@@ -1354,6 +1530,7 @@ module burrow_rhe_tb;
     if (latency_max > LATENCY_TARGET || latency_min != latency_max)
       $display("note: latency %0d to %0d cycles is not the constant %0d of the requirements, which no design can meet at full rate",
                latency_min, latency_max, LATENCY_TARGET);
+    report_latency_split();
     if (expect_total[0] > 0 && prev_total[0] > 0)
       $display("FIGURE band_fill_cycles %0d", result_edge[0][0] - prev_edge[0][0]);
 
@@ -1412,6 +1589,10 @@ module burrow_rhe_tb;
       drop_result = -1;
     if (!$value$plusargs("repeat_result=%d", repeat_result))
       repeat_result = -1;
+    if (!$value$plusargs("blanking=%d", blanking))
+      blanking = -1;
+    else if (blanking < 0)
+      abort_run($sformatf("+blanking=%0d must not be negative", blanking));
 
     // Choose the sources that restart early, both when no stream is named
     early_luma = 1'b0;
@@ -1462,12 +1643,28 @@ module burrow_rhe_tb;
     if (luma_pauses)
       $display("luma valid low for %0d cycles before the packet of each odd frame, %0d before each even frame",
                odd_pause, even_pause);
+
+    // Take the blanking check only where the schedule is exact and the sources run at full rate
+    if (blanking >= 0 && (source_gaps || sink_stalls || sink_backpressure || sink_patterns || luma_pauses))
+      abort_run($sformatf("+blanking needs both sources at full rate and res_ready high, which test %s does not give",
+                          test_name));
+    if (blanking >= 0)
+      $display("luma valid low for %0d cycles before the packet of each frame after the first, and every later-frame result must leave at the bound that the input order forces",
+               blanking);
     if (early_luma || early_prev)
       $display("sources restart on the assertion (this run must fail)");
     if (drop_result >= 0 || repeat_result >= 0)
       $display("result %0d left out, result %0d recorded twice (this run must fail)", drop_result, repeat_result);
     if (sink_patterns)
       plan_ready_patterns();
+
+    // Clear the latency split
+    for (int group = FIRST_FRAME; group <= LATER_FRAMES; group++)
+      for (int split = ALL_POINTS; split < SPLITS; split++) begin
+        split_points[group][split] = 0;
+        split_min[group][split] = NEVER;
+        split_max[group][split] = -1;
+      end
 
     load_case();
     check_case_framing();
@@ -1501,6 +1698,8 @@ module burrow_rhe_tb;
       $display("latency %0d to %0d cycles", latency_min, latency_max);
     if (test_name == "workload")
       report_workload();
+    if (blanking >= 0)
+      report_blanking();
 
     // Report the drain checks, and fail the directed run without a full buffer
     $display("res_ready drain checks: %0d passed, %0d with all %0d results buffered, %0d failed",

@@ -22,12 +22,19 @@ default_runs=(
   "+test=res_ready"
 )
 
+# Runs that the sign-off command does not take, since it allows twelve at most;
+# they follow the run list of either source
+own_runs=(
+  "+test=workload +blanking=300"
+)
+
 # Runs with a fault of their own, each with a line that its log must hold
 must_fail_runs=(
   "+test=reset +reset_edges=5 +early_restart|phase 1: 0 of [0-9]+ results"
   "+test=reset +reset_edges=5 +early_restart=prev|phase 1 result [0-9]+: got"
   "+test=res_ready +drop_result=1105|buffered result 1105 did not leave"
   "+test=res_ready +repeat_result=1105|results taken, the case lists"
+  "+test=workload +blanking=40|blanking: [0-9]+ of [0-9]+ later-frame results left after the bound"
 )
 must_fail=0
 if [ "${1:-}" = "--must-fail" ]; then
@@ -73,8 +80,9 @@ elif [ -n "${BENCH_RUNS:-}" ]; then
   IFS=';' read -r -a runs <<< "$BENCH_RUNS"
 elif [ -f design.json ]; then
   IFS=';' read -r -a runs <<< "$(design_field runs)"
+  runs+=("${own_runs[@]}")
 else
-  runs=("${default_runs[@]}")
+  runs=("${default_runs[@]}" "${own_runs[@]}")
 fi
 
 for file in $rtl_files tb/burrow_rhe_tb.sv; do

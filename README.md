@@ -67,7 +67,7 @@ drop.
 | Hold, every corner | hold uncertainty 8 ps | +10.4 ps at FF, +34.1 ps at SS | met |
 | Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +131 ps at SS | met |
 | Throughput | 1000 points per 1000 cycles | 1001 (bench workload run) | met |
-| Latency | at most 17 cycles, constant | 50 to 300 cycles (workload run); the specified schedule holds for every point of every run | **missed** |
+| Latency | at most 17 cycles, constant | 16 to 117 cycles in steady state, the bound that the input order forces; 113 to 300 in the first frame, which waits for the band to fill, and 50 to 193 in later frames without a blanking gap (`make latency-figures`) | **missed** |
 | Scan | 10 chains within 10%, shift at 100 MHz | 10 chains of 1,039 to 1,040 flops; every bit shifted through (`make scan-shift`) | met |
 | SLVT share | at most 28% of cells | 3.5% of the routed netlist | met |
 | Starting utilization | 53% | 52.77% at placement | met |
