@@ -446,7 +446,7 @@ has drained the wait that the first frame's band fill leaves (below), every
 result of the later frames leaves at the latency that the input order forces:
 16 cycles at the start of a grid row, 17 to 37 along it, and 16 to 117 in the
 last three grid rows of a strip. In the workload runs of the testbench at
-commit 28d9e46, a gap of 300 cycles gives exactly these figures in the three
+commit 4116648, a gap of 300 cycles gives exactly these figures in the three
 frames after the first, 16 to 117 cycles. The gap is longer than the first
 point's wait of 279 cycles, and while the band source keeps ahead no later
 result can wait longer than that over its bound, so the gap drains whatever is
