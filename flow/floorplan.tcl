@@ -96,9 +96,45 @@ foreach y $row_ys {
     set bank [lindex $banks $index]
     set x [expr {$group_lx + $offset}]
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
-    $bank setPlacementStatus FIRM
     incr index
   }
+}
+
+# Put every bank's pin column midway between two M5 tracks
+# The banks' M4 pins are 24 nm wide, and the bank's supply stripes on M4 end
+# 24 nm behind them. A via dropped onto a pin from an M5 track that crosses it
+# reaches past the pin's inner edge, close enough to those stripes to break the
+# spacing rules, so no M5 track may cross a pin. Midway between two tracks, the
+# nearest track on the channel side lies 12 nm beyond the pin's outer edge,
+# and the router joins each pin by a short M4 stub outward. Each bank moves
+# east or west by at most half a track pitch, so the channels and the gaps
+# between backs change by less than one site.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_pitch
+foreach bank $banks {
+  set pin_x {}
+  foreach iterm [$bank getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} } {
+      set box [$iterm getBBox]
+      lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set pin_x [lsort -unique $pin_x]
+  if { [llength $pin_x] != 1 } {
+    error "[$bank getName] has its pins at more than one x: $pin_x"
+  }
+  set shift [expr {($track_origin + $track_pitch / 2 - $pin_x) % $track_pitch}]
+  if { $shift > $track_pitch / 2 } {
+    set shift [expr {$shift - $track_pitch}]
+  }
+  set box [$bank getBBox]
+  set x [expr {double([$box xMin] + $shift) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  $bank setPlacementStatus PLACED
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [$bank getOrient] -exact
+  $bank setPlacementStatus FIRM
+  puts [format "%s at %.3f %.3f %s, moved %+d nm, pins centred at %.3f" \
+    [$bank getName] $x $y [$bank getOrient] [expr {$shift * 1000 / $dbu}] [expr {double($pin_x + $shift) / $dbu}]]
 }
 
 # Place the clock in the middle of the west edge

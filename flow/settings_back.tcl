@@ -19,7 +19,13 @@ set cts_sink_cluster_size 24
 set cts_sink_cluster_diameter 40
 set bank_clock_pins {rclk wclk}
 set bank_gate_cell ICGx4_ASAP7_75t_L
-set bank_gate_lift 2
+set bank_gate_lift 3
+
+# Scan chains after the tree
+# Clock arrivals at FF are grouped in steps of this many ps when the chains
+# are ordered. A link within one step keeps hold with the flop's clock to
+# output of about 30 ps.
+set scan_order_step 5
 
 # Repair after the tree
 # The banks need 50 ps of hold on every input, which hold repair meets

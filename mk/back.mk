@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FINAL_DEF := $(FLOW)/6_final.def
 FINAL_GDS := $(FLOW)/6_final.gds
 
-.PHONY: cts route global-route eco final gds views picture-routed
+.PHONY: cts route global-route eco final gds views picture-routed hold-report
 
 # Run one back-end stage in the back-end folder and keep its log
 # run_back_stage(script, stage, step)
@@ -113,3 +113,11 @@ picture-routed: $(FINAL_DEF)
 	  > $(BACK_LOGS)/picture.log 2>&1 || { tail $(BACK_LOGS)/picture.log; exit 1; }
 	pngquant --quality 40-80 --speed 1 --force --output $(ROUTED_PICTURE) $(BACK)/layout_routed.png
 	@ls -l $(ROUTED_PICTURE)
+
+# Hold cells by the class of the endpoints they pad, and the banks' clock arrival
+HOLD_STAGE ?= 6_final
+
+hold-report: export HOLD_REPORT_STAGE = $(HOLD_STAGE)
+hold-report: $(BACK)/$(HOLD_STAGE).odb
+	$(call run_back_stage,scripts/hold_report.tcl,hold_$(HOLD_STAGE),report)
+	@cat $(BACK_REPORTS)/$(HOLD_STAGE).hold_cells.rpt

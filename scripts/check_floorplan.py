@@ -24,9 +24,9 @@ TOP_SIGNAL_LAYER = "M7"
 ORIENTATIONS = ["FN", "N", "FN", "N"]
 
 
-def read_settings(path):
+def read_settings(path, names=SETTINGS):
     script = f"source {path}\n" + "".join(
-        f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+        f'puts "{name}\\t[set {name}]"\n' for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                             check=True)
     settings = {}
@@ -49,6 +49,25 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_pin_columns(paths, master_name):
+    """x ranges of a macro's signal pins, in its own frame."""
+    columns = set()
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro == master_name and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro == master_name and words[:1] == ["OBS"]:
+                pin = None
+            elif macro == master_name and pin and pin not in ("VDD", "VSS") and words[:1] == ["RECT"]:
+                columns.add((float(words[1]), float(words[3])))
+    return columns
+
+
 def statements(text):
     """Split a DEF section into its '- ... ;' statements."""
     for chunk in re.split(r"^\s*-\s", text, flags=re.M)[1:]:
@@ -69,6 +88,12 @@ def read_def(path):
         x, y, count, _, step, _ = (int(value) for value in match.groups())
         rows.append((x / units, y / units, (x + count * step) / units))
     design["rows"] = rows
+
+    tracks = {}
+    for match in re.finditer(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        origin, _, step, layer = match.groups()
+        tracks[layer] = (int(origin) / units, int(step) / units)
+    design["tracks_x"] = tracks
 
     def section(name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
@@ -186,7 +211,11 @@ def main():
                    if place and abs(place[1] + bank_height - core_uy) < 1e-3)
     report.check("bank rows flush", len(south) == 4 and len(north) == 4,
                  f"{len(south)} banks on the south core edge, {len(north)} on the north edge")
-    site = float(settings["site_width"])
+    columns = read_pin_columns(args.lef, bank_master)
+    report.check("bank pin column", len(columns) == 1, f"{len(columns)} x ranges of {bank_master} signal pins")
+    pin_column = next(iter(columns)) if columns else (0.0, 0.0)
+    track_origin, track_step = design["tracks_x"].get("M5", (0.0, 1.0))
+    report.check("M5 tracks", "M5" in design["tracks_x"], f"{len(design['tracks_x'])} layers with vertical tracks")
     for row_name, row in (("south", south), ("north", north)):
         orients = [place[2] for _, _, place in row]
         report.check(f"{row_name} bank orientation", orients == ORIENTATIONS,
@@ -201,9 +230,18 @@ def main():
             core_middle = (core_lx + core_ux) / 2
             report.check(f"{row_name} banks centred", abs(middle - core_middle) <= 0.05 * (core_ux - core_lx),
                          f"group middle at x {middle:.2f} um, core middle {core_middle:.2f} um")
-        on_grid = all(abs((place[0] - core_lx) / site - round((place[0] - core_lx) / site)) < 1e-3
-                      for _, _, place in row)
-        report.check(f"{row_name} banks on the site grid", on_grid, f"site width {site} um")
+        if row:
+            centres = []
+            for _, _, place in row:
+                left, right = pin_column
+                if place[2] == "FN":
+                    left, right = bank_width - right, bank_width - left
+                centres.append(place[0] + (left + right) / 2)
+            offsets = [((centre - track_origin) / track_step) % 1.0 for centre in centres]
+            report.check(f"{row_name} bank pins between M5 tracks",
+                         all(abs(offset - 0.5) < 1e-3 for offset in offsets),
+                         "pin columns at " + ", ".join(f"{centre:.3f}" for centre in centres)
+                         + f" um, M5 tracks every {track_step:.3f} um from {track_origin:.3f} um")
 
     # Keep-outs
     halo_x, halo_y = (float(value) for value in settings["bank_halo"].split())
