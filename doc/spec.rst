@@ -631,7 +631,10 @@ had a core of 194.130 x 86.400 um, on which the changed RTL placed at 55.1%.
 The banks stand in two rows of four at the middle of the long axis, one row
 flush with the north core edge and one with the south. Each row holds two
 face-to-face pairs: the west bank of a pair is mirrored so that its pins, all
-on M4 at the bank's west edge, face the 10 um pin channel of the pair. The
+on M4 at the bank's west edge, face the 10 um pin channel of the pair. Each bank sits so that its pin column,
+24 nm wide, lies midway between two M5 tracks. The router then reaches every
+pin by a short M4 stub into the channel, and no via lands on a pin close to
+the bank's own supply stripes behind it. The
 channel between the rows, 21.36 um high, holds the search unit. West of the
 banks lie the input registers, the configuration, the census and the warp;
 east of them the triangulation, the filter and the output buffer. The input
