@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FINAL_DEF := $(FLOW)/6_final.def
 FINAL_GDS := $(FLOW)/6_final.gds
 
-.PHONY: cts route global-route eco final gds views picture-routed hold-report
+.PHONY: cts route global-route eco final gds views check-views check-views-broken picture-routed hold-report
 
 # Run one back-end stage in the back-end folder and keep its log
 # run_back_stage(script, stage, step)
@@ -84,11 +84,22 @@ $(FINAL_DEF): $(BACK)/6_final.odb
 # Abstract and timing views, one session a corner
 VIEW_CORNERS := SS TT FF
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BACK)/views/$(TOP)_$(corner).lib)
+VIEW_LEF := $(BACK)/views/$(TOP).lef
+TECH_LEF := $(firstword $(KIT_LEFS))
+OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 views: $(VIEWS)
 
+# The slow corner's session also writes the abstract LEF. Its obstructions on
+# M1 to M7 are redrawn to cover the whole block except around the pins,
+# because the writer's leave much of the core open and cover some pins.
 $(BACK)/views/$(TOP)_%.lib: export FLOW_VIEW_CORNER = $*
 $(BACK)/views/$(TOP)_%.lib: $(BACK)/6_final.odb flow/final.tcl
 	$(call run_back_stage,flow/final.tcl,6_views_$*,views)
+	@if [ $* = SS ]; then \
+	  $(KLAYOUT_PYTHON) scripts/obstruct_lef.py --tech $(TECH_LEF) $(VIEW_LEF) $(OBSTRUCTED_LAYERS); \
+	fi
+
+$(BACK)/views/$(TOP)_SS.lib: scripts/obstruct_lef.py
 
 # GDS of the final DEF with the kit's cells, the banks as black boxes
 gds: $(FINAL_GDS)
@@ -104,11 +115,30 @@ $(FINAL_GDS): $(BACK_STAMPS)/6_gds
 	  || { tail -20 $(BACK_LOGS)/6_gds.log; echo "== GDS failed"; exit 1; }
 	@tail -3 $(BACK_LOGS)/6_gds.log
 
-# Picture of the routed design, made smaller by palette reduction
+# Hand-off GDS and abstract LEF read back against the final DEF and the floorplan
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings $(SETTINGS) --platform $(PLATFORM_DIR) \
+  --def $(FINAL_DEF) --netlist $(BACK)/6_final.v --gds $(FINAL_GDS) --top $(TOP) --lef
+
+check-views: $(FINAL_GDS) $(VIEWS)
+	@echo "== view check"
+	@$(CHECK_VIEWS) $(VIEW_LEF)
+
+# The same check must fail on a LEF copy with a west pin moved to the east edge
+check-views-broken: $(FINAL_GDS) $(VIEWS)
+	@echo "== view check on a broken LEF"
+	@python3 scripts/move_pin.py $(VIEW_LEF) $(BACK)/broken_pin.lef luma_valid
+	@if $(CHECK_VIEWS) $(BACK)/broken_pin.lef > $(BACK)/broken_pin.log; then \
+	  cat $(BACK)/broken_pin.log; echo "the view check passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep "^FAIL" $(BACK)/broken_pin.log
+	@grep -q "^FAIL LEF pin sides" $(BACK)/broken_pin.log
+	@echo "The view check failed the broken LEF, as it should"
+
+# Picture of the signal wiring of the final layout, made smaller by palette reduction
 picture-routed: $(FINAL_DEF)
 	@mkdir -p $(BACK_LOGS)
 	@echo "== routed layout picture"
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=1000 PICTURE_ROUTING=1 \
 	PICTURE_FILE=$(BACK)/layout_routed.png openroad -no_splash -exit scripts/layout_picture.tcl \
 	  > $(BACK_LOGS)/picture.log 2>&1 || { tail $(BACK_LOGS)/picture.log; exit 1; }
 	pngquant --quality 40-80 --speed 1 --force --output $(ROUTED_PICTURE) $(BACK)/layout_routed.png
