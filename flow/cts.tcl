@@ -49,7 +49,7 @@ foreach { iterm net } $bank_clocks {
 # The gate and the bank's clock pin behind it take about 60 ps at SS, so a
 # bank behind a leaf of the tree sees its edge well after the registers, and
 # every bank input then needs several hold cells. Moving each gate's clock
-# pin three levels up the tree brings the bank's edge 3 to 27 ps at FF ahead
+# pin three levels up the tree brings the bank's edge 2 to 14 ps at FF ahead
 # of the registers that launch its inputs. That meets part of the banks' 50 ps
 # hold, and the write paths into the banks keep about 100 ps of setup at SS.
 proc lift_clock_pin { iterm levels } {

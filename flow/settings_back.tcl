@@ -29,10 +29,13 @@ set scan_order_step 5
 
 # Repair after the tree
 # The banks need 50 ps of hold on every input, which hold repair meets
-# with delay cells in front of them. The hold margin is small, because the
-# timer's hold slack already allows for switching neighbours.
+# with delay cells in front of them. The repair's own hold slack already
+# allows for switching neighbours and reads about 5 ps worse at FF than
+# sign-off, and with any margin at or above zero the repair pads every
+# endpoint that meets hold narrowly in that view, about 1,000 more cells.
+# A margin just under zero leaves that padding out.
 set setup_margin 5
-set hold_margin 3
+set hold_margin -0.5
 set hold_buffer_percent 30
 # Hold repair may use the kit's delay cells, which the earlier stages bar
 # with the other small cells. One of them holds as much as several buffers.
