@@ -31,7 +31,7 @@ are reviewed in the same way.
        is a listed miss.
      - The testbench's schedule check of every point, and the workload's
        latency figures, listed as a miss in the sign-off pending list.
-     - open: the target as written is missed (50 to 300 cycles in the workload run) and listed in the sign-off pending list; the schedule check passes for every point of every run
+     - open: the target as written is missed and listed in the sign-off pending list. In steady state every result leaves at the bound that the input order forces, 16 to 117 cycles; the first frame after reset measures 113 to 300 cycles, and later frames without a blanking gap 50 to 193 (workload runs of the testbench, commit ``4116648``); the schedule check passes for every point of every run
    * - R2
      - The band window filled the whole storage, so each grid row waited for
        its band row (about 615 points per 1000 cycles at range 3). At range 2

@@ -561,12 +561,24 @@ last point of a strip (the 120-point burst)         117
 
 The three last grid rows of a strip complete on its last pixel row, so their
 120 points complete within 20 beats and leave over 120 cycles. These figures
-are computed from the schedule for a band that is always ahead. The workload
-run measures 50 to 300 cycles (runs, record 08). Its first frame waits 401
-cycles for the band to fill while windows complete, and results then leave
-at one per cycle, as fast as the luma stream brings points, so that backlog
-drains only in the gaps between frames. The target stands in the sign-off
-pending list as a miss.
+are computed from the schedule for a band that is always ahead. The first
+frame after reset waits for the band to fill while windows complete, and
+results then leave at one per cycle, as fast as the luma stream brings
+points, so that backlog drains only in the gaps between frames. The workload
+runs of the testbench (``make latency-figures``, commit ``4116648``) measure:
+
+===================================  ==========  ============  =============  ===============
+Frames                               Row start   Along a row   Strip bottom   All points
+===================================  ==========  ============  =============  ===============
+first frame after reset              113 to 279  114 to 300    113 to 214     113 to 300
+later frames, no gap                 50 to 92    51 to 113     50 to 193      50 to 193
+later frames, 300-cycle gap          16          17 to 37      16 to 117      16 to 117
+bound that the input order forces    16          17 to 37      16 to 117      16 to 117
+===================================  ==========  ============  =============  ===============
+
+With a gap of at least 76 cycles of luma idle before each packet after the
+first frame, every later result leaves at the bound. The target stands in
+the sign-off pending list as a miss.
 
 Where requests meet
 -------------------
