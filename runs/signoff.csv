@@ -1,19 +1,67 @@
 name,figure,value
 burrow_rhe,bench_band_fill_cycles,401
 burrow_rhe,bench_cycles,5533
+burrow_rhe,bench_latency_first_along_row_bound_max,37
+burrow_rhe,bench_latency_first_along_row_bound_min,17
+burrow_rhe,bench_latency_first_along_row_max,300
+burrow_rhe,bench_latency_first_along_row_min,114
+burrow_rhe,bench_latency_first_along_row_points,1014
+burrow_rhe,bench_latency_first_band_max,279
+burrow_rhe,bench_latency_first_band_min,279
+burrow_rhe,bench_latency_first_band_points,1
+burrow_rhe,bench_latency_first_max,300
+burrow_rhe,bench_latency_first_min,113
+burrow_rhe,bench_latency_first_pipeline_points,0
+burrow_rhe,bench_latency_first_points,1280
+burrow_rhe,bench_latency_first_port_max,300
+burrow_rhe,bench_latency_first_port_min,113
+burrow_rhe,bench_latency_first_port_points,1279
+burrow_rhe,bench_latency_first_row_start_bound_max,16
+burrow_rhe,bench_latency_first_row_start_bound_min,16
+burrow_rhe,bench_latency_first_row_start_max,279
+burrow_rhe,bench_latency_first_row_start_min,113
+burrow_rhe,bench_latency_first_row_start_points,26
+burrow_rhe,bench_latency_first_strip_bottom_bound_max,117
+burrow_rhe,bench_latency_first_strip_bottom_bound_min,16
+burrow_rhe,bench_latency_first_strip_bottom_max,214
+burrow_rhe,bench_latency_first_strip_bottom_min,113
+burrow_rhe,bench_latency_first_strip_bottom_points,240
+burrow_rhe,bench_latency_later_along_row_bound_max,37
+burrow_rhe,bench_latency_later_along_row_bound_min,17
+burrow_rhe,bench_latency_later_along_row_max,113
+burrow_rhe,bench_latency_later_along_row_min,51
+burrow_rhe,bench_latency_later_along_row_points,3042
+burrow_rhe,bench_latency_later_band_points,0
+burrow_rhe,bench_latency_later_max,193
+burrow_rhe,bench_latency_later_min,50
+burrow_rhe,bench_latency_later_pipeline_points,0
+burrow_rhe,bench_latency_later_points,3840
+burrow_rhe,bench_latency_later_port_max,193
+burrow_rhe,bench_latency_later_port_min,50
+burrow_rhe,bench_latency_later_port_points,3840
+burrow_rhe,bench_latency_later_row_start_bound_max,16
+burrow_rhe,bench_latency_later_row_start_bound_min,16
+burrow_rhe,bench_latency_later_row_start_max,92
+burrow_rhe,bench_latency_later_row_start_min,50
+burrow_rhe,bench_latency_later_row_start_points,78
+burrow_rhe,bench_latency_later_strip_bottom_bound_max,117
+burrow_rhe,bench_latency_later_strip_bottom_bound_min,16
+burrow_rhe,bench_latency_later_strip_bottom_max,193
+burrow_rhe,bench_latency_later_strip_bottom_min,50
+burrow_rhe,bench_latency_later_strip_bottom_points,720
 burrow_rhe,bench_latency_max,300
 burrow_rhe,bench_latency_min,50
 burrow_rhe,bench_points_per_kcycle,1001
-burrow_rhe,cell_area_um2,7370.8
+burrow_rhe,cell_area_um2,7285.9
 burrow_rhe,core_area_um2,17522.1
 burrow_rhe,die_area_um2,18978.7
 burrow_rhe,excepted_endpoints,4
 burrow_rhe,exceptions,4
-burrow_rhe,hold_slack_ns,0.010396
+burrow_rhe,hold_slack_ns,0.008363
 burrow_rhe,max_delays_ns,0.941
 burrow_rhe,period_ns,0.941
-burrow_rhe,power_mw,47.0593
-burrow_rhe,setup_slack_ns,0.079744
+burrow_rhe,power_mw,47.31
+burrow_rhe,setup_slack_ns,0.089089
 burrow_rhe,synth_cells,36843
 burrow_rhe,timed_endpoints,43456
-burrow_rhe,wire_length_um,238393
+burrow_rhe,wire_length_um,248506
