@@ -4,45 +4,44 @@ burrow-rhe is the road-height estimator of a driver-assist vision SoC. For each
 point of a half-resolution grid it warps the previous frame onto the current one
 with a road-plane homography, searches the residual parallax along the epipolar
 line over seven candidate rows, converts the parallax to a height in millimetres
-and filters it over frames. It is one flat ASAP7 macro of about 47,000 placed
+and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
 cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C. It takes one grid point per cycle, sustained.
 
 ![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
 
 The picture shows the placed cells and the two rows of four banks at the middle
-of the 204.3 x 92.9 um die (`make picture`; the routed layout with its fill is
-`doc/layout_routed.png`, from `make picture-routed`).
+of the 204.3 x 92.9 um die (`make picture`). The signal wiring on M2 to M7,
+without cells and fill, is `doc/layout_routed.png` (`make picture-routed`).
+Both show the layout of run 11.
 
 ## Status
 
 The design is **not signed off**. The sign-off command passes every check on
-the routed layout: run 08, on the layout of commit 38e5060, ended `SIGNOFF PASS
-burrow_rhe: 28 passed` (`runs/r08-second-review.rst`), and `make signoff` in
-a clean clone of commit 97d3368 (run 09) rebuilt the same layout and gave
-`SIGNOFF PASS burrow_rhe: 29 passed`, with the record check matching
-`runs/signoff.csv`. The project's own
-checks pass too, except one: the requirements' latency of at most 17 cycles,
-constant, from the beat that completes a point's census window is missed, and
-no design can meet it at one point per cycle (specification, section
-Throughput and schedule). It stands in `signoff/pending` with its figure, and
-`make signoff` fails on it.
+the routed layout: run 11, on the layout of commit 672ab04, ended `SIGNOFF
+PASS burrow_rhe: 28 passed` (`runs/r11-closure-signoff.rst`). The project's
+own checks pass too, except one: the requirements' latency of at most 17
+cycles, constant, from the beat that completes a point's census window is
+missed, and no design can meet it at one point per cycle (specification,
+section Throughput and schedule). Its best figure is the steady state, 16 to
+117 cycles, which is the bound that the input order forces. It stands in
+`signoff/pending`, and `make signoff` fails on it.
 
-The second plan review (design review, R9 to R12) changed the configuration
-packet, added a band column offset per strip and row, made the centre
-candidate a condition of every match, and added a minimum reset pulse and a
-restart rule for the sources. The RTL was frozen again at commit 1cf5502 with
-those changes, and the outline was derived again from that netlist: 204.336 x
-92.880 um (specification, section Size and floorplan). An RTL change from now
-on needs a reason from a report, a review or a failing test, named in its
-commit.
+The layout was closed at the causes of its last workarounds (run 10). Each
+bank's pin column now lies midway between two M5 tracks, so the router needs
+no blocked strip beside the pins. The scan chains are ordered by clock arrival
+after the tree is built, the banks' clock gates hang higher in the tree, and
+hold repair no longer pads endpoints that already meet hold, which together
+took the hold cells from 3,564 to 713. The RTL has been frozen since commit
+1cf5502 and the outline since the second plan review (204.336 x 92.880 um,
+specification, section Size and floorplan).
 
 Known limits of what is here:
 
 - The bank has one Liberty view, which serves as typical only, so every
   figure on a path through a bank is an estimate (derated by 10%).
 - Four mutants of the sign-off draw survive (29 of 30 caught, and 17 of 20
-  in control logic, run 09); each changes nothing at the
+  in control logic, run 11); each changes nothing at the
   ports, for the reason given in `tb/README.rst`. Two others (the warp unit's
   gap closing behind a stalled queue and the issue unit's pending frame
   start) are caught only by the luma pauses of the backpressure run.
@@ -51,32 +50,34 @@ Known limits of what is here:
   the release and with a pulse of at least five edges, as the integration
   notes require. A bad packet that was meant to change the frame geometry
   still loses step until reset; its results carry the packet error flag.
+- Pin access at the banks is clean but not roomy: with 8 threads the
+  detailed router spends about 9 minutes clearing 10 to 18 markers at the
+  pins of banks 4 and 7 before it ends with none (run 11).
 
 ## Targets and measured results
 
-Figures are from the whole sign-off run 08 on the layout of commit 38e5060
+Figures are from the whole sign-off run 11 on the layout of commit 672ab04
 (recorded in `runs/signoff.csv`) and from the project's checks on the same
-layout, unless
-the row names another source. Power figures are at TT on the workload run and count each bank
+layout, unless the row names another source. Power figures are at TT on the workload run and count each bank
 at its Liberty figure plus the specification's 1.5 mW, which overstates the
 drop.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +79.7 ps at SS (func), +876 ps in shift | met |
-| Hold, every corner | hold uncertainty 8 ps | +10.4 ps at FF, +34.1 ps at SS | met |
-| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +131 ps at SS | met |
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +89.1 ps at SS (func), +876 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +8.4 ps at FF, +28.7 ps at SS | met |
+| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +139 ps at SS | met |
 | Throughput | 1000 points per 1000 cycles | 1001 (bench workload run) | met |
 | Latency | at most 17 cycles, constant | 16 to 117 cycles in steady state, the bound that the input order forces; 113 to 300 in the first frame, which waits for the band to fill, and 50 to 193 in later frames without a blanking gap (`make latency-figures`) | **missed** |
 | Scan | 10 chains within 10%, shift at 100 MHz | 10 chains of 1,039 to 1,040 flops; every bit shifted through (`make scan-shift`) | met |
-| SLVT share | at most 28% of cells | 3.5% of the routed netlist | met |
-| Starting utilization | 53% | 52.77% at placement | met |
+| SLVT share | at most 28% of cells | 1.9% of the routed netlist | met |
+| Starting utilization | 53% | 52.85% at placement | met |
 | Outline | 2.2:1, long axis east-west | 204.336 x 92.880 um (2.200:1) | met |
 | Pins | streams and clock west, result east, scan south | `make check-floorplan` passes | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | met |
-| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.59% on VDD, 0.76% on VSS (47.1 mW at TT) | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.54% on VDD and on VSS (47.3 mW at TT) | met |
 | Register fanout | at most 40 sinks | no net over 40 sinks | met |
-| Placed cells | about 50,000 (plan) | 36,843 after synthesis, 47,357 routed with taps | plan corrected |
+| Placed cells | about 50,000 (plan) | 36,843 after synthesis, 45,312 routed with taps | plan corrected |
 | DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Test command
