@@ -37,6 +37,17 @@ lists by a constant cycle count, because the latency is not constant. It can
 use the schedule in *burrow-rhe interface*, section *Schedule and latency*,
 or count results, which come strictly in input order.
 
+Once the first frame has drained, each result leaves at the latency that the
+input order forces: 16 cycles after the beat that completes its window at the
+start of a grid row, 17 to 37 cycles along the row, and up to 117 cycles in a
+strip's last three grid rows. The first frame after reset waits for the band
+to fill and measures 113 to 300 cycles. Later frames carry what is left of
+that wait (50 to 193 cycles in the workload run) unless the ISP leaves at
+least 76 cycles of luma idle before each packet, as a vertical blanking
+interval does. These are the testbench's workload runs at commit ``4116648``
+(``make latency-figures``), and the interface description gives them by
+position in the strip.
+
 Restart after reset
 -------------------
 
@@ -121,7 +132,12 @@ block fits the strip between the ISP and the DMA. It was fixed at RTL freeze
 at 204.336 x 92.880 um, with a core of 197.856 x 88.560 um (specification,
 section Size and floorplan). Signals route on M1
 to M7 and the power mesh uses M8 and M9, so top-level signals must go around
-the block. The exact pin positions are in the abstract LEF.
+the block. The exact pin positions are in the abstract LEF, which obstructs
+M1 to M7 over the whole block except one minimum spacing around each pin.
+M8 and M9 carry only the block's supply straps, which the LEF gives as
+obstructions and pins. Place the block with its origin on a multiple of
+1.728 um in x and 0.192 um in y, so that every pin lies on the tracks of its
+layer.
 
 Every stream port is registered next to its pin except ``res_ready``, which
 enables the output register in the same cycle. The port budgets assume that
@@ -137,8 +153,11 @@ clock. Clock gates (``rhe_clock_gate``, around the kit's integrated clock
 gate) take their test enable from ``scan_en``, so every register shifts in
 scan mode. Each bank gates its own read and write clocks with its enables.
 The block's Liberty models give the clock insertion delay. In the routed layout
-the port registers are clocked 208 ps after the pin on average at SS, with
-10 ps of skew between them (runs, record 08).
+the port registers are clocked 217 ps after the pin on average at SS, with
+25 ps of skew between them, and 131 ps at FF with 13 ps of skew (runs, record
+11). The banks' clock gates hang three levels up the tree, so each bank is
+clocked 2 to 14 ps at FF ahead of the registers that launch its inputs, which
+meets part of the banks' 50 ps hold.
 
 Reset
 -----
@@ -154,8 +173,10 @@ Scan
 ----
 
 The block has ten scan chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``,
-whose lengths match within 10%. They are stitched by location after the first
-global placement. ``scan_en`` must be held at 0 in functional operation and at
+whose lengths match within 10%. Their flops are shared out by location after
+the first global placement, and after the clock tree is built each chain is
+ordered by clock net, latest arrival first, so that no link runs from an
+earlier clock branch to a later one. ``scan_en`` must be held at 0 in functional operation and at
 1 during shift. Shift runs at 100 MHz (10 ns), with 4 ns of input and output
 delay on every port. Each chain holds 1,039 or 1,040 flops. Chains 3, 6 and
 9 pass the shifted data as it is, and the others invert it. The reset
@@ -171,9 +192,9 @@ and M2 rails, straps on M5 and M6, and the M8 and M9 mesh.
 The block's own static IR drop is held to 3% of each rail at the workload's
 power, with each bank counted at its Liberty figure plus the specification's
 1.5 mW. The drop in the SoC grid up to the M9 straps adds to it, so the two
-levels must share the budget. The sign-off run of record 08 measured 47.1 mW
-at TT on the workload on that basis and a drop of 0.59% on VDD and 0.76% on
-VSS, fed from the block's own M9 straps. Leave the rest of
+levels must share the budget. The sign-off run of record 11 measured 47.3 mW
+at TT on the workload on that basis (29.2 mW of it in the banks) and a drop
+of 0.54% on each rail, fed from the block's own M9 straps. Leave the rest of
 the 3% to the SoC grid.
 
 Hand-off views
