@@ -4,8 +4,14 @@ source [file dirname [info script]]/back.tcl
 
 switch $::env(FLOW_STEP) {
   final {
-    load_back_stage 5_3_eco
+    # Read the parasitics ahead of the constraints, so that the port budgets
+    # count from the register of the hand-off constraints, the one nearest
+    # the mean arrival of the routed tree
+    define_corners_back
+    read_db $results/5_3_eco.odb
+    set_routing_layers -signal $signal_layers
     read_spef $results/5_3_eco.spef
+    read_constraints_behind_tree
     report_back_stage 6_final
     flow_hook final
 
@@ -48,6 +54,7 @@ switch $::env(FLOW_STEP) {
     load_stage 6_final
     set_propagated_clock [all_clocks]
     read_spef $results/6_final.spef
+    flow_hook views
 
     set view_lib $results/views/$::env(FLOW_TOP)_$corner.lib
     write_timing_model -scene $scene -library_name $::env(FLOW_TOP)_$corner \

@@ -93,7 +93,7 @@ views: $(VIEWS)
 # M1 to M7 are redrawn to cover the whole block except around the pins,
 # because the writer's leave much of the core open and cover some pins.
 $(BACK)/views/$(TOP)_%.lib: export FLOW_VIEW_CORNER = $*
-$(BACK)/views/$(TOP)_%.lib: $(BACK)/6_final.odb flow/final.tcl
+$(BACK)/views/$(TOP)_%.lib: $(BACK)/6_final.odb flow/final.tcl $(PNR_HOOKS_BACK)
 	$(call run_back_stage,flow/final.tcl,6_views_$*,views)
 	@if [ $* = SS ]; then \
 	  $(KLAYOUT_PYTHON) scripts/obstruct_lef.py --tech $(TECH_LEF) $(VIEW_LEF) $(OBSTRUCTED_LAYERS); \
