@@ -34,14 +34,14 @@ banks. The floorplan now moves each bank by at most half a track pitch so that
 its pin column lies midway between two M5 tracks (moves of 0 to 14 nm), and
 the blockage is gone:
 
-=======================================  ==============  =============  ==================
+=======================================  ==============  ==============  ==================
 Floorplan and route stage                Router markers  Hemmed-in pins  Setup SS / hold FF
-=======================================  ==============  =============  ==================
-run 08 floorplan, strip blocked          0               0              +79.7 / +10.4 ps
-run 08 floorplan, no blockage            638             5 places       not routed clean
-pins under a track's middle              2,904           --             not routed clean
-pins midway between tracks, no blockage  0               0              +89.1 / +8.4 ps
-=======================================  ==============  =============  ==================
+=======================================  ==============  ==============  ==================
+run 08 floorplan, strip blocked          0               0               +79.7 / +10.4 ps
+run 08 floorplan, no blockage            638             5 places        not routed clean
+pins under a track's middle              2,904           --              not routed clean
+pins midway between tracks, no blockage  0               0               +89.1 / +8.4 ps
+=======================================  ==============  ==============  ==================
 
 The last row is the final layout below. ``make check-floorplan`` now holds
 every bank's pin column midway between two M5 tracks, and fails on the
