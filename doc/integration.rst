@@ -202,22 +202,79 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed database and gathers them
 in ``build/handoff`` with the specification, the interface description and
-these notes. The views exist, but the block is not signed off: the latency
-target of the requirements is missed (interface description, section
-Schedule and latency).
+these notes. A reader of that folder needs only the ASAP7 kit. The views
+exist, but the block is not signed off: the latency target of the
+requirements is missed (interface description, section Schedule and
+latency).
 
-=====================  ==========================================  ==================
-View                   Content                                     Status
-=====================  ==========================================  ==================
-GDS                    merged layout of the macro                  produced        
-abstract LEF           outline, pins and obstructions              produced        
-Liberty SS, TT, FF     timing of the ports at each corner          produced        
-netlist                routed netlist, scan chains included        produced        
-SPEF                   parasitics of the routed block              produced        
-SDC                    constraints of the func and shift modes     produced        
-=====================  ==========================================  ==================
+=====================  ==================================================  ==================
+View                   Content                                             Status
+=====================  ==================================================  ==================
+GDS                    merged layout of the macro, the kit's cells         produced; banks
+                       included; the eight banks are instances of an       empty
+                       empty cell, ``fakeregfile_128x64``
+abstract LEF           outline, signal pins, ``VDD`` and ``VSS`` on M9,    produced
+                       obstructions on M1 to M7 over the whole block
+                       except one spacing around each pin
+Liberty SS, TT, FF     timing of the ports at each corner                  produced
+netlist                routed netlist, scan chains included                produced
+SPEF                   parasitics of the routed block                      produced
+SDC                    one file per mode, ``func`` and ``shift``           produced
+=====================  ==================================================  ==================
 
-The bank memory has one Liberty view, which serves as typical only. Timing
-figures of the block that depend on the banks, at SS and FF included, are
-therefore estimates. The specification goes with the views, together with the
-measured latency from the workload run.
+The kit has no layout of the bank, so you must fill the cell
+``fakeregfile_128x64`` (8.360 x 33.600 um, origin at 0 0) with the memory's
+layout before the GDS goes to DRC and tape-out. ``make check-views`` reads
+the GDS and the LEF back against the routed database and the floorplan: the
+outline, every pin with its side and layer, the M9 supply pins, the
+obstructions and the empty bank cell.
+
+Each SDC holds one mode with every port budget resolved: the budgets count
+from the clock pin of one register of the hand-off netlist, the one nearest
+the mean clock arrival at the port registers at SS, FF and TT, and the file
+sources nothing. ``make handoff`` times the hand-off netlist, SPEF and SDC in
+fresh one-corner sessions of the open timer with the kit's Liberty, fails on
+any object that does not match, and holds the worst setup slack at SS and
+hold slack at FF within 1 ps of the routed database's, read by the cell tables
+alone as sign-off reads them. The comments that give each exception's reason
+stay in ``constraints/``.
+
+The Liberty views are written with the same timing model. ``make handoff``
+also compares each view with the block's own timing on the hand-off files, on
+bit 0 of each bus, and fails when the two are more than 2 ps apart on any
+edge. The block was timed without the port budgets, drivers, loads and clock
+uncertainty, which you supply. Setup and hold are the larger of the rise and
+fall requirements at the pin, clock to output is taken with 5.76 fF on the
+pin, and insertion is the earliest and latest clock arrival at a register.
+All figures are in ps and without derates, as the views give them. On the
+final database of run 11 every arc agrees within 0.3 ps:
+
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+Arc                                      SS view    SS block     TT view    TT block     FF view    FF block
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+luma_data[0] setup                           9.9         9.8       -14.6       -14.7       -24.2       -24.3
+luma_data[0] hold                           82.2        82.2        72.3        72.3        70.5        70.5
+luma_valid setup                            42.3        42.3         5.4         5.3       -10.1       -10.1
+luma_valid hold                             66.0        66.0        62.8        62.9        63.2        63.2
+prev_data[0] setup                          10.1        10.1       -13.3       -13.4       -23.0       -23.0
+prev_data[0] hold                           72.3        72.4        68.4        68.5        66.3        66.2
+prev_valid setup                            14.8        14.9       -10.2       -10.2       -19.8       -19.8
+prev_valid hold                             76.6        76.6        71.1        71.1        70.3        70.3
+res_ready setup                            118.7       118.8        64.2        64.2        37.9        37.8
+res_ready hold                             104.7       104.8        86.7        86.8        77.0        77.0
+res_data[0] clock to output, late          386.5       386.5       274.5       274.3       211.0       211.1
+res_data[0] clock to output, early         356.9       357.0       257.2       257.3       200.1       200.2
+res_valid clock to output, late            389.8       389.8       276.2       276.0       211.1       211.1
+res_valid clock to output, early           359.2       359.3       257.5       257.6       198.8       198.8
+luma_ready clock to output, late           416.3       416.0       294.6       294.6       226.2       226.0
+luma_ready clock to output, early          378.3       378.4       272.8       272.9       212.1       212.1
+prev_ready clock to output, late           445.7       445.4       314.5       314.3       242.4       242.1
+prev_ready clock to output, early          408.1       408.2       293.8       293.9       227.7       227.7
+core_clk insertion, early                  182.0       182.1       135.6       135.6       109.4       109.3
+core_clk insertion, late                   243.7       243.7       180.7       180.6       146.6       146.6
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+None of these arcs passes through a bank. Every figure on a path through a
+bank rests on its single Liberty view, which serves as typical only, and is
+therefore an estimate. The hold requirements at the input pins, 63 to 105 ps,
+follow from the clock insertion inside the block.

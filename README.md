@@ -101,6 +101,15 @@ the final netlist (scan shift, four-state reset, floorplan, SLVT share,
 latency figures, other sizes). It took 31 minutes on 15 cores (run 09), and
 it ends in an error while the latency target is open.
 
+`make handoff` gathers the views for the SoC in `build/handoff`: the merged
+GDS (the eight banks as an empty cell, `fakeregfile_128x64`, that the SoC
+fills), the abstract LEF, Liberty at SS, TT and FF, the routed netlist, its
+SPEF and one SDC for each mode with every port budget resolved. It reads the
+GDS and LEF back against the layout, times the netlist, SPEF and SDC in fresh
+sessions of the open timer against the routed database (within 1 ps), and
+compares each Liberty view with the block's own timing (within 2 ps). The
+integration notes describe each view.
+
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off, and
