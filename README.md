@@ -13,13 +13,14 @@ SS, 0.63 V, 100 C. It takes one grid point per cycle, sustained.
 The picture shows the placed cells and the two rows of four banks at the middle
 of the 204.3 x 92.9 um die (`make picture`). The signal wiring on M2 to M7,
 without cells and fill, is `doc/layout_routed.png` (`make picture-routed`).
-Both show the layout of run 11.
+Both show the layout of release 1.0 (runs 11 to 13).
 
 ## Status
 
 The design is **not signed off**. The sign-off command passes every check on
-the routed layout: run 11, on the layout of commit 672ab04, ended `SIGNOFF
-PASS burrow_rhe: 28 passed` (`runs/r11-closure-signoff.rst`). The project's
+the routed layout: the release run 12 on commit 913fe00 ended `SIGNOFF PASS
+burrow_rhe: 29 passed` (`runs/r12-release.rst`), on the layout that run 11
+recorded. The project's
 own checks pass too, except one: the requirements' latency of at most 17
 cycles, constant, from the beat that completes a point's census window is
 missed, and no design can meet it at one point per cycle (specification,
@@ -54,11 +55,52 @@ Known limits of what is here:
   detailed router spends about 9 minutes clearing 10 to 18 markers at the
   pins of banks 4 and 7 before it ends with none (run 11).
 
+## Release 1.0
+
+Release 1.0 is commit 913fe00. Its layout is that of run 11, and the release
+run of the sign-off command on it (run 12, `signoff run --release`) ended
+`SIGNOFF PASS burrow_rhe: 29 passed`, its figures matching `runs/signoff.csv`
+in every item. `make signoff` and `make handoff` in a clean clone of the
+commit (run 13) rebuilt the same layout, byte for byte in the DEF, and built
+and checked every view.
+
+What is signed off and what is not:
+
+- Every check of the sign-off command passes: function, logic, layout, DRC and
+  LVS, timing in both modes at SS, TT and FF, power and IR drop.
+- The project's own checks pass, except the latency check. The requirements
+  ask for at most 17 cycles, constant, from the beat that completes a point's
+  census window, which no design can meet at one point per cycle. The best
+  figure is the steady state, 16 to 117 cycles, the bound that the input order
+  forces: a grid row of 40 points completes in 20 beats and leaves in 40
+  cycles, and a strip's last pixel row completes three grid rows at once. The
+  first frame after reset measures 113 to 300 cycles while the band fills.
+  The design is therefore **not signed off**, and the target waits for the
+  owner's ruling.
+
+The views are built by `make handoff` from the routed database and checked
+there (see Test command). The GDS holds the banks as an empty cell,
+`fakeregfile_128x64`, which the SoC must fill with the memory's layout.
+
+Known limits of the release:
+
+- The bank's only Liberty view serves as typical, so every figure on a path
+  through a bank is an estimate.
+- Four mutants of the sign-off draw survive, each without effect at the ports
+  (`tb/README.rst`).
+- The previous-band stream carries no framing. The ISP and the DMA must
+  restart at a frame boundary after every reset, on the release of a reset
+  pulse of at least five edges, and a bad packet that was meant to change the
+  frame geometry loses step until the next reset (integration notes).
+- The banks' inputs still need 242 hold cells, and the router clears the last
+  markers at the pins of banks 4 and 7 only after several minutes.
+
 ## Targets and measured results
 
-Figures are from the whole sign-off run 11 on the layout of commit 672ab04
-(recorded in `runs/signoff.csv`) and from the project's checks on the same
-layout, unless the row names another source. Power figures are at TT on the workload run and count each bank
+Figures are from the release run 12 of the sign-off command on commit
+913fe00, which equal those that run 11 recorded in `runs/signoff.csv`, and
+from the project's checks in `make signoff` from a clean clone of that commit
+(run 13), unless the row names another source. Power figures are at TT on the workload run and count each bank
 at its Liberty figure plus the specification's 1.5 mW, which overstates the
 drop.
 
@@ -66,9 +108,9 @@ drop.
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +89.1 ps at SS (func), +876 ps in shift | met |
 | Hold, every corner | hold uncertainty 8 ps | +8.4 ps at FF, +28.7 ps at SS | met |
-| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +139 ps at SS | met |
+| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +139 ps at SS (open timer on the sign-off parasitics of run 11) | met |
 | Throughput | 1000 points per 1000 cycles | 1001 (bench workload run) | met |
-| Latency | at most 17 cycles, constant | 16 to 117 cycles in steady state, the bound that the input order forces; 113 to 300 in the first frame, which waits for the band to fill, and 50 to 193 in later frames without a blanking gap (`make latency-figures`) | **missed** |
+| Latency | at most 17 cycles, constant | 16 to 117 cycles in steady state, the bound that the input order forces; 113 to 300 in the first frame, which waits for the band to fill, and 50 to 193 in later frames without a blanking gap (`make latency-figures`, run 13) | **missed** |
 | Scan | 10 chains within 10%, shift at 100 MHz | 10 chains of 1,039 to 1,040 flops; every bit shifted through (`make scan-shift`) | met |
 | SLVT share | at most 28% of cells | 1.9% of the routed netlist | met |
 | Starting utilization | 53% | 52.85% at placement | met |
