@@ -45,4 +45,4 @@ clock net after another rather than neighbours (not measured by net). The four s
 are the ones that ``tb/README.rst`` explains.
 
 The project's checks were not run on this layout in this run; they run in
-``make signoff`` from a clean clone (run 12).
+``make signoff`` from a clean clone (run 13).

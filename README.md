@@ -37,24 +37,6 @@ took the hold cells from 3,564 to 713. The RTL has been frozen since commit
 1cf5502 and the outline since the second plan review (204.336 x 92.880 um,
 specification, section Size and floorplan).
 
-Known limits of what is here:
-
-- The bank has one Liberty view, which serves as typical only, so every
-  figure on a path through a bank is an estimate (derated by 10%).
-- Four mutants of the sign-off draw survive (29 of 30 caught, and 17 of 20
-  in control logic, run 11); each changes nothing at the
-  ports, for the reason given in `tb/README.rst`. Two others (the warp unit's
-  gap closing behind a stalled queue and the issue unit's pending frame
-  start) are caught only by the luma pauses of the backpressure run.
-- The previous-band stream carries no framing. The block stays in step only
-  if the DMA and the ISP restart at a frame boundary after every reset, on
-  the release and with a pulse of at least five edges, as the integration
-  notes require. A bad packet that was meant to change the frame geometry
-  still loses step until reset; its results carry the packet error flag.
-- Pin access at the banks is clean but not roomy: with 8 threads the
-  detailed router spends about 9 minutes clearing 10 to 18 markers at the
-  pins of banks 4 and 7 before it ends with none (run 11).
-
 ## Release 1.0
 
 Release 1.0 is commit 913fe00. Its layout is that of run 11, and the release
@@ -85,9 +67,12 @@ there (see Test command). The GDS holds the banks as an empty cell,
 Known limits of the release:
 
 - The bank's only Liberty view serves as typical, so every figure on a path
-  through a bank is an estimate.
-- Four mutants of the sign-off draw survive, each without effect at the ports
-  (`tb/README.rst`).
+  through a bank is an estimate (its delays are derated by 10%).
+- Four mutants of the sign-off draw survive (29 of 30 caught, and 17 of 20 in
+  control logic), each without effect at the ports (`tb/README.rst`). Two
+  others, the warp unit's gap closing behind a stalled queue and the issue
+  unit's pending frame start, are caught only by the luma pauses of the
+  backpressure run.
 - The previous-band stream carries no framing. The ISP and the DMA must
   restart at a frame boundary after every reset, on the release of a reset
   pulse of at least five edges, and a bad packet that was meant to change the
