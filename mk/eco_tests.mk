@@ -9,6 +9,8 @@ ECO_FOURSTATE := $(ECO_CHECKS)/fourstate_rtl
 .PHONY: eco-tests eco-model-tests eco-unit-tests eco-bench eco-sizes eco-bench-faults eco-fourstate-rtl \
   eco-marker-mutants
 
+# eco-marker-mutants builds the bench eight times, over three minutes, so it runs
+# only on its own
 eco-tests: eco-model-tests eco-unit-tests eco-bench eco-sizes eco-bench-faults eco-fourstate-rtl
 
 eco-model-tests: $(ECO_DESIGN)
@@ -88,7 +90,7 @@ eco-marker-mutants: $(ECO_DESIGN)
 	  || { echo "cannot read the run list of $(ECO_SRC)/design.json"; exit 1; }; \
 	echo "runs: $$runs"; \
 	(cd $(ECO_SRC) && BENCH_BUILD=build/tb/mutants BENCH_RUNS="$$runs" bash tests/run_bench.sh) > $(ECO_ROOT)/mutants_reference.log 2>&1 \
-	  || { grep -E '^(FAIL|build)' $(ECO_ROOT)/mutants_reference.log; echo "the runs fail on release 1.1 itself"; exit 1; }; \
+	  || { grep -E '^(FAIL|build failed)' $(ECO_ROOT)/mutants_reference.log; echo "the runs fail on release 1.1 itself"; exit 1; }; \
 	echo "release 1.1 as patched: $$(tail -1 $(ECO_ROOT)/mutants_reference.log)"; \
 	wrong=0; \
 	for mutant in $(ECO_MUTANTS); do \

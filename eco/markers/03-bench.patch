@@ -1,8 +1,16 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 4d6b45e..a01bb77 100644
+index 4d6b45e..77bc71a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -172,15 +172,31 @@ Checks in every run
+@@ -81,6 +81,7 @@ Run                                 Case            Stimulus
+ ``+test=stalls +seed=1``            stalls          random valid gaps on luma and prev
+ ``+test=stalls +seed=2``            stalls          random valid gaps and random ``res_ready`` low
+ ``+test=reset +reset_edges=5``      reset           reset in mid-traffic with the minimum pulse,
++                                                    aimed at a result of local column 38,
+                                                     sources restart after the release
+ ``+test=frame``                     frame           full rate
+ ``+test=strip_bottom``              strip_bottom    full rate
+@@ -172,15 +173,31 @@ Checks in every run
  -------------------
  
  Results
@@ -37,7 +45,29 @@ index 4d6b45e..a01bb77 100644
  Schedule
     ``C`` is the edge at which the case's luma beat ``C_idx`` was taken, ``B``
     the edge at which prev beat ``B_idx`` was taken, and ``T`` the edge at which
-@@ -434,6 +450,16 @@ A gap of 40 cycles and the 21 packet beats take 61 of the 97 cycles that the
+@@ -312,6 +329,21 @@ result. The sources drop valid together with the pin. Results taken until
+ ``c`` on, and all the reset checks above apply. Phase 1 then counts its beats
+ and results from 0.
+ 
++In the reset run the bench aims the mid-traffic reset, so that the result
++loaded last into the output register before the reset is one of local column
++38. The first result after the reset, a start of frame, then loads while the
++column count stands at 38, which is where an end of line that ignored the
++frame mark would be set. Once the case's luma beats are taken, the bench lets
++results leave until the next result of local column 37 is offered and holds
++``res_ready`` low on it. It asserts the pin once that result waits and the one
++after it has been ready for 20 edges (``max(C + 16, B + 18)`` no later than
++the current edge minus 20), so that the result of column 38 is surely in the
++output buffer. ``res_ready`` stays low until ``a + 2``, and the output
++register then loads once more at ``a + 3``, while ``res_valid`` is low and
++before its unit is in reset. That load takes the result of column 38. In the
++reset case the bench holds result 197 and asserts the pin after 433 luma beats,
++where the case gives 405, and 197 results of phase 0 are taken.
++
+ In packet_errors, the phase whose first packet is bad ends in a reset. Its
+ luma beats are taken and discarded up to the case's count, its band rows only
+ up to ``5 B``, and it gives no result.
+@@ -434,9 +466,54 @@ A gap of 40 cycles and the 21 packet beats take 61 of the 97 cycles that the
  first frame leaves, so all 1280 results of frame 1 leave 36 cycles after their
  bound. Frames 2 and 3 start with no wait left and pass.
  
@@ -51,14 +81,84 @@ index 4d6b45e..a01bb77 100644
 +frame's last result is lost, so the frame also has one end of line fewer than
 +``S x R``.
 +
++Marker mutants
++--------------
++
++Seven mutants of the marker logic of ``rtl/rhe_output.sv`` stand beside the
++faults, each as a patch on release 1.1's RTL. ``make eco-marker-mutants``
++applies each one to a fresh copy of the release 1.1 sources and runs the run
++list of ``design.json`` on it. It first runs the same list on the copy as it
++is, which must pass. It fails when a mutant does not apply, when a run ends
++without the bench's verdict, and unless every mutant ends at least one run in
++``BENCH FAIL``. It prints the runs that catch each mutant:
++
++=========================================  ==========================================  ========================
++Mutant                                     Edit                                        Runs that catch it
++=========================================  ==========================================  ========================
++``01-markers-without-result``              markers and count load with no result       both stalls runs
++``02-end-of-line-on-column-38``            end of line on local column 38              all twelve
++``03-no-restart-after-end-of-line``        count restarts only at the frame mark       all twelve
++``04-end-of-line-ignores-mark``            end of line from the count alone            reset
++``05-start-of-frame-stuck-at-0``           start of frame never set                    all twelve
++``06-column-stuck``                        count never counts up                       all twelve
++``07-markers-swapped``                     bits 36 and 37 trade places                 all twelve
++=========================================  ==========================================  ========================
++
++The first mutant only shows where the output register is empty inside a
++frame, because an empty load then moves the count. Only the source gaps of the
++stalls runs leave such gaps, since elsewhere results leave at one per cycle
++within a frame and a low ``res_ready`` holds the register. The fourth mutant
++needs a start of frame loaded straight after a result of local column 38,
++which only the aimed reset of the reset run gives. A frame that follows
++another starts after column 39. Without the aim it survives all twelve runs.
++
++The target builds the bench eight times. The run that gave the table above
++took 191 s, so ``make eco-tests`` does not run it.
++
  Known limits
  ------------
  
++
+ * The bench computes no arithmetic of the block. The result words, the column
+   offsets of outer_strip and the match rule are checked only against the
+   model's words. The completing beats and the packet error flag of every
+@@ -468,6 +545,12 @@ Known limits
+ * The res_ready plan is placed by edge count from the first result, so where
+   its stalls fall in the frame follows from the schedule of the case. The
+   result index of the drop and repeat runs follows from the same schedule.
++* The aimed reset of the reset run relies on the output register loading at
++  ``a + 3``, which the bench cannot see. The specification's reset table
++  gives ``res_valid`` low from ``a + 2`` and the output unit in reset from
++  ``a + 3``, and the register loads whenever ``res_valid`` is low. A design
++  that stopped loading at ``a + 2`` would leave the result of column 37 last,
++  and the run would pass without a start of frame after column 38.
+ 
+ Failures
+ --------
 diff --git a/tb/burrow_rhe_tb.sv b/tb/burrow_rhe_tb.sv
-index cfb9410..5436cf2 100644
+index cfb9410..e7e5ecc 100644
 --- a/tb/burrow_rhe_tb.sv
 +++ b/tb/burrow_rhe_tb.sv
-@@ -239,6 +239,16 @@ module burrow_rhe_tb;
+@@ -96,6 +96,7 @@ module burrow_rhe_tb;
+   int repeat_result;
+   int blanking;
+   int period_ps;
++  bit aim_reset;
+ 
+   // Case contents
+   int search_range;
+@@ -170,6 +171,10 @@ module burrow_rhe_tb;
+   int flush_checks = 0;
+   int full_flushes = 0;
+ 
++  // Mid-traffic reset aimed at a result of local column 38
++  localparam int AIM_COLUMN = STRIP_COLUMNS - 2;
++  int aim_held = -1;
++
+   // Transfers seen before the coming edge
+   bit luma_fire;
+   bit prev_fire;
+@@ -239,6 +244,16 @@ module burrow_rhe_tb;
    int at_bound_count = 0;
    int past_bound_count = 0;
  
@@ -75,7 +175,7 @@ index cfb9410..5436cf2 100644
    // Record failures
    task automatic fail(input string reason);
      failure_count++;
-@@ -866,6 +876,13 @@ module burrow_rhe_tb;
+@@ -866,6 +881,13 @@ module burrow_rhe_tb;
        frame_latency_min[f] = NEVER;
        frame_latency_max[f] = -1;
      end
@@ -89,7 +189,15 @@ index cfb9410..5436cf2 100644
      luma_low.delete();
      prev_low.delete();
      luma_accept.delete();
-@@ -890,6 +907,7 @@ module burrow_rhe_tb;
+@@ -875,6 +897,7 @@ module burrow_rhe_tb;
+     result_transfers = 0;
+     ready_low_cycles = 0;
+     flush_edge = NEVER;
++    aim_held = -1;
+     $display("edge %0d: phase %0d starts", edge_count, p);
+   endtask
+ 
+@@ -890,6 +913,7 @@ module burrow_rhe_tb;
          $display("phase %0d frame %0d: latency %0d to %0d cycles over %0d results", phase, f,
                   frame_latency_min[f], frame_latency_max[f], frame_latency_points[f]);
      check_ready_rules(by_reset);
@@ -97,7 +205,7 @@ index cfb9410..5436cf2 100644
      if (luma_pauses && !by_reset)
        report_pauses();
      if (!by_reset) begin
-@@ -902,6 +920,67 @@ module burrow_rhe_tb;
+@@ -902,6 +926,67 @@ module burrow_rhe_tb;
      end
    endtask
  
@@ -165,7 +273,7 @@ index cfb9410..5436cf2 100644
    task automatic add_split(input int group, input int split, input int latency);
      split_points[group][split]++;
      if (latency < split_min[group][split])
-@@ -993,6 +1072,7 @@ module burrow_rhe_tb;
+@@ -993,6 +1078,7 @@ module burrow_rhe_tb;
      int band_edge;
      int earliest;
      int scheduled;
@@ -173,6 +281,118 @@ index cfb9410..5436cf2 100644
      if (results_taken >= expect_total[phase]) begin
        mismatch_count++;
        if (mismatch_count <= REPORT_LIMIT)
+@@ -1048,30 +1134,31 @@ module burrow_rhe_tb;
+                edge_number, phase, results_taken, expect_total[phase], luma_taken, prev_taken);
+   endtask
+ 
+-  // Count the results that a long stall surely left in the output buffer
+-  task automatic start_flush(input int at);
+-    int index;
++  // Earliest edge at which a listed result can leave, max(C + 16, B + 18),
++  // or NEVER while its beats are still to come
++  function automatic int ready_edge(input int index);
+     int census_beat;
+     int band_beat;
+-    int ready_edge;
++    int edge_number;
++    if (index >= expect_total[phase])
++      return NEVER;
++    census_beat = int'(expected[phase][index][63:32]);
++    band_beat = int'(expected[phase][index][31:0]);
++    if (census_beat >= luma_taken || (expected[phase][index][31:0] != NO_INDEX && band_beat >= prev_taken))
++      return NEVER;
++    edge_number = luma_edge[phase][census_beat] + CORE_DELAY;
++    if (expected[phase][index][31:0] != NO_INDEX && prev_edge[phase][band_beat] + BAND_DELAY > edge_number)
++      edge_number = prev_edge[phase][band_beat] + BAND_DELAY;
++    return edge_number;
++  endfunction
++
++  // Count the results that a long stall surely left in the output buffer
++  task automatic start_flush(input int at);
+     flush_edge = at;
+     flush_first = results_taken;
+     flush_count = 0;
+-    while (flush_count < OUT_DEPTH) begin
+-      index = flush_first + flush_count;
+-      if (index >= expect_total[phase])
+-        break;
+-      census_beat = int'(expected[phase][index][63:32]);
+-      band_beat = int'(expected[phase][index][31:0]);
+-      if (census_beat >= luma_taken || (expected[phase][index][31:0] != NO_INDEX && band_beat >= prev_taken))
+-        break;
+-      ready_edge = luma_edge[phase][census_beat] + CORE_DELAY;
+-      if (expected[phase][index][31:0] != NO_INDEX && prev_edge[phase][band_beat] + BAND_DELAY > ready_edge)
+-        ready_edge = prev_edge[phase][band_beat] + BAND_DELAY;
+-      if (ready_edge > at - FLUSH_MARGIN)
+-        break;
++    while (flush_count < OUT_DEPTH && ready_edge(flush_first + flush_count) <= at - FLUSH_MARGIN)
+       flush_count++;
+-    end
+     $display("edge %0d: res_ready high after %0d low cycles, %0d buffered results (%0d to %0d) must leave at one per edge",
+              at, ready_low_cycles, flush_count, flush_first, flush_first + flush_count - 1);
+     if (flush_count == 0)
+@@ -1303,9 +1390,26 @@ module burrow_rhe_tb;
+       start_phase(next_phase);
+     end
+ 
+-    // Reset in mid-traffic once the case's luma beats are taken
++    // Hold the next result of local column 37 in the output register once the
++    // case's luma beats are taken, so that the register's last load before the
++    // reset is the result of column 38. The register still loads at a + 3,
++    // while res_valid is low and before its unit is in reset, which takes the
++    // next buffered result.
++    if (aim_reset && aim_held < 0 && sources_on && core_rst_n && !phase_reset_started
++        && reset_after[phase] != NO_RESET && luma_taken >= int'(reset_after[phase])
++        && point_frame(results_taken) >= 0
++        && (results_taken - frame_first_point[phase][point_frame(results_taken)]) % STRIP_COLUMNS == AIM_COLUMN - 1) begin
++      aim_held = results_taken;
++      $display("edge %0d: res_ready held low on result %0d, of local column %0d, for the reset", edge_count,
++               aim_held, AIM_COLUMN - 1);
++    end
++
++    // Reset in mid-traffic once the case's luma beats are taken, in the reset
++    // run once the held result waits and the result after it is surely buffered
+     if (sources_on && core_rst_n && !phase_reset_started && reset_after[phase] != NO_RESET
+-        && luma_taken >= int'(reset_after[phase])) begin
++        && luma_taken >= int'(reset_after[phase])
++        && (!aim_reset || (aim_held >= 0 && result_waiting && results_taken == aim_held
++                           && edge_count >= ready_edge(aim_held + 1) + FLUSH_MARGIN))) begin
+       phase_reset_started = 1'b1;
+       assert_pin();
+       $display("edge %0d: pin asserted after %0d luma beats, a = %0d, %0d edges low", edge_count, luma_taken,
+@@ -1373,7 +1477,9 @@ module burrow_rhe_tb;
+     end
+ 
+     // Choose res_ready
+-    if (edge_count < fall_edge + 2 && reset_count == 0) begin
++    if (aim_held >= 0) begin
++      res_ready = 1'b0;
++    end else if (edge_count < fall_edge + 2 && reset_count == 0) begin
+       res_ready = 1'b0;
+     end else if (!core_rst_n || edge_count + 1 <= rise_edge + 4) begin
+       res_ready = 1'b1;
+@@ -1613,8 +1719,10 @@ module burrow_rhe_tb;
+     sink_backpressure = 1'b0;
+     sink_patterns = 1'b0;
+     luma_pauses = 1'b0;
++    aim_reset = 1'b0;
+     case (test_name)
+-      "workload", "reset", "frame", "strip_bottom", "out_of_band", "outer_strip", "packet_errors", "extremes": ;
++      "workload", "frame", "strip_bottom", "out_of_band", "outer_strip", "packet_errors", "extremes": ;
++      "reset": aim_reset = 1'b1;
+       "stalls": begin
+         source_gaps = 1'b1;
+         sink_stalls = (seed % 2 == 0);
+@@ -1651,6 +1759,9 @@ module burrow_rhe_tb;
+     if (blanking >= 0)
+       $display("luma valid low for %0d cycles before the packet of each frame after the first, and every later-frame result must leave at the bound that the input order forces",
+                blanking);
++    if (aim_reset)
++      $display("a mid-traffic reset waits for a result of local column %0d to be the last one loaded into the output register",
++               AIM_COLUMN);
+     if (early_luma || early_prev)
+       $display("sources restart on the assertion (this run must fail)");
+     if (drop_result >= 0 || repeat_result >= 0)
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
 index feeeed5..3b28996 100644
 --- a/tests/gen_cases.py

@@ -45,3 +45,7 @@ The ``faults/`` folder holds patches with a deliberate bug, each applied on top
 of release 1.1's RTL by the bench's fault runs (``make eco-bench-faults``),
 which must fail. ``make eco-src`` takes only the patches in this folder
 itself, so a fault never enters release 1.1.
+
+The ``mutants/`` folder holds seven mutants of the marker logic, deliberate bugs
+of the same kind. ``make eco-marker-mutants`` applies each to a fresh copy and
+requires every one of them to fail the testbench runs of ``design.json``.
