@@ -220,6 +220,7 @@ picture: $(FLOW)/3_5_detail.odb
 # Continuous integration: every step runs, and steps that need a placement
 # are skipped once it has failed.
 CI_STEPS := tool-versions model-tests unit-tests sizes bench-faults fourstate-rtl fourstate-broken signoff-quick \
+  eco-signoff-quick eco-model-tests eco-sizes eco-bench-faults eco-fourstate-rtl eco-marker-mutants \
   place equiv-rtl early check-floorplan check-floorplan-broken
 ci:
 	@passed=0; failed=0; placed=1; \

@@ -89,17 +89,38 @@ TECH_LEF := $(firstword $(KIT_LEFS))
 OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 views: $(VIEWS)
 
+# Run a stage of the views in a release's final folder
+# run_view_stage(folder, script, stage, step)
+define run_view_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== $(3) in $(1)"
+	@start=$$(date +%s); \
+	FLOW_RESULTS=$(1) FLOW_REPORTS=$(1)/reports FLOW_HOOKS=$(PNR_HOOKS_BACK) FLOW_STEP=$(4) \
+	  $(PNR) $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; echo "== $(3) failed"; exit 1; }; \
+	python3 scripts/check_log.py $(1)/logs/$(3).log || exit 1; \
+	echo "== $(3) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Views and hand-off constraints of the release whose final database is in a folder.
 # The slow corner's session also writes the abstract LEF. Its obstructions on
 # M1 to M7 are redrawn to cover the whole block except around the pins,
 # because the writer's leave much of the core open and cover some pins.
-$(BACK)/views/$(TOP)_%.lib: export FLOW_VIEW_CORNER = $*
-$(BACK)/views/$(TOP)_%.lib: $(BACK)/6_final.odb flow/final.tcl $(PNR_HOOKS_BACK)
-	$(call run_back_stage,flow/final.tcl,6_views_$*,views)
-	@if [ $* = SS ]; then \
-	  $(KLAYOUT_PYTHON) scripts/obstruct_lef.py --tech $(TECH_LEF) $(VIEW_LEF) $(OBSTRUCTED_LAYERS); \
+# view_rules(folder)
+define view_rules
+$(1)/views/$(TOP)_%.lib: export FLOW_VIEW_CORNER = $$*
+$(1)/views/$(TOP)_%.lib: $(1)/6_final.odb flow/final.tcl $(PNR_HOOKS_BACK) scripts/obstruct_lef.py
+	$$(call run_view_stage,$(1),flow/final.tcl,6_views_$$*,views)
+	@if [ $$* = SS ]; then \
+	  $(KLAYOUT_PYTHON) scripts/obstruct_lef.py --tech $(TECH_LEF) $(1)/views/$(TOP).lef $(OBSTRUCTED_LAYERS); \
 	fi
 
-$(BACK)/views/$(TOP)_SS.lib: scripts/obstruct_lef.py
+# Constraints of each mode behind the tree, every budget's reference resolved
+$(1)/views/$(TOP)_%.sdc: export FLOW_MODE = $$*
+$(1)/views/$(TOP)_%.sdc: export FLOW_SDC = constraints/$(TOP)_$$*.sdc
+$(1)/views/$(TOP)_%.sdc: $(1)/6_final.odb flow/handoff.tcl $(BACK_COMMON)
+	$$(call run_view_stage,$(1),flow/handoff.tcl,6_sdc_$$*,sdc)
+endef
+$(eval $(call view_rules,$(BACK)))
 
 # GDS of the final DEF with the kit's cells, the banks as black boxes
 gds: $(FINAL_GDS)
@@ -117,21 +138,21 @@ $(FINAL_GDS): $(BACK_STAMPS)/6_gds
 
 # Hand-off GDS and abstract LEF read back against the final DEF and the floorplan
 CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings $(SETTINGS) --platform $(PLATFORM_DIR) \
-  --def $(FINAL_DEF) --netlist $(BACK)/6_final.v --gds $(FINAL_GDS) --top $(TOP) --lef
+  --def $(HANDOFF_DEF) --netlist $(HANDOFF_FROM)/6_final.v --gds $(HANDOFF_GDS) --top $(TOP) --lef
 
-check-views: $(FINAL_GDS) $(VIEWS)
-	@echo "== view check"
-	@$(CHECK_VIEWS) $(VIEW_LEF)
+check-views: $(HANDOFF_GDS) $(HANDOFF_VIEWS)
+	@echo "== view check of release $(HANDOFF_RELEASE)"
+	@$(CHECK_VIEWS) $(HANDOFF_FROM)/views/$(TOP).lef
 
 # The same check must fail on a LEF copy with a west pin moved to the east edge
-check-views-broken: $(FINAL_GDS) $(VIEWS)
+check-views-broken: $(HANDOFF_GDS) $(HANDOFF_VIEWS)
 	@echo "== view check on a broken LEF"
-	@python3 scripts/move_pin.py $(VIEW_LEF) $(BACK)/broken_pin.lef luma_valid
-	@if $(CHECK_VIEWS) $(BACK)/broken_pin.lef > $(BACK)/broken_pin.log; then \
-	  cat $(BACK)/broken_pin.log; echo "the view check passed a pin on the wrong edge"; exit 1; \
+	@python3 scripts/move_pin.py $(HANDOFF_FROM)/views/$(TOP).lef $(HANDOFF_FROM)/broken_pin.lef luma_valid
+	@if $(CHECK_VIEWS) $(HANDOFF_FROM)/broken_pin.lef > $(HANDOFF_FROM)/broken_pin.log; then \
+	  cat $(HANDOFF_FROM)/broken_pin.log; echo "the view check passed a pin on the wrong edge"; exit 1; \
 	fi
-	@grep "^FAIL" $(BACK)/broken_pin.log
-	@grep -q "^FAIL LEF pin sides" $(BACK)/broken_pin.log
+	@grep "^FAIL" $(HANDOFF_FROM)/broken_pin.log
+	@grep -q "^FAIL LEF pin sides" $(HANDOFF_FROM)/broken_pin.log
 	@echo "The view check failed the broken LEF, as it should"
 
 # Picture of the signal wiring of the final layout, made smaller by palette reduction

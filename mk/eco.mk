@@ -152,8 +152,12 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_CHECKS := $(ECO_ROOT)/checks
 ECO_SCAN_REFERENCE := tests/scan/chains_release_1_0.txt
 
-.PHONY: eco-signoff-command eco-equiv-final eco-scan-shift eco-scan-polarity-broken eco-fourstate-netlist \
+.PHONY: eco-signoff-quick eco-signoff-command eco-equiv-final eco-scan-shift eco-scan-polarity-broken eco-fourstate-netlist \
   eco-check-floorplan eco-slvt eco-latency-figures
+
+eco-signoff-quick: $(ECO_DESIGN)
+	@echo "== sign-off of release 1.1's lock, design and bench"
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_ROOT)/signoff_quick
 
 eco-signoff-command: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST)
 	@echo "== sign-off command on release 1.1, every check"

@@ -1,14 +1,27 @@
-# Whole sign-off, from the checkout to GDS
+# Whole sign-off, from the checkout to GDS, of release 1.0 and of the markers ECO
 
 # The sign-off command judges the final layout; the project's own checks cover
 # what it does not measure: scan shift through every chain and the four-state
 # reset check on the final netlist, cell count, utilization and SLVT share,
-# the floorplan and scan targets, and the latency figures.
+# the floorplan and scan targets, and the latency figures. Every step runs,
+# so that one miss leaves the others' verdicts standing.
 FINAL_NETLIST := $(BACK)/6_final.v
+SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-broken final-fourstate \
+  fourstate-broken check-floorplan final-slvt sizes latency-figures \
+  eco-signoff-command eco-equiv-final eco-scan-shift eco-scan-polarity-broken eco-fourstate-netlist \
+  eco-check-floorplan eco-slvt eco-latency-figures
 
-.PHONY: signoff signoff-command signoff-checks equiv-final handoff compare-liberty
+.PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
+  final-fourstate final-slvt handoff compare-liberty
 
-signoff: signoff-command signoff-checks
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "== $$step FAILED"; failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "signoff: $$passed steps passed, $$failed failed:$$missed"; \
+	[ $$failed = 0 ]
 
 signoff-command: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	@echo "== sign-off command, every check"
@@ -21,27 +34,47 @@ equiv-final: $(FINAL_DEF)
 	@$(EQUIV_SETTINGS) EQUIV_REFERENCE=rtl EQUIV_BUDGET=3600 \
 	  $(EQUIV) $(FINAL_NETLIST) $(BACK)/equiv_final || { echo "== equivalence check of the final netlist failed"; exit 1; }
 
-signoff-checks: $(FINAL_DEF)
-	@$(MAKE) --no-print-directory equiv-final
+final-scan-shift: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+
+final-scan-shift-broken: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory scan-shift-broken SCAN_NETLIST=$(FINAL_NETLIST)
+
+final-fourstate: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(FINAL_NETLIST)
-	@$(MAKE) --no-print-directory fourstate-broken
-	@$(MAKE) --no-print-directory check-floorplan
+
+final-slvt: $(FINAL_DEF)
 	@python3 scripts/cell_report.py $(FINAL_NETLIST) --max-slvt-pct $(MAX_SLVT_PCT)
-	@$(MAKE) --no-print-directory sizes
-	@$(MAKE) --no-print-directory latency-figures
 
-# Hand-off views in one folder for the top-level owner
-HANDOFF := $(BUILD)/handoff
+# The project's checks of release 1.0 alone
+signoff-checks:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-%,$(SIGNOFF_STEPS))"
+
+# Hand-off views in one folder for the top-level owner: release 1.1, the
+# markers ECO, by default, and release 1.0 with HANDOFF_RELEASE=1.0
+HANDOFF_RELEASE ?= 1.1
 HANDOFF_MODES := func shift
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(BACK)/views/$(TOP)_$(mode).sdc)
-
-# Constraints of each mode behind the tree, every budget's reference resolved
-$(BACK)/views/$(TOP)_%.sdc: export FLOW_MODE = $*
-$(BACK)/views/$(TOP)_%.sdc: export FLOW_SDC = constraints/$(TOP)_$*.sdc
-$(BACK)/views/$(TOP)_%.sdc: $(BACK)/6_final.odb flow/handoff.tcl $(BACK_COMMON)
-	$(call run_back_stage,flow/handoff.tcl,6_sdc_$*,sdc)
+VIEW_CHECK_INPUTS := 'luma_data[0]' luma_valid 'prev_data[0]' prev_valid res_ready
+VIEW_CHECK_OUTPUTS := 'res_data[0]' res_valid luma_ready prev_ready
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF := $(BUILD)/handoff-1.0
+HANDOFF_FROM := $(BACK)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_GDS := $(FINAL_GDS)
+HANDOFF_DOCS := doc
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FROM := $(ECO_ROOT)
+HANDOFF_DEF := $(ECO_FINAL_DEF)
+HANDOFF_GDS := $(ECO_FINAL_GDS)
+HANDOFF_DOCS := $(ECO_SRC)/doc
+# The markers have clock-to-output arcs from release 1.1 on
+VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+endif
+HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_FROM)/views/$(TOP)_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FROM)/views/$(TOP)_$(mode).sdc)
 
 # Kit's cell Liberty of one corner, the files that the layout reads
 kit_libs = $(foreach vt,LVT RVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -50,35 +83,32 @@ kit_libs = $(foreach vt,LVT RVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.li
 
 # Time the hand-off in fresh sessions of the open timer, one corner each, and
 # compare with the final figures read by the cell tables alone, as sign-off reads them
-HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --summary $(BACK_REPORTS)/6_final.summary \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --summary $(HANDOFF_FROM)/reports/6_final.summary \
   $(foreach corner,SS FF,--liberty $(corner) $(call kit_libs,$(corner)) $(BANK_LIB)) \
   --session func SS setup:plain_setup_wns_ss_ps --session func FF hold:plain_hold_wns_ff_ps \
   --session shift SS --session shift FF --physical-only TAPCELL_ASAP7_75t_L
 
-handoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(HANDOFF_SDCS) check-views
-	@echo "== hand-off views in $(HANDOFF)"
+handoff: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) check-views
+	@echo "== hand-off views of release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp $(BACK)/views/$(TOP).lef $(HANDOFF)/$(TOP).lef
-	cp $(VIEWS) $(HANDOFF)/
-	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
-	cp $(BACK)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_FROM)/views/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/$(TOP).spef
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
-	cp doc/spec.rst doc/interface.rst doc/integration.rst $(HANDOFF)/
+	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/
 	@ls -l $(HANDOFF)
 	@echo "== hand-off timing check"
-	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(BACK_LOGS)/handoff_check
+	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(HANDOFF_FROM)/logs/handoff_check
 	@$(MAKE) --no-print-directory compare-liberty
 
 # Liberty views against the block's own timing at each corner
-VIEW_CHECK_INPUTS := 'luma_data[0]' luma_valid 'prev_data[0]' prev_valid res_ready
-VIEW_CHECK_OUTPUTS := 'res_data[0]' res_valid luma_ready prev_ready
-
 compare-liberty:
-	@echo "== Liberty views against the routed block"
+	@echo "== Liberty views of release $(HANDOFF_RELEASE) against the routed block"
 	@python3 scripts/compare_liberty.py --handoff $(HANDOFF) --top $(TOP) --clock core_clk \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(call kit_libs,$(corner)) $(BANK_LIB)) \
 	  --corners $(VIEW_CORNERS) --inputs $(VIEW_CHECK_INPUTS) --outputs $(VIEW_CHECK_OUTPUTS) \
 	  --bank fakeregfile_128x64 --physical-only TAPCELL_ASAP7_75t_L \
-	  --work $(BACK_LOGS)/compare_liberty --table $(BACK_REPORTS)/liberty_table.rst
+	  --work $(HANDOFF_FROM)/logs/compare_liberty --table $(HANDOFF_FROM)/reports/liberty_table.rst

@@ -14,7 +14,13 @@ mkdir -p "$build"
 # Trace the chains
 echo "== tracing the chains of $netlist"
 # The synchroniser's first stage stays a plain flop, so that no chain makes it a second reader
-python3 tests/scan/trace_chains.py "$netlist" --plusargs "$build/chains.args" --plain u_reset_sync.stage_n || fail "trace of $netlist"
+# A reference table of an earlier release, when given, holds each chain's polarity and length
+reference=()
+if [ -n "${SCAN_REFERENCE:-}" ]; then
+  reference=(--reference "$SCAN_REFERENCE")
+fi
+python3 tests/scan/trace_chains.py "$netlist" --plusargs "$build/chains.args" --plain u_reset_sync.stage_n \
+  "${reference[@]}" || fail "trace of $netlist"
 
 # List the cell models and the netlist copy
 echo "== preparing the netlist copy"

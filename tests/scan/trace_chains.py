@@ -183,6 +183,10 @@ def main():
     parser.add_argument("--plusargs", help="file for the testbench's plusargs")
     parser.add_argument("--plain", action="append", default=[],
                         help="name prefix of a flop that stays out of every chain on purpose")
+    parser.add_argument("--reference",
+                        help="chain table of an earlier release, whose polarity every chain keeps "
+                             "and whose length it keeps within --max-spread-pct")
+    parser.add_argument("--write-reference", help="file for this netlist's chain table")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.netlist}", flush=True)
@@ -252,10 +256,42 @@ def main():
             if spread > arguments.max_spread_pct:
                 failures.append(f"chain lengths spread {spread:.1f}%, over {arguments.max_spread_pct:g}%")
 
+    # Lengths and polarities against an earlier release
+    if arguments.reference:
+        try:
+            reference = {}
+            for line in open(arguments.reference):
+                if line.strip() and not line.startswith("#"):
+                    _, chain, _, length, _, polarity = line.split()
+                    reference[int(chain)] = (int(length), polarity)
+        except (OSError, ValueError) as error:
+            print(f"FAIL cannot read the reference {arguments.reference}: {error}")
+            return 1
+        if sorted(reference) != list(range(arguments.chains)):
+            failures.append(f"the reference {arguments.reference} does not list chains 0 to {arguments.chains - 1}")
+        for chain in sorted(set(reference) & set(lengths)):
+            length, polarity = reference[chain]
+            now = "inverting" if parities[chain] else "non-inverting"
+            change = 100.0 * (lengths[chain] - length) / length
+            print(f"chain {chain}: {length} flops, {polarity} in the reference; now {lengths[chain]} "
+                  f"({change:+.1f}%), {now}")
+            if now != polarity:
+                failures.append(f"chain {chain} polarity is {now}, the reference's is {polarity}")
+            if abs(change) > arguments.max_spread_pct:
+                failures.append(f"chain {chain} length changed {change:+.1f}%, over {arguments.max_spread_pct:g}%")
+
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
         return 1
+
+    if arguments.write_reference:
+        with open(arguments.write_reference, "w") as handle:
+            handle.write(f"# Scan chains of {arguments.netlist}, written by tests/scan/trace_chains.py\n")
+            for chain in range(arguments.chains):
+                polarity = "inverting" if parities[chain] else "non-inverting"
+                handle.write(f"chain {chain} length {lengths[chain]} polarity {polarity}\n")
+        print(f"wrote {arguments.write_reference}")
 
     # Write the plusargs for the shift testbench
     if arguments.plusargs:
