@@ -10,6 +10,14 @@ the reason why none is possible), and the test or run that covers it. A finding
 stays open until that test or run passes. Later changes to the architecture
 are reviewed in the same way.
 
+The change of release 1.1, which adds frame and line markers to the result
+word as an ECO on the routed database of release 1.0, was reviewed in this
+way against the requirements, the plan and the specification. The markers
+held in every case worked through, among them frames of one strip and of 16,
+two frames in the pipeline at once, ``res_ready`` stalls, a reset in
+mid-frame, a bad packet and the stopped state. The findings E1 to E3 concern
+how the ECO is carried out.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 27 20 12
@@ -170,3 +178,57 @@ are reviewed in the same way.
        the loss and must fail.
      - fixed: the run ``reset`` passes, and the early restart fails as it
        should
+   * - E1
+     - The marker flops sit on a leaf clock net beside the result port
+       registers, so that clock net, the output register's load enable and
+       the scan links change.
+       The router's repair of routed nets removes their wires and routes
+       again in detail, which also rips up neighbouring nets and clock
+       trunks. Clock arrival then moves at registers that the ECO never
+       touched, against release 1.0's 8.4 ps of hold slack at FF and 25 ps
+       of skew between the port registers at SS (run 11).
+     - medium
+     - The ECO places its new cells with every cell of release 1.0 locked,
+       and routes only the changed nets while every other net is held as it
+       is. Its ``[frozen]`` table bounds the moved cells and the rerouted
+       nets. Should more nets be rerouted, they are counted as measured and
+       hold is signed off again at FF on the ECO's database.
+     - The ``[frozen]`` figures ``nets_rerouted`` and ``cells_moved`` of the
+       ECO's sign-off configuration, and its whole sign-off run.
+     - fixed: run 14 moved no cell and rerouted only the 135 changed nets
+       (100 new, 35 of release 1.0), with the other 44,860 nets held and
+       none released; hold at FF stays +8.4 ps and the port registers'
+       skew 24.6 ps at SS
+   * - E2
+     - Release 1.0 drives ``res_data[36]`` and ``res_data[37]`` from a tie
+       cell each. Once new output registers drive the two bits, both tie
+       cells lose their only load, and removing them fails the frozen
+       placement check unless they are listed.
+     - low
+     - Both tie cells are removed and listed as exceptions of the frozen
+       placement with the reason, the ECO's targets count exactly two
+       removed cells, and the allowance of constant outputs is cut to
+       ``res_data[38]`` to ``res_data[42]``, so a marker stuck at 0 fails.
+     - The ``[frozen]`` placement exceptions, and the structure check of the
+       ECO's sign-off run with constant outputs allowed only on bits 38 to
+       42.
+     - fixed: run 14 removed exactly the two tie cells, and its structure
+       check passes with five listed constant outputs
+   * - E3
+     - The scan flop has only an inverted output, so a chain inverts exactly
+       when its length is odd. Carrying the end of line through the 17
+       output buffer entries and two port registers would add 19 flops to
+       one chain and reverse its polarity. Its length would stay within 10%
+       and the shift simulation reads polarity from the netlist, so both
+       would pass while a test program written from the release 1.0
+       integration notes fails.
+     - low
+     - The end of line is decoded at the output register, which adds eight
+       flops in all. They join the chains in even numbers per chain, every
+       chain's polarity is an ECO target, and the release 1.1 integration
+       notes restate it.
+     - The scan-shift simulation of the ECO's netlist, with the polarity of
+       each chain compared with that of release 1.0.
+     - fixed: all eight flops join chain 9 (1,040 to 1,048 flops, still
+       non-inverting); ``make eco-scan-shift`` passes on the netlist of run
+       14 and fails against a reference with one chain reversed

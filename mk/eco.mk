@@ -196,7 +196,8 @@ eco-fourstate-netlist: $(ECO_FINAL_DEF)
 
 eco-check-floorplan: $(ECO_FINAL_DEF)
 	@echo "== floorplan check of release 1.1"
-	@$(CHECK_FLOORPLAN) $(ECO_FINAL_DEF)
+	@$(CHECK_FLOORPLAN) $(ECO_FINAL_DEF) --skip utilization \
+	  "the target is release 1.0's starting placement, which the ECO keeps, and this DEF holds fill"
 
 eco-slvt: $(ECO_FINAL_DEF)
 	@python3 scripts/cell_report.py $(ECO_FINAL_NETLIST) --max-slvt-pct $(MAX_SLVT_PCT)
@@ -208,3 +209,18 @@ eco-latency-figures: $(ECO_DESIGN)
 	  tests/run_bench.sh
 	@cd $(ECO_SRC) && python3 scripts/latency_figures.py "../checks/bench/logs/test=workload.log" \
 	  "../checks/bench/logs/test=workload,blanking=$(LATENCY_BLANKING).log"
+
+# Picture of the ECO for the README: the cells around it in grey, its new cells
+# in red and its changed nets' wiring by layer (M2 blue, M3 green, M4 orange,
+# M5 purple, M6 teal, M7 brown)
+ECO_PICTURE := doc/layout_eco.png
+ECO_PICTURE_AREA := 176 14 204.336 52
+
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL_DEF)
+	@echo "== picture of the ECO"
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(ECO_FINAL_DEF) --lef $(wordlist 2,99,$(KIT_LEFS)) \
+	  --added $(ECO_ROOT)/eco_added_cells.txt --nets $(ECO_ROOT)/eco_routed_nets.txt \
+	  --area $(ECO_PICTURE_AREA) --width 900 --out $(ECO_ROOT)/layout_eco.png
+	pngquant --quality 40-80 --speed 1 --force --output $(ECO_PICTURE) $(ECO_ROOT)/layout_eco.png
+	@ls -l $(ECO_PICTURE)

@@ -6,6 +6,8 @@ hold are at SS for setup and at FF for hold, in ps, from the layout tool's
 estimate unless the run is a sign-off run; area is the standard-cell area
 without the banks (2,247 um2). Runs 01 to 07 are on the first outline, and
 runs 08 to 13 on the outline derived again after the second plan review.
+Run 14 and later are release 1.1, the markers ECO on run 11's routed layout,
+with their own sign-off configuration.
 
 =====  ========  ===========================  ======  ====  =====  ========  =====  ========
 Run    Commit    Stage reached                WNS     TNS   Hold   Overflow  DRC    Area um2
@@ -23,12 +25,14 @@ Run    Commit    Stage reached                WNS     TNS   Hold   Overflow  DRC
 11     672ab04   whole sign-off (PASS)        +89.1   0     +8.4   0         0      7,286
 12     913fe00   release run (PASS)           +89.1   0     +8.4   0         0      7,286
 13     913fe00   make signoff, clean clone    +89.1   0     +8.4   0         0      7,286
+14     f127ff5   ECO of release 1.1 (PASS)    +89.2   0     +8.4   0         0      7,297
 =====  ========  ===========================  ======  ====  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r03-equivalence.rst``, ``r04-first-route.rst``, ``r05-first-signoff.rst``,
 ``r06-signoff-at-freeze.rst``, ``r07-clean-signoff.rst``,
 ``r08-second-review.rst``, ``r09-clean-signoff.rst``, ``r10-closure.rst``,
-``r11-closure-signoff.rst``, ``r12-release.rst``, ``r13-release-clean.rst``.
-``signoff.csv`` holds the figures of the last whole sign-off run made with
-``--record``.
+``r11-closure-signoff.rst``, ``r12-release.rst``, ``r13-release-clean.rst``,
+``r14-eco-markers.rst``. ``signoff.csv`` holds the figures of the last whole
+sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
+from run 11, ``burrow_rhe_eco`` from run 14.

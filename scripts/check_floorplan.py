@@ -133,10 +133,14 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, skipped):
         self.failed = []
+        self.skipped = dict(skipped)
 
     def check(self, name, passed, detail):
+        if name in self.skipped:
+            print(f"SKIP {name}: {detail}; not judged, because {self.skipped.pop(name)}")
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failed.append(name)
@@ -159,13 +163,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--skip", nargs=2, action="append", default=[], metavar=("CHECK", "REASON"),
+                        help="leave a check unjudged, for the reason given")
     args = parser.parse_args()
 
     print(f"Checking {args.def_file} against the floorplan and scan targets")
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
-    report = Report()
+    report = Report(args.skip)
 
     # Outline
     die_lx, die_ly, die_ux, die_uy = design["die"]
@@ -310,6 +316,9 @@ def main():
 
     check_chains(design, settings, report)
 
+    if report.skipped:
+        print(f"FAIL --skip names checks that do not exist: {', '.join(report.skipped)}")
+        sys.exit(1)
     if report.failed:
         print(f"{len(report.failed)} floorplan checks failed: {', '.join(report.failed)}")
         sys.exit(1)

@@ -1,5 +1,5 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index dcc49ed..041e949 100644
+index dcc49ed..6ddc804 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -13,6 +13,11 @@ Every port, packet and result field, the handshake, the reset edges and the
@@ -68,7 +68,7 @@ index dcc49ed..041e949 100644
  
  Band order
  ----------
-@@ -153,11 +183,12 @@ clock. Clock gates (``rhe_clock_gate``, around the kit's integrated clock
+@@ -153,11 +183,14 @@ clock. Clock gates (``rhe_clock_gate``, around the kit's integrated clock
  gate) take their test enable from ``scan_en``, so every register shifts in
  scan mode. Each bank gates its own read and write clocks with its enables.
  The block's Liberty models give the clock insertion delay. In the routed layout
@@ -77,16 +77,18 @@ index dcc49ed..041e949 100644
 -11). The banks' clock gates hang three levels up the tree, so each bank is
 -clocked 2 to 14 ps at FF ahead of the registers that launch its inputs, which
 -meets part of the banks' 50 ps hold.
-+of release 1.0 the port registers are clocked 217 ps after the pin on average
-+at SS, with 25 ps of skew between them, and 131 ps at FF with 13 ps of skew
-+(runs, record 11). The banks' clock gates hang three levels up the tree, so
-+each bank is clocked 2 to 14 ps at FF ahead of the registers that launch its
-+inputs, which meets part of the banks' 50 ps hold. The clock figures of
-+release 1.1's layout have not been measured yet.
++of release 1.1 the port registers are clocked 217 ps after the pin on average
++at SS, with 25 ps of skew between them, and 131 ps at FF (runs, record 14),
++as in release 1.0. The eight flops of the markers hang on the leaf of the
++clock tree that clocks the neighbouring result port registers, so
++``res_data[37:36]`` leave with the rest of the word. The banks' clock gates
++hang three levels up the tree, so each bank is clocked 2 to 14 ps at FF ahead
++of the registers that launch its inputs, which meets part of the banks' 50 ps
++hold (release 1.0, record 11; the ECO leaves the tree as it is).
  
  Reset
  -----
-@@ -178,9 +209,20 @@ the first global placement, and after the clock tree is built each chain is
+@@ -178,9 +211,36 @@ the first global placement, and after the clock tree is built each chain is
  ordered by clock net, latest arrival first, so that no link runs from an
  earlier clock branch to a later one. ``scan_en`` must be held at 0 in functional operation and at
  1 during shift. Shift runs at 100 MHz (10 ns), with 4 ns of input and output
@@ -105,27 +107,48 @@ index dcc49ed..041e949 100644
 +two marker registers at the result port. They join the existing chains, and
 +every chain gains an even number of them (zero included). Each chain
 +therefore keeps the polarity given above, and its length stays within 10% of
-+its release 1.0 length and of every other chain. The chains that take the new
-+flops and the length of every chain in release 1.1 are to be completed.
++its release 1.0 length and of every other chain. All eight join chain 9,
++between two result port registers, so chain 9 holds 1,048 flops and still
++passes the shifted data as it is. Every other chain keeps its release 1.0
++length:
++
++=========  ==================  ==================  ==============
++Chain      Release 1.0 flops   Release 1.1 flops   Shifted data
++=========  ==================  ==================  ==============
++0, 1, 2    1,039 each          1,039 each          inverted
++3          1,040               1,040               as it is
++4, 5       1,039 each          1,039 each          inverted
++6          1,040               1,040               as it is
++7, 8       1,039 each          1,039 each          inverted
++9          1,040               1,048               as it is
++=========  ==================  ==================  ==============
++
++``make eco-scan-shift`` shifts every chain of the release 1.1 netlist and
++compares each chain's polarity and length with release 1.0's.
  
  Power
  -----
-@@ -194,8 +236,9 @@ power, with each bank counted at its Liberty figure plus the specification's
+@@ -192,35 +252,47 @@ and M2 rails, straps on M5 and M6, and the M8 and M9 mesh.
+ The block's own static IR drop is held to 3% of each rail at the workload's
+ power, with each bank counted at its Liberty figure plus the specification's
  1.5 mW. The drop in the SoC grid up to the M9 straps adds to it, so the two
- levels must share the budget. The sign-off run of record 11 measured 47.3 mW
+-levels must share the budget. The sign-off run of record 11 measured 47.3 mW
++levels must share the budget. The sign-off run of record 14 measured 47.3 mW
  at TT on the workload on that basis (29.2 mW of it in the banks) and a drop
 -of 0.54% on each rail, fed from the block's own M9 straps. Leave the rest of
 -the 3% to the SoC grid.
 +of 0.54% on each rail, fed from the block's own M9 straps, on the layout of
-+release 1.0. The power and drop of release 1.1 have not been measured yet.
++release 1.1, which is 0.04 mW more than release 1.0.
 +Leave the rest of the 3% to the SoC grid.
  
  Hand-off views
  --------------
-@@ -205,22 +248,32 @@ in ``build/handoff`` with the specification, the interface description and
- these notes. A reader of that folder needs only the ASAP7 kit. The views
- exist, but the block is not signed off: the latency target of the
- requirements is missed (interface description, section Schedule and
+ 
+-``make handoff`` builds every view from the routed database and gathers them
+-in ``build/handoff`` with the specification, the interface description and
+-these notes. A reader of that folder needs only the ASAP7 kit. The views
+-exist, but the block is not signed off: the latency target of the
+-requirements is missed (interface description, section Schedule and
 -latency).
 -
 -=====================  ==================================================  ==================
@@ -133,10 +156,16 @@ index dcc49ed..041e949 100644
 -=====================  ==================================================  ==================
 -GDS                    merged layout of the macro, the kit's cells         produced; banks
 -                       included; the eight banks are instances of an       empty
-+latency). Release 1.1 leaves that target as it is.
++``make handoff`` builds every view of release 1.1 from the ECO's routed
++database and gathers them in ``build/handoff`` with the specification, the
++interface description and these notes. A reader of that folder needs only
++the ASAP7 kit. ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views
++in ``build/handoff-1.0`` the same way. The views exist, but the block is not
++signed off: the latency target of the requirements is missed (interface
++description, section Schedule and latency). Release 1.1 leaves that target as
++it is.
 +
-+The views of release 1.1 are built in the same way from the ECO's routed
-+database. The ECO keeps every port of release 1.0 with its pin, layer and
++The ECO keeps every port of release 1.0 with its pin, layer and
 +order, and the outline, so the abstract LEF has the same outline and pins as
 +release 1.0 and the block drops into the same place in the SoC. The other
 +views come from the ECO's database. In release 1.0 ``res_data[37:36]`` are
@@ -169,18 +198,57 @@ index dcc49ed..041e949 100644
  
  The kit has no layout of the bank, so you must fill the cell
  ``fakeregfile_128x64`` (8.360 x 33.600 um, origin at 0 0) with the memory's
-@@ -246,8 +299,9 @@ edge. The block was timed without the port budgets, drivers, loads and clock
- uncertainty, which you supply. Setup and hold are the larger of the rise and
+@@ -247,7 +319,9 @@ uncertainty, which you supply. Setup and hold are the larger of the rise and
  fall requirements at the pin, clock to output is taken with 5.76 fF on the
  pin, and insertion is the earliest and latest clock arrival at a register.
--All figures are in ps and without derates, as the views give them. On the
+ All figures are in ps and without derates, as the views give them. On the
 -final database of run 11 every arc agrees within 0.3 ps:
-+All figures are in ps and without derates, as the views give them. The arcs
-+of release 1.1 have not been measured yet. On the final database of release
-+1.0 (run 11) every arc agrees within 0.3 ps:
++final database of release 1.1 (run 14) every arc agrees within 0.5 ps, and the
++hand-off timing check holds setup at SS (+86.46 ps) and hold at FF (+8.61 ps)
++within 0.1 ps of the routed database:
  
  ====================================  ==========  ==========  ==========  ==========  ==========  ==========
  Arc                                      SS view    SS block     TT view    TT block     FF view    FF block
+@@ -260,20 +334,33 @@ prev_data[0] setup                          10.1        10.1       -13.3       -
+ prev_data[0] hold                           72.3        72.4        68.4        68.5        66.3        66.2
+ prev_valid setup                            14.8        14.9       -10.2       -10.2       -19.8       -19.8
+ prev_valid hold                             76.6        76.6        71.1        71.1        70.3        70.3
+-res_ready setup                            118.7       118.8        64.2        64.2        37.9        37.8
+-res_ready hold                             104.7       104.8        86.7        86.8        77.0        77.0
+-res_data[0] clock to output, late          386.5       386.5       274.5       274.3       211.0       211.1
+-res_data[0] clock to output, early         356.9       357.0       257.2       257.3       200.1       200.2
+-res_valid clock to output, late            389.8       389.8       276.2       276.0       211.1       211.1
+-res_valid clock to output, early           359.2       359.3       257.5       257.6       198.8       198.8
++res_ready setup                            123.7       123.7        67.8        67.8        42.0        41.9
++res_ready hold                             102.6       102.8        84.1        84.1        75.0        75.0
++res_data[0] clock to output, late          386.8       386.8       274.7       274.5       211.2       211.2
++res_data[0] clock to output, early         357.1       357.3       257.4       257.5       200.2       200.3
++res_valid clock to output, late            405.2       404.8       285.8       285.6       218.4       218.4
++res_valid clock to output, early           374.4       374.8       266.7       266.8       205.4       205.5
+ luma_ready clock to output, late           416.3       416.0       294.6       294.6       226.2       226.0
+ luma_ready clock to output, early          378.3       378.4       272.8       272.9       212.1       212.1
+ prev_ready clock to output, late           445.7       445.4       314.5       314.3       242.4       242.1
+ prev_ready clock to output, early          408.1       408.2       293.8       293.9       227.7       227.7
++res_data[36] clock to output, late         393.9       394.0       278.4       278.4       213.2       213.2
++res_data[36] clock to output, early        363.8       364.0       260.5       260.8       201.7       201.8
++res_data[37] clock to output, late         417.8       417.5       293.9       294.0       224.0       224.0
++res_data[37] clock to output, early        385.6       385.8       274.6       274.9       211.5       211.6
+ core_clk insertion, early                  182.0       182.1       135.6       135.6       109.4       109.3
+ core_clk insertion, late                   243.7       243.7       180.7       180.6       146.6       146.6
+ ====================================  ==========  ==========  ==========  ==========  ==========  ==========
+ 
++Against release 1.0's views (run 11), the markers gain their clock-to-output
++arcs, and the arcs of ``res_valid`` and ``res_ready`` move, because the copied
++logic of the markers loads the ``res_ready`` input net and the net of the
++``res_valid`` register. ``res_valid`` leaves 15.4 ps later at SS (9.6 ps at TT,
++7.3 ps at FF), ``res_ready`` must arrive 5.0 ps earlier at SS (3.6 and 4.1 ps
++at TT and FF), and its hold requirement falls by 2.0 to 2.6 ps. All of them
++stay within the port budgets (sign-off run 14), but you must time the SoC
++with release 1.1's views. Every other arc is within 0.3 ps of release 1.0's.
++
+ None of these arcs passes through a bank. Every figure on a path through a
+ bank rests on its single Liberty view, which serves as typical only, and is
+ therefore an estimate. The hold requirements at the input pins, 63 to 105 ps,
 diff --git a/doc/interface.rst b/doc/interface.rst
 index f7cd740..1c44150 100644
 --- a/doc/interface.rst

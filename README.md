@@ -13,29 +13,90 @@ SS, 0.63 V, 100 C. It takes one grid point per cycle, sustained.
 The picture shows the placed cells and the two rows of four banks at the middle
 of the 204.3 x 92.9 um die (`make picture`). The signal wiring on M2 to M7,
 without cells and fill, is `doc/layout_routed.png` (`make picture-routed`).
-Both show the layout of release 1.0 (runs 11 to 13).
+Both show the layout of release 1.0 (runs 11 to 13), which release 1.1 keeps
+but for the cells and nets of its ECO.
 
 ## Status
 
-The design is **not signed off**. The sign-off command passes every check on
-the routed layout: the release run 12 on commit 913fe00 ended `SIGNOFF PASS
-burrow_rhe: 29 passed` (`runs/r12-release.rst`), on the layout that run 11
-recorded. The project's
-own checks pass too, except one: the requirements' latency of at most 17
-cycles, constant, from the beat that completes a point's census window is
-missed, and no design can meet it at one point per cycle (specification,
-section Throughput and schedule). Its best figure is the steady state, 16 to
-117 cycles, which is the bound that the input order forces. It stands in
+Release 1.1 adds a start-of-frame and an end-of-line marker to the result word
+(flag bits 4 and 5, result bits 36 and 37), so that the fusion block can place
+results by counting markers instead of cycles. It is an ECO on release 1.0's
+routed database, with a sign-off configuration of its own. The design is
+**not signed off**. The sign-off command passes every check on both releases'
+layouts, but the requirements' latency of at most 17 cycles, constant, from
+the beat that completes a point's census window is missed, and no design can
+meet it at one point per cycle (specification, section Throughput and
+schedule). Its best figure is the steady state, 16 to 117 cycles, which is
+the bound that the input order forces, in both releases. It stands in
 `signoff/pending`, and `make signoff` fails on it.
 
-The layout was closed at the causes of its last workarounds (run 10). Each
-bank's pin column now lies midway between two M5 tracks, so the router needs
-no blocked strip beside the pins. The scan chains are ordered by clock arrival
-after the tree is built, the banks' clock gates hang higher in the tree, and
-hold repair no longer pads endpoints that already meet hold, which together
-took the hold cells from 3,564 to 713. The RTL has been frozen since commit
-1cf5502 and the outline since the second plan review (204.336 x 92.880 um,
-specification, section Size and floorplan).
+## Release 1.1
+
+Release 1.1 is built from release 1.0's sources and the patches in
+`eco/markers` (RTL, model, testbench, cases and documents), which make
+applies to a copy under `build/`; the release 1.0 sources stay as they are,
+and `make` still rebuilds release 1.0's layout. The ECO synthesises the
+patched RTL, copies the fan-in cones of the changed registers and outputs
+into release 1.0's routed database (92 gates, 8 scan flops and 2 port
+buffers; the two tie cells that held bits 36 and 37 are removed), places the
+new cells off the existing wiring with every release cell locked, and routes
+the 135 changed nets in a scratch session with every other net held as
+special wiring, spliced back into the DEF (run 14, `runs/r14-eco-markers.rst`).
+
+![The ECO of release 1.1](doc/layout_eco.png)
+
+The picture shows the east end of the die around the ECO (`make
+picture-eco`): release 1.0's cells in grey, the new cells in red, and the
+wiring of the changed nets by layer. The cluster at the top holds the marker
+registers and their port buffers beside the result port registers, and the
+one below it the copied cone of the output buffer's head.
+
+What is closed and what is open:
+
+- The whole sign-off run on the ECO's configuration (run 14) ended `SIGNOFF
+  PASS burrow_rhe_eco: 29 passed`, its figures recorded in `runs/signoff.csv`.
+  Its `[frozen]` table against release 1.0's DEF holds ports, pins, pin order,
+  outline, placement and clock tree, with the eight marker flops and the two
+  removed tie cells named: no release cell moved or was resized, 102 cells
+  were added and 135 nets routed (100 of them new), within the bounds set
+  before the run from the synthesis difference. Constant outputs are allowed
+  only on `res_data[42:38]`.
+- The project's checks pass on the ECO's netlist: equivalence with the
+  patched RTL, scan shift with every chain keeping release 1.0's polarity
+  (all eight flops join chain 9, 1,040 to 1,048 flops), four-state reset,
+  floorplan and SLVT share. The testbench compares all 64 result bits and
+  checks one start of frame and `S x R` ends of line in every frame; it fails
+  on two patched RTLs that set a marker one point late, and catches all seven
+  mutants of the marker logic (`make eco-marker-mutants`).
+- The latency target stays missed, with the same figures as release 1.0.
+- The copied logic loads the `res_ready` input and the `res_valid` register,
+  so `res_valid` leaves 15.4 ps later at SS and `res_ready` must arrive 5.0 ps
+  earlier than in release 1.0, within their budgets; release 1.1's views must
+  be used (integration notes, section Hand-off views).
+- The sign-off command's own draw of mutants holds none in the marker logic.
+
+### Targets of release 1.1
+
+Figures are from the whole sign-off run 14 of the ECO's configuration on
+commit f127ff5 (`runs/signoff.csv`, rows `burrow_rhe_eco`) and from the
+project's checks on the ECO's netlist in the same run, unless the row names
+another source. The outline, pins, layers and starting utilization are
+release 1.0's, and the `[frozen]` table holds the first three unchanged.
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +89.2 ps at SS (func), +876 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +8.4 ps at FF, +28.7 ps at SS | met |
+| Port budgets | luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +134.8 ps, `res_data[37]` +238.5 ps at SS | met |
+| Markers | one start of frame and `S x R` ends of line a frame, at every geometry and half-range | every result of every bench run compared in all 64 bits; marker counts checked in the reset, packet error, backpressure and outer strip runs and at half-ranges 2 and 4 | met |
+| Throughput | 1000 points per 1000 cycles | 1001 (bench workload run) | met |
+| Latency | at most 17 cycles, constant | as release 1.0: 16 to 117 cycles in steady state, 113 to 300 in the first frame, 50 to 193 in later frames without a blanking gap (`make eco-latency-figures`) | **missed** |
+| Scan | 10 chains within 10%, release 1.0's polarity | chains of 1,039 to 1,048 flops, each with release 1.0's polarity; every bit shifted through (`make eco-scan-shift`) | met |
+| ECO | no release cell moved; added cells and rerouted nets bounded before the run | 0 moved, 0 resized, 2 removed (the tie cells), 102 added (bound 110), 135 nets routed (bound 140), 44,860 nets held | met |
+| SLVT share | at most 28% of cells | 1.9% of the routed netlist | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.54% on VDD and on VSS (47.35 mW at TT) | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks | met |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Release 1.0
 
@@ -45,6 +106,15 @@ run of the sign-off command on it (run 12, `signoff run --release`) ended
 in every item. `make signoff` and `make handoff` in a clean clone of the
 commit (run 13) rebuilt the same layout, byte for byte in the DEF, and built
 and checked every view.
+
+The layout was closed at the causes of its last workarounds (run 10). Each
+bank's pin column lies midway between two M5 tracks, so the router needs no
+blocked strip beside the pins. The scan chains are ordered by clock arrival
+after the tree is built, the banks' clock gates hang higher in the tree, and
+hold repair does not pad endpoints that already meet hold, which together
+took the hold cells from 3,564 to 713. The RTL of release 1.0 has been frozen
+since commit 1cf5502 and the outline since the second plan review (204.336 x
+92.880 um, specification, section Size and floorplan).
 
 What is signed off and what is not:
 
@@ -80,7 +150,7 @@ Known limits of the release:
 - The banks' inputs still need 242 hold cells, and the router clears the last
   markers at the pins of banks 4 and 7 only after several minutes.
 
-## Targets and measured results
+## Targets and measured results of release 1.0
 
 Figures are from the release run 12 of the sign-off command on commit
 913fe00, which equal those that run 11 recorded in `runs/signoff.csv`, and
@@ -116,26 +186,36 @@ make ci
 `.ci/run` calls it from a fresh checkout. It runs the model's self-tests, the
 unit benches, the workload at search half-ranges 2 and 4, the testbench's
 fault runs (which must fail), the four-state reset checks, the sign-off
-command's lock, design, bench, mutants and coverage checks, the layout flow
-through detailed placement, the equivalence proof of the placed netlist
-against the RTL, the sign-off command's early checks on the placed design,
-and the floorplan and scan check (also on a broken copy, which must fail). It ends with a line `ci: N passed, N failed` and takes about 15
-minutes on 15 cores.
+command's lock, design, bench, mutants and coverage checks, release 1.1's
+lock, design and bench checks by the sign-off command with its model tests,
+sizes, fault runs, four-state reset check and marker mutants on the patched
+copy, the layout flow through detailed placement, the equivalence proof of
+the placed netlist against the RTL, the sign-off command's early checks on
+the placed design, and the floorplan and scan check (also on a broken copy,
+which must fail). It ends with a line `ci: N passed, N failed`.
 
-`make signoff` builds everything from the checkout to GDS and the hand-off
-views, then runs the whole sign-off command and the project's own checks on
-the final netlist (scan shift, four-state reset, floorplan, SLVT share,
-latency figures, other sizes). It took 31 minutes on 15 cores (run 09), and
-it ends in an error while the latency target is open.
+`make signoff` builds release 1.0 from the checkout to GDS and the views,
+then the ECO of release 1.1 on it, and runs both sign-off configurations and
+the project's own checks on both final netlists (equivalence, scan shift,
+four-state reset, floorplan, SLVT share, latency figures, other sizes). Every
+step runs, and a line `signoff: N steps passed, N failed` ends it; it ends in
+an error while the latency target is open. `make signoff-checks` runs release
+1.0's project checks alone.
 
-`make handoff` gathers the views for the SoC in `build/handoff`: the merged
-GDS (the eight banks as an empty cell, `fakeregfile_128x64`, that the SoC
-fills), the abstract LEF, Liberty at SS, TT and FF, the routed netlist, its
+`make handoff` gathers release 1.1's views for the SoC in `build/handoff`, and
+`make handoff HANDOFF_RELEASE=1.0` release 1.0's in `build/handoff-1.0`: the
+merged GDS (the eight banks as an empty cell, `fakeregfile_128x64`, that the
+SoC fills), the abstract LEF, Liberty at SS, TT and FF, the routed netlist, its
 SPEF and one SDC for each mode with every port budget resolved. It reads the
 GDS and LEF back against the layout, times the netlist, SPEF and SDC in fresh
 sessions of the open timer against the routed database (within 1 ps), and
 compares each Liberty view with the block's own timing (within 2 ps). The
 integration notes describe each view.
+
+The ECO's steps can be run one by one: `make eco-src` (the patched copy),
+`eco-synth`, `eco-patch` (the cones), `eco-place`, `eco-route` (scratch
+routing and splice), `eco-final`, `eco-gds`, and `eco-tests` for the patched
+copy's own tests.
 
 ## Tools
 
@@ -156,7 +236,8 @@ pictures alone. The ASAP7 platform is read where it is installed
 | `tb/`, `tests/` | the top-level testbench, generated cases, unit benches, scan and four-state checks |
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/`, `mk/`, `scripts/` | the layout flow by stage, make files and the project's scripts |
+| `eco/` | the patches of release 1.1 on release 1.0's sources, with fault and mutant patches |
 | `tools/` | everything that names the tools of this team |
-| `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `signoff/` | the locked limits, both releases' sign-off configurations and the open items |
 | `doc/` | specification, interface, integration notes, constraints and design review |
 | `runs/` | the run table, run records and `signoff.csv` |
