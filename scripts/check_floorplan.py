@@ -133,7 +133,7 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self, skipped):
+    def __init__(self, skipped=()):
         self.failed = []
         self.skipped = dict(skipped)
 

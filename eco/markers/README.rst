@@ -36,6 +36,14 @@ copy's files from the project's root for the ECO's sign-off configuration
 elsewhere under ``build/``. The later steps of the ECO, from the synthesis of
 the patched RTL on, read the copy and never the checkout.
 
+From the copy on, ``make eco-final eco-gds`` builds release 1.1's layout on
+release 1.0's routed database (``build/route/6_final.odb``) in
+``build/eco/markers``: the synthesis of the patched RTL, the cones of the
+changed registers (``scripts/eco_cones.py``), their placement and routing
+(``flow/eco_patch.tcl``, with ``scripts/eco_splice.py`` between its scratch
+routing and the final read), and the GDS. ``make handoff`` builds its views,
+and ``signoff/burrow_rhe_eco.toml`` signs it off.
+
 To change a patch, apply the patches to a worktree of the release commit,
 edit the files there, and write the patch again with ``git diff`` over its
 own paths. Check that every patch still applies with ``make eco-src`` into a
