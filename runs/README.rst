@@ -29,6 +29,7 @@ Run    Commit    Stage reached                WNS     TNS   Hold   Overflow  DRC
 15     d2e6d49   release run of 1.1 (PASS)    +89.2   0     +8.4   0         0      7,297
 16     d2e6d49   make signoff, clean clone    +89.2   0     +8.4   0         0      7,297
 17     cf2deab   release run of 1.1 (PASS)    +89.2   0     +8.4   0         0      7,297
+18     cf2deab   make signoff, clean clone    +89.2   0     +8.4   0         0      7,297
 =====  ========  ===========================  ======  ====  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -37,6 +38,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r08-second-review.rst``, ``r09-clean-signoff.rst``, ``r10-closure.rst``,
 ``r11-closure-signoff.rst``, ``r12-release.rst``, ``r13-release-clean.rst``,
 ``r14-eco-markers.rst``, ``r15-eco-release.rst``, ``r16-eco-clean.rst``
-(``make handoff`` failed), ``r17-eco-release.rst``. ``signoff.csv`` holds the figures of the last whole
+(``make handoff`` failed), ``r17-eco-release.rst``, ``r18-eco-clean.rst``.
+``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14.

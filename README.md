@@ -32,6 +32,15 @@ the bound that the input order forces, in both releases. It stands in
 
 ## Release 1.1
 
+Release 1.1 is commit cf2deab. The release run of the sign-off command on its
+own configuration (run 17, `signoff run signoff/burrow_rhe_eco.toml
+--release`) ended `SIGNOFF PASS burrow_rhe_eco: 30 passed`, its figures
+matching the rows that run 14 recorded in `runs/signoff.csv`. `make signoff`,
+`make handoff` and `make handoff HANDOFF_RELEASE=1.0` in a clean clone of the
+commit (run 18) rebuilt both releases' layouts, byte for byte in the DEF,
+passed both sign-off configurations and every project check but the two
+latency checks, and built and checked both releases' views.
+
 Release 1.1 is built from release 1.0's sources and the patches in
 `eco/markers` (RTL, model, testbench, cases and documents), which make
 applies to a copy under `build/`; the release 1.0 sources stay as they are,
@@ -78,9 +87,9 @@ What is closed and what is open:
 ### Targets of release 1.1
 
 Figures are from the whole sign-off run 14 of the ECO's configuration on
-commit f127ff5 (`runs/signoff.csv`, rows `burrow_rhe_eco`) and from the
-project's checks on the ECO's netlist in the same run, unless the row names
-another source. The outline, pins, layers and starting utilization are
+commit f127ff5 (`runs/signoff.csv`, rows `burrow_rhe_eco`), which the release
+run 17 on commit cf2deab matched in every recorded figure, and from the
+project's checks on the ECO's netlist, unless the row names another source. The outline, pins, layers and starting utilization are
 release 1.0's, and the `[frozen]` table holds the first three unchanged.
 
 | Target | Requirement | Measured | Status |
@@ -192,14 +201,16 @@ sizes, fault runs, four-state reset check and marker mutants on the patched
 copy, the layout flow through detailed placement, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks on
 the placed design, and the floorplan and scan check (also on a broken copy,
-which must fail). It ends with a line `ci: N passed, N failed`.
+which must fail). It ends with a line `ci: N passed, N failed`; from a clean
+clone of commit 9f4c076 it passed its 19 steps in 15 minutes.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, and runs both sign-off configurations and
 the project's own checks on both final netlists (equivalence, scan shift,
 four-state reset, floorplan, SLVT share, latency figures, other sizes). Every
 step runs, and a line `signoff: N steps passed, N failed` ends it; it ends in
-an error while the latency target is open. `make signoff-checks` runs release
+an error while the latency target is open. It took 49 minutes on 15 cores
+(run 18). `make signoff-checks` runs release
 1.0's project checks alone.
 
 `make handoff` gathers release 1.1's views for the SoC in `build/handoff`, and
