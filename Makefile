@@ -27,7 +27,9 @@ include tools/tools.mk
 NETLIST := $(FLOW)/synth/$(TOP).v
 SETTINGS := flow/settings.tcl
 CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(CONSTRAINTS) $(PNR_HOOKS) tools/tools.mk
+# A grade's settings file takes in the release's, named here with its other inputs
+FLOW_INPUTS ?=
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(FLOW_INPUTS) $(CONSTRAINTS) $(PNR_HOOKS) tools/tools.mk
 
 export PLATFORM_DIR
 export FLOW_SETTINGS := $(SETTINGS)
@@ -70,7 +72,7 @@ endef
 # Synthesis
 synth: $(NETLIST)
 
-$(STAMPS)/synth: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SETTINGS) tools/tools.mk FORCE | $(BUILD)
+$(STAMPS)/synth: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SETTINGS) $(FLOW_INPUTS) tools/tools.mk FORCE | $(BUILD)
 	$(write_stamp)
 
 $(NETLIST): $(STAMPS)/synth
@@ -182,7 +184,8 @@ $(FLOW)/equiv/passed $(FLOW)/equiv_rtl/passed: $(FLOW)/%/passed: $(STAMPS)/equiv
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) --lef $(KIT_LEFS) --def
+# Every grade keeps release 1.0's floorplan, so its settings judge every layout
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(KIT_LEFS) --def
 
 check-floorplan: $(FLOW)/3_5_detail.odb
 	@echo "== floorplan check"

@@ -1,7 +1,11 @@
 # Back-end session
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings_back.tcl
+if { [info exists ::env(FLOW_SETTINGS_BACK)] } {
+  source $::env(FLOW_SETTINGS_BACK)
+} else {
+  source [file dirname [info script]]/settings_back.tcl
+}
 
 if { [info commands flow_options] eq "" } {
   proc flow_options { step } { return {} }
@@ -53,7 +57,18 @@ proc read_constraints_behind_tree {} {
 # Repair setup, then hold at both corners, and legalize what repair added
 proc repair_and_legalize {} {
   global setup_margin repair_utilization hold_delay_cells hold_margin hold_buffer_percent
+  global slvt_share_back slvt_cells
+
+  # A grade may repair setup with SLVT cells, and gives back those with most
+  # slack down to its share afterwards
+  if { [info exists slvt_share_back] } {
+    allow_slvt
+  }
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+  if { [info exists slvt_share_back] } {
+    limit_slvt_share $slvt_share_back
+    set_dont_use $slvt_cells
+  }
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $repair_utilization

@@ -162,6 +162,34 @@ set_io_pin_constraint -pin_names $south_names -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
+# Copy every signal pin from a released layout, for a grade that takes its slot
+if { [info exists pin_table] } {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set channel [open $pin_table]
+  set copied 0
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    lassign $line name layer status x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" } {
+      error "pin $name of $pin_table is not a port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    # The database calls the DEF's FIXED status FIRM
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+  }
+  close $channel
+  puts "Copied $copied pins from $pin_table"
+}
+
 # Cut the rows around the banks and add the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1]

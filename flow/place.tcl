@@ -2,46 +2,6 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# Free the SLVT cells for repair, leaving the other bars in place
-proc allow_slvt {} {
-  global dont_use slvt_cells
-  unset_dont_use $slvt_cells
-  set_dont_use $dont_use
-}
-
-# Swap the SLVT cells with the most slack for their LVT twins until at most
-# the given share of the cells is SLVT
-proc limit_slvt_share { target } {
-  set cells {}
-  set slvt {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if { [$inst isBlock] || [string match TAPCELL* $master] } {
-      continue
-    }
-    lappend cells $inst
-    if { [string match *_ASAP7_75t_SL $master] } {
-      set slack 1e30
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-          set slack [expr {min($slack, [get_property $pin slack_max])}]
-        }
-      }
-      lappend slvt [list $slack $inst]
-    }
-  }
-  set excess [expr {[llength $slvt] - int(floor($target / 100.0 * [llength $cells]))}]
-  puts [format "SLVT cells %d of %d (%.1f%%), %d to swap" [llength $slvt] [llength $cells] \
-    [expr {100.0 * [llength $slvt] / [llength $cells]}] [expr {max($excess, 0)}]]
-  set db [ord::get_db]
-  foreach entry [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess - 1}]] {
-    set inst [lindex $entry 1]
-    set twin [regsub {_SL$} [[$inst getMaster] getName] _L]
-    $inst swapMaster [$db findMaster $twin]
-  }
-}
-
 switch $::env(FLOW_STEP) {
   global {
     load_stage 2_3_scan
@@ -49,9 +9,11 @@ switch $::env(FLOW_STEP) {
     # Spread the cells for wire length alone, which the chains are stitched by
     global_placement -density $place_density
 
-    # Move the stream pins next to their cells
-    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-      -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    # Move the stream pins next to their cells, unless they are copied
+    if { ![info exists pin_table] } {
+      place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    }
 
     flow_hook global
     save_stage 3_1_global
@@ -92,7 +54,17 @@ switch $::env(FLOW_STEP) {
     # Bring the SLVT share down, and repair what that costs with other cells
     estimate_parasitics -placement
     limit_slvt_share $slvt_share_target
-    repair_timing -setup
+    if { [info exists slvt_in_repair] } {
+      # Repair with SLVT cells at hand, which costs no area, then give back
+      # those with most slack down to the share. A second repair without
+      # them would swap the critical ones out again.
+      allow_slvt
+      repair_timing -setup
+      limit_slvt_share $slvt_share_target
+      set_dont_use $slvt_cells
+    } else {
+      repair_timing -setup
+    }
     detailed_placement
     check_placement -verbose
 

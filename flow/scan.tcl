@@ -131,7 +131,11 @@ proc stitch_scan_chains {} {
     }
     $out_term connect $source
 
-    # Move the chain's pins to its ends on the south edge
+    # Move the chain's pins to its ends on the south edge, unless they are copied
+    if { [info exists ::pin_table] } {
+      puts "Chain $chain: [llength $insts] flops from [[lindex $insts 0] getName] to [[lindex $insts end] getName]"
+      continue
+    }
     set layer [lindex $pin_layers_vertical 0]
     set start_x [expr {double([lindex [center [lindex $insts 0]] 0]) / $dbu}]
     set end_x [expr {double([lindex [center [lindex $insts end]] 0]) / $dbu}]

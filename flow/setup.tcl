@@ -1,6 +1,11 @@
 # Session setup
 
-source [file dirname [info script]]/settings.tcl
+# A grade's settings file takes in the release's and changes a few
+if { [info exists ::env(FLOW_SETTINGS)] } {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source [file dirname [info script]]/settings.tcl
+}
 
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
@@ -28,6 +33,46 @@ proc read_constraints {} {
   }
   set_dont_use [concat $dont_use $slvt_cells]
   flow_hook constraints
+}
+
+# Free the SLVT cells for repair, leaving the other bars in place
+proc allow_slvt {} {
+  global dont_use slvt_cells
+  unset_dont_use $slvt_cells
+  set_dont_use $dont_use
+}
+
+# Swap the SLVT cells with the most slack for their LVT twins until at most
+# the given share of the cells is SLVT
+proc limit_slvt_share { target } {
+  set cells {}
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [$inst isBlock] || [string match TAPCELL* $master] } {
+      continue
+    }
+    lappend cells $inst
+    if { [string match *_ASAP7_75t_SL $master] } {
+      set slack 1e30
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+      }
+      lappend slvt [list $slack $inst]
+    }
+  }
+  set excess [expr {[llength $slvt] - int(floor($target / 100.0 * [llength $cells]))}]
+  puts [format "SLVT cells %d of %d (%.1f%%), %d to swap" [llength $slvt] [llength $cells] \
+    [expr {100.0 * [llength $slvt] / [llength $cells]}] [expr {max($excess, 0)}]]
+  set db [ord::get_db]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess - 1}]] {
+    set inst [lindex $entry 1]
+    set twin [regsub {_SL$} [[$inst getMaster] getName] _L]
+    $inst swapMaster [$db findMaster $twin]
+  }
 }
 
 proc load_stage { name } {

@@ -4,9 +4,13 @@ BACK := $(BUILD)/route
 BACK_LOGS := $(BACK)/logs
 BACK_STAMPS := $(BACK)/stamps
 BACK_REPORTS := $(BACK)/reports
-BACK_SETTINGS := flow/settings_back.tcl flow/back.tcl
+FLOW_SETTINGS_BACK ?= flow/settings_back.tcl
+export FLOW_SETTINGS_BACK
+BACK_SETTINGS := $(FLOW_SETTINGS_BACK) flow/settings_back.tcl flow/back.tcl
 BACK_COMMON := $(FLOW_COMMON) $(BACK_SETTINGS) $(PNR_HOOKS_BACK)
-ROUTED_PICTURE := doc/layout_routed.png
+ROUTED_PICTURE ?= doc/layout_routed.png
+# Constraints of each mode are this name with the mode's
+MODE_SDC ?= constraints/$(TOP)
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # Sign-off reads the final layout at these paths
@@ -116,7 +120,7 @@ $(1)/views/$(TOP)_%.lib: $(1)/6_final.odb flow/final.tcl $(PNR_HOOKS_BACK) scrip
 
 # Constraints of each mode behind the tree, every budget's reference resolved
 $(1)/views/$(TOP)_%.sdc: export FLOW_MODE = $$*
-$(1)/views/$(TOP)_%.sdc: export FLOW_SDC = constraints/$(TOP)_$$*.sdc
+$(1)/views/$(TOP)_%.sdc: export FLOW_SDC = $(MODE_SDC)_$$*.sdc
 $(1)/views/$(TOP)_%.sdc: $(1)/6_final.odb flow/handoff.tcl $(BACK_COMMON)
 	$$(call run_view_stage,$(1),flow/handoff.tcl,6_sdc_$$*,sdc)
 endef
@@ -137,7 +141,7 @@ $(FINAL_GDS): $(BACK_STAMPS)/6_gds
 	@tail -3 $(BACK_LOGS)/6_gds.log
 
 # Hand-off GDS and abstract LEF read back against the final DEF and the floorplan
-CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings $(SETTINGS) --platform $(PLATFORM_DIR) \
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
   --def $(HANDOFF_DEF) --netlist $(HANDOFF_FROM)/6_final.v --gds $(HANDOFF_GDS) --top $(TOP) --lef
 
 check-views: $(HANDOFF_GDS) $(HANDOFF_VIEWS)

@@ -12,7 +12,7 @@ SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-b
   eco-check-floorplan eco-slvt eco-latency-figures
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
-  final-fourstate final-slvt handoff compare-liberty
+  final-fourstate final-slvt handoff handoff-views compare-liberty
 
 signoff:
 	@passed=0; failed=0; missed=""; \
@@ -50,9 +50,9 @@ final-slvt: $(FINAL_DEF)
 signoff-checks:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-%,$(SIGNOFF_STEPS))"
 
-# Hand-off views in one folder for the top-level owner: release 1.1, the
-# markers ECO, by default, and release 1.0 with HANDOFF_RELEASE=1.0
-HANDOFF_RELEASE ?= 1.1
+# Hand-off views in one folder for the top-level owner: release 1.2, the
+# 1.25 GHz grade, by default, and releases 1.1 and 1.0 with HANDOFF_RELEASE
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_MODES := func shift
 VIEW_CHECK_INPUTS := 'luma_data[0]' luma_valid 'prev_data[0]' prev_valid res_ready
 VIEW_CHECK_OUTPUTS := 'res_data[0]' res_valid luma_ready prev_ready
@@ -70,9 +70,19 @@ HANDOFF_GDS := $(ECO_FINAL_GDS)
 HANDOFF_DOCS := $(ECO_SRC)/doc
 # The markers have clock-to-output arcs from release 1.1 on
 VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+else ifeq ($(HANDOFF_RELEASE),1.2)
+# The grade's views are made in its own make, where the back-end folder is its own
+HANDOFF := $(BUILD)/handoff-1.2
+HANDOFF_FROM := $(BACK)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_GDS := $(FINAL_GDS)
+HANDOFF_DOCS := $(ECO_SRC)/doc
+HANDOFF_NOTES := doc/integration_$(GRADE).rst
+VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
 else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2)
 endif
+HANDOFF_NOTES ?= $(HANDOFF_DOCS)/integration.rst
 HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_FROM)/views/$(TOP)_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FROM)/views/$(TOP)_$(mode).sdc)
 
@@ -88,7 +98,13 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --summary $(HANDOF
   --session func SS setup:plain_setup_wns_ss_ps --session func FF hold:plain_hold_wns_ff_ps \
   --session shift SS --session shift FF --physical-only TAPCELL_ASAP7_75t_L
 
-handoff: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) check-views
+ifeq ($(HANDOFF_RELEASE)$(GRADE_BUILD),1.2)
+handoff: grade-handoff-views
+else
+handoff: handoff-views
+endif
+
+handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) check-views
 	@echo "== hand-off views of release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
@@ -98,7 +114,8 @@ handoff: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) check-vi
 	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/$(TOP).spef
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
-	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/
+	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF)/
+	cp $(HANDOFF_NOTES) $(HANDOFF)/integration.rst
 	@ls -l $(HANDOFF)
 	@echo "== hand-off timing check"
 	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(HANDOFF_FROM)/logs/handoff_check
