@@ -55,3 +55,29 @@ grade-pins: $(ECO_FINAL_DEF)
 	@echo "== release 1.1's pins against the grade's pin table"
 	@python3 scripts/pin_places.py --def $(ECO_FINAL_DEF) --title "Signal pins of release 1.1" $(GRADE_ROOT)/pins.txt
 	@diff $(GRADE_PINS) $(GRADE_ROOT)/pins.txt && echo "The pin table holds release 1.1's pins"
+
+# Setup endpoints of release 1.1's routed layout by class at the grade's clock
+# This reads the ECO's final database without depending on it, since the
+# ECO's stamps would rebuild release 1.1 whenever the constraints change.
+GRADE_CLASSES := $(GRADE_ROOT)/classes
+GRADE_CLASSES_RUN = FLOW_RESULTS=$(ECO_ROOT) FLOW_SETTINGS=flow/settings.tcl FLOW_HOOKS=$(PNR_HOOKS_BACK) \
+  FLOW_STEP=classes FLOW_THREADS=4 GRADE_STAGE=6_final
+
+.PHONY: grade-classes
+grade-classes:
+	@test -f $(ECO_ROOT)/6_final.odb -a -f $(ECO_ROOT)/6_final.spef \
+	  || { echo "== no final database in $(ECO_ROOT): run make eco-final first"; exit 1; }
+	@mkdir -p $(GRADE_CLASSES)/logs $(GRADE_CLASSES)/at941
+	@echo "== endpoint classes at the grade's clock"
+	$(GRADE_CLASSES_RUN) FLOW_REPORTS=$(GRADE_CLASSES) FLOW_SDC=constraints/$(TOP)_$(GRADE)_func.sdc \
+	  $(PNR) scripts/grade_classes.tcl > $(GRADE_CLASSES)/logs/grade_classes.log 2>&1 \
+	  || { tail -40 $(GRADE_CLASSES)/logs/grade_classes.log; exit 1; }
+	python3 scripts/check_log.py $(GRADE_CLASSES)/logs/grade_classes.log
+	@echo "== the same endpoints at release 1.1's clock"
+	$(GRADE_CLASSES_RUN) FLOW_REPORTS=$(GRADE_CLASSES)/at941 FLOW_SDC=constraints/$(TOP)_func.sdc \
+	GRADE_REACH=$$(awk '/^reach_ps/ { print $$2 + 141 }' $(GRADE_CLASSES)/grade_classes.rpt) \
+	  $(PNR) scripts/grade_classes.tcl > $(GRADE_CLASSES)/logs/grade_classes_941.log 2>&1 \
+	  || { tail -40 $(GRADE_CLASSES)/logs/grade_classes_941.log; exit 1; }
+	python3 scripts/check_log.py $(GRADE_CLASSES)/logs/grade_classes_941.log
+	python3 scripts/grade_classes.py $(GRADE_CLASSES)/grade_classes.rpt \
+	  --reference $(GRADE_CLASSES)/at941/grade_classes.rpt | tee $(GRADE_CLASSES)/grade_classes.tables
