@@ -137,6 +137,28 @@ foreach bank $banks {
     [$bank getName] $x $y [$bank getOrient] [expr {$shift * 1000 / $dbu}] [expr {double($pin_x + $shift) / $dbu}]]
 }
 
+# Keep M5 off the track just inside each bank's pin column
+# A net that runs along a bank's edge on that track drops its via onto a pin
+# from the inside, and the via's M4 then reaches the bank's supply stripes.
+# With that track blocked, every pin is joined from the channel side.
+if { [info exists bank_inner_track_blocked] && $bank_inner_track_blocked } {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set half_width [expr {[$m5 getWidth] / 2}]
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set iterm [lindex [lmap iterm [$bank getITerms] {
+      expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}
+    }] 0]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set inward [expr {([$box xMin] + [$box xMax]) / 2 > $pin_x ? 1 : -1}]
+    set track_x [expr {$pin_x + $inward * $track_pitch / 2}]
+    odb::dbObstruction_create $block $m5 [expr {$track_x - $half_width}] [$box yMin] \
+      [expr {$track_x + $half_width}] [$box yMax]
+    puts [format "%s: M5 track at %.3f blocked" [$bank getName] [expr {double($track_x) / $dbu}]]
+  }
+}
+
 # Place the clock in the middle of the west edge
 set die_mid_y [expr {$die_height / 2}]
 place_pin -pin_name $clock_port -layer [lindex $pin_layers_horizontal 0] \

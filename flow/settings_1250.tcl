@@ -14,3 +14,9 @@ set slvt_in_repair 1
 # Release 1.1's pins, copied at the floorplan, so that the grade drops into
 # its slot. The placement and the chain stitching leave them where they are.
 set pin_table flow/pins_release_1_1.txt
+
+# Banks
+# Router markers at the pins of the outer banks came from nets that run on
+# the M5 track just inside a bank's pin column and drop onto the pin from
+# there, so that track is blocked along every bank.
+set bank_inner_track_blocked 1

@@ -1,4 +1,5 @@
-# Whole sign-off, from the checkout to GDS, of release 1.0 and of the markers ECO
+# Whole sign-off, from the checkout to GDS, of release 1.0, of the markers ECO
+# (release 1.1) and of the 1.25 GHz grade (release 1.2)
 
 # The sign-off command judges the final layout; the project's own checks cover
 # what it does not measure: scan shift through every chain and the four-state
@@ -9,7 +10,9 @@ FINAL_NETLIST := $(BACK)/6_final.v
 SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-broken final-fourstate \
   fourstate-broken check-floorplan final-slvt sizes latency-figures \
   eco-signoff-command eco-equiv-final eco-scan-shift eco-scan-polarity-broken eco-fourstate-netlist \
-  eco-check-floorplan eco-slvt eco-latency-figures
+  eco-check-floorplan eco-slvt eco-latency-figures \
+  grade-signoff-command grade-pins grade-equiv-final grade-final-scan-shift grade-final-fourstate \
+  grade-check-floorplan grade-final-slvt grade-latency-figures
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
   final-fourstate final-slvt handoff handoff-views compare-liberty
@@ -48,7 +51,7 @@ final-slvt: $(FINAL_DEF)
 
 # The project's checks of release 1.0 alone
 signoff-checks:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-%,$(SIGNOFF_STEPS))"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-% grade-%,$(SIGNOFF_STEPS))"
 
 # Hand-off views in one folder for the top-level owner: release 1.2, the
 # 1.25 GHz grade, by default, and releases 1.1 and 1.0 with HANDOFF_RELEASE
