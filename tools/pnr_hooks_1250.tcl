@@ -13,6 +13,9 @@ proc flow_hook { name } {
     constraints {
       flow_hook_release constraints
       time_as_signoff
+      # With that reading, port buffering leaves out the ports whose budgets
+      # it deems easy, and sign-off wants a buffer at every port
+      set_opt_config -keep_port_buffers 1
     }
     default {
       flow_hook_release $name
