@@ -8,19 +8,21 @@ top SDC, which sets the period and the scan enable and then reads the files
 for the clock, the port drivers, each stream and the reset. All times are in
 ps and all capacitances in fF, the units of the ASAP7 libraries.
 
-=========================  ==============================================
-File                       Content
-=========================  ==============================================
-``burrow_rhe_func.sdc``    top of the ``func`` mode
-``burrow_rhe_shift.sdc``   top of the ``shift`` mode, with its port budgets
-``core_clk.sdc``           clock, uncertainty, derates, fanout limit
-``ports.sdc``              drivers of the inputs, loads of the outputs
-``luma.sdc``               luma stream budgets (``func``)
-``prev.sdc``               previous-band stream budgets (``func``)
-``result.sdc``             result stream budgets (``func``)
-``scan.sdc``               scan pin budgets (``func``)
-``reset.sdc``              bound on the reset pin, both modes
-=========================  ==============================================
+=============================  ==============================================
+File                           Content
+=============================  ==============================================
+``burrow_rhe_func.sdc``        top of the ``func`` mode
+``burrow_rhe_shift.sdc``       top of the ``shift`` mode, with its port budgets
+``core_clk.sdc``               clock, uncertainty, derates, fanout limit
+``ports.sdc``                  drivers of the inputs, loads of the outputs
+``luma.sdc``                   luma stream budgets (``func``)
+``prev.sdc``                   previous-band stream budgets (``func``)
+``result.sdc``                 result stream budgets (``func``)
+``scan.sdc``                   scan pin budgets (``func``)
+``reset.sdc``                  bound on the reset pin, both modes
+``burrow_rhe_1250_func.sdc``   top of the 1.25 GHz grade's ``func`` mode
+``burrow_rhe_1250_shift.sdc``  top of the grade's ``shift`` mode
+=============================  ==============================================
 
 A top SDC finds the other files in its own folder, so you must read it where it
 lies in ``constraints/`` and not from a copy elsewhere.
@@ -125,6 +127,56 @@ counts of the specification (section *Reset*) hold when they are taken from the
 pin. A sample taken one edge early or late moves the reset by one cycle, which
 the synchroniser allows for, so the hold check is cut. The same bound applies in
 ``shift``, where the 4 ns port budget does not, because the pin has no clock.
+
+The 1.25 GHz grade
+------------------
+
+Release 1.2 is the same block at 800 ps (1.25 GHz at SS, 0.63 V, 100 C). Its
+two top files set the period and the reset bound and then read the files
+above, so every budget, derate and limit is the release's unless named here.
+
+============================  ===========  ==========  ===========================================
+Item                          Release 1.1  Grade       Reason
+============================  ===========  ==========  ===========================================
+``core_clk`` in ``func``      941 ps       800 ps      the grade's clock
+Setup and hold uncertainty    28 and 8 ps  28 and 8 ps jitter does not shrink with the period
+Derates                       5%, banks    5%, banks   on-chip variation is the same silicon
+                              10%          10%
+Port budgets                  see above    unchanged   the wiring and logic beyond the pins do not
+                                                       speed up with the clock
+Reset bound                   941 ps       800 ps      one functional period, ``reset_bound``
+``shift``                     10 ns, 4 ns  unchanged   the tester's clock
+============================  ===========  ==========  ===========================================
+
+The port budgets stay in picoseconds, so the grade leaves less inside the
+block (800 - budget - 28):
+
+==========  =====================  ====  ======  =========  ======
+Prefix      Ports                  Dir   Budget  Of period  Inside
+==========  =====================  ====  ======  =========  ======
+``luma_``   ``luma_valid``,        in    376     47%        396
+            ``luma_data``
+``luma_``   ``luma_ready``         out   423     52%        349
+``prev_``   ``prev_valid``,        in    470     58%        302
+            ``prev_data``
+``prev_``   ``prev_ready``         out   423     52%        349
+``res_``    ``res_valid``,         out   470     58%        302
+            ``res_data``
+``res_``    ``res_ready``          in    423     52%        349
+``scan_``   ``scan_in``            in    470     58%        302
+``scan_``   ``scan_out``           out   470     58%        302
+==========  =====================  ====  ======  =========  ======
+
+``res_ready`` enables the output register within the cycle, and at 941 ps it
+had 134.8 ps of slack, which leaves about -6 ps at 800 ps in the same layout.
+It is therefore the port class that the grade's layout must close, with a
+short fan-out from the pin. The register-to-register margin shrinks by 141
+ps, the difference of the periods, and sign-off's bound on the skew of the port
+registers from their mean becomes 40 ps, 5% of 800 ps.
+
+The grade's sign-off configuration, ``signoff/burrow_rhe_1250.toml``, reads
+these two files and takes the static drop with each bank at 1.77 mW, the
+specification's 1.5 mW scaled from 1.0625 to 1.25 GHz with the access rate.
 
 Reading the constraints
 -----------------------
