@@ -142,7 +142,7 @@ $(FINAL_GDS): $(BACK_STAMPS)/6_gds
 
 # Hand-off GDS and abstract LEF read back against the final DEF and the floorplan
 CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
-  --def $(HANDOFF_DEF) --netlist $(HANDOFF_FROM)/6_final.v --gds $(HANDOFF_GDS) --top $(TOP) --lef
+  --def $(HANDOFF_DEF) --netlist $(HANDOFF_FROM)/6_final.v --gds $(HANDOFF_GDS) --top $(TOP) $(HANDOFF_SAME_AS) --lef
 
 check-views: $(HANDOFF_GDS) $(HANDOFF_VIEWS)
 	@echo "== view check of release $(HANDOFF_RELEASE)"
@@ -157,6 +157,7 @@ check-views-broken: $(HANDOFF_GDS) $(HANDOFF_VIEWS)
 	fi
 	@grep "^FAIL" $(HANDOFF_FROM)/broken_pin.log
 	@grep -q "^FAIL LEF pin sides" $(HANDOFF_FROM)/broken_pin.log
+	@if [ -n "$(HANDOFF_SAME_AS)" ]; then grep -q "^FAIL LEF pins as the reference's" $(HANDOFF_FROM)/broken_pin.log; fi
 	@echo "The view check failed the broken LEF, as it should"
 
 # Picture of the signal wiring of the final layout, made smaller by palette reduction

@@ -81,3 +81,8 @@ grade-classes:
 	python3 scripts/check_log.py $(GRADE_CLASSES)/logs/grade_classes_941.log
 	python3 scripts/grade_classes.py $(GRADE_CLASSES)/grade_classes.rpt \
 	  --reference $(GRADE_CLASSES)/at941/grade_classes.rpt | tee $(GRADE_CLASSES)/grade_classes.tables
+
+# Leakage of the grade's routed netlist by threshold flavour at TT
+.PHONY: grade-leakage
+grade-leakage:
+	@python3 scripts/leakage_share.py $(GRADE_ROOT)/route/6_final.v --corner TT --liberty $(call kit_libs,TT)

@@ -82,6 +82,9 @@ HANDOFF_GDS := $(FINAL_GDS)
 HANDOFF_DOCS := $(ECO_SRC)/doc
 HANDOFF_NOTES := doc/integration_$(GRADE).rst
 VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+# The grade takes release 1.1's slot, so its LEF must match release 1.1's
+HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef
+HANDOFF_SAME_AS := --same-as $(HANDOFF_REFERENCE_LEF)
 else
 $(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2)
 endif
@@ -102,7 +105,9 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --summary $(HANDOF
   --session shift SS --session shift FF --physical-only TAPCELL_ASAP7_75t_L
 
 ifeq ($(HANDOFF_RELEASE)$(GRADE_BUILD),1.2)
-handoff: grade-handoff-views
+# Release 1.1's views are made here, where its rules see release 1.0's folders
+handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
+	@$(MAKE) --no-print-directory grade-handoff-views
 else
 handoff: handoff-views
 endif
@@ -119,6 +124,7 @@ handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) ch
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF)/
 	cp $(HANDOFF_NOTES) $(HANDOFF)/integration.rst
+	$(if $(filter 1.2,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
 	@ls -l $(HANDOFF)
 	@echo "== hand-off timing check"
 	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(HANDOFF_FROM)/logs/handoff_check

@@ -65,6 +65,72 @@ burrow_rhe,setup_slack_ns,0.089089
 burrow_rhe,synth_cells,36843
 burrow_rhe,timed_endpoints,43456
 burrow_rhe,wire_length_um,248506
+burrow_rhe_1250,bench_band_fill_cycles,401
+burrow_rhe_1250,bench_cycles,5533
+burrow_rhe_1250,bench_latency_first_along_row_bound_max,37
+burrow_rhe_1250,bench_latency_first_along_row_bound_min,17
+burrow_rhe_1250,bench_latency_first_along_row_max,300
+burrow_rhe_1250,bench_latency_first_along_row_min,114
+burrow_rhe_1250,bench_latency_first_along_row_points,1014
+burrow_rhe_1250,bench_latency_first_band_max,279
+burrow_rhe_1250,bench_latency_first_band_min,279
+burrow_rhe_1250,bench_latency_first_band_points,1
+burrow_rhe_1250,bench_latency_first_max,300
+burrow_rhe_1250,bench_latency_first_min,113
+burrow_rhe_1250,bench_latency_first_pipeline_points,0
+burrow_rhe_1250,bench_latency_first_points,1280
+burrow_rhe_1250,bench_latency_first_port_max,300
+burrow_rhe_1250,bench_latency_first_port_min,113
+burrow_rhe_1250,bench_latency_first_port_points,1279
+burrow_rhe_1250,bench_latency_first_row_start_bound_max,16
+burrow_rhe_1250,bench_latency_first_row_start_bound_min,16
+burrow_rhe_1250,bench_latency_first_row_start_max,279
+burrow_rhe_1250,bench_latency_first_row_start_min,113
+burrow_rhe_1250,bench_latency_first_row_start_points,26
+burrow_rhe_1250,bench_latency_first_strip_bottom_bound_max,117
+burrow_rhe_1250,bench_latency_first_strip_bottom_bound_min,16
+burrow_rhe_1250,bench_latency_first_strip_bottom_max,214
+burrow_rhe_1250,bench_latency_first_strip_bottom_min,113
+burrow_rhe_1250,bench_latency_first_strip_bottom_points,240
+burrow_rhe_1250,bench_latency_later_along_row_bound_max,37
+burrow_rhe_1250,bench_latency_later_along_row_bound_min,17
+burrow_rhe_1250,bench_latency_later_along_row_max,113
+burrow_rhe_1250,bench_latency_later_along_row_min,51
+burrow_rhe_1250,bench_latency_later_along_row_points,3042
+burrow_rhe_1250,bench_latency_later_band_points,0
+burrow_rhe_1250,bench_latency_later_max,193
+burrow_rhe_1250,bench_latency_later_min,50
+burrow_rhe_1250,bench_latency_later_pipeline_points,0
+burrow_rhe_1250,bench_latency_later_points,3840
+burrow_rhe_1250,bench_latency_later_port_max,193
+burrow_rhe_1250,bench_latency_later_port_min,50
+burrow_rhe_1250,bench_latency_later_port_points,3840
+burrow_rhe_1250,bench_latency_later_row_start_bound_max,16
+burrow_rhe_1250,bench_latency_later_row_start_bound_min,16
+burrow_rhe_1250,bench_latency_later_row_start_max,92
+burrow_rhe_1250,bench_latency_later_row_start_min,50
+burrow_rhe_1250,bench_latency_later_row_start_points,78
+burrow_rhe_1250,bench_latency_later_strip_bottom_bound_max,117
+burrow_rhe_1250,bench_latency_later_strip_bottom_bound_min,16
+burrow_rhe_1250,bench_latency_later_strip_bottom_max,193
+burrow_rhe_1250,bench_latency_later_strip_bottom_min,50
+burrow_rhe_1250,bench_latency_later_strip_bottom_points,720
+burrow_rhe_1250,bench_latency_max,300
+burrow_rhe_1250,bench_latency_min,50
+burrow_rhe_1250,bench_points_per_kcycle,1001
+burrow_rhe_1250,cell_area_um2,7205.61
+burrow_rhe_1250,core_area_um2,17522.1
+burrow_rhe_1250,die_area_um2,18978.7
+burrow_rhe_1250,excepted_endpoints,4
+burrow_rhe_1250,exceptions,4
+burrow_rhe_1250,hold_slack_ns,0.006383
+burrow_rhe_1250,max_delays_ns,0.8
+burrow_rhe_1250,period_ns,0.8
+burrow_rhe_1250,power_mw,57.0987
+burrow_rhe_1250,setup_slack_ns,0.028885
+burrow_rhe_1250,synth_cells,37818
+burrow_rhe_1250,timed_endpoints,43492
+burrow_rhe_1250,wire_length_um,251691
 burrow_rhe_eco,bench_band_fill_cycles,401
 burrow_rhe_eco,bench_cycles,5533
 burrow_rhe_eco,bench_latency_first_along_row_bound_max,37

@@ -432,6 +432,40 @@ def check_lef(path, top, settings, design, ports, report, scale):
     return obstructions
 
 
+def compare_with_release(path, reference, top, report, scale):
+    """Outline, pins and layers of the abstract LEF against another release's."""
+    print(f"Reading the reference LEF {reference}")
+    view = read_lef(path, top, scale)
+    other = read_lef(reference, top, scale)
+    report.check("LEF outline as the reference's", view["size"] == other["size"]
+                 and view["origin"] == other["origin"],
+                 f"SIZE {view['size']}, reference {other['size']} (units of {1000 / scale} nm)")
+    missing = set(other["pins"]) - set(view["pins"])
+    extra = set(view["pins"]) - set(other["pins"])
+    differ = []
+    for name in sorted(set(view["pins"]) & set(other["pins"])):
+        pin, reference_pin = view["pins"][name], other["pins"][name]
+        shapes = sorted((layer, box.left, box.bottom, box.right, box.top)
+                        for layer, box in lef_boxes(pin, path))
+        reference_shapes = sorted((layer, box.left, box.bottom, box.right, box.top)
+                                  for layer, box in lef_boxes(reference_pin, reference))
+        if (shapes != reference_shapes or pin["direction"] != reference_pin["direction"]
+                or pin["use"] != reference_pin["use"]):
+            differ.append(name)
+    report.check("LEF pins as the reference's", not missing and not extra and not differ,
+                 f"{len(view['pins'])} pins, reference {len(other['pins'])}; name, direction, use, "
+                 f"layer and rectangle of each compared"
+                 + (f"; missing: {summary(missing)}" if missing else "")
+                 + (f"; not in the reference: {summary(extra)}" if extra else "")
+                 + (f"; differ: {summary(differ)}" if differ else ""))
+    layers = sorted({layer for pin in view["pins"].values() for layer, _ in pin["shapes"]}
+                    | {layer for layer, _ in view["obs"]})
+    reference_layers = sorted({layer for pin in other["pins"].values() for layer, _ in pin["shapes"]}
+                              | {layer for layer, _ in other["obs"]})
+    report.check("LEF layers as the reference's", layers == reference_layers,
+                 f"pins and obstructions on {' '.join(layers)}, reference on {' '.join(reference_layers)}")
+
+
 def obstructed_layers(settings):
     """M1 up to the top signal layer."""
     top = int(settings["signal_layers"].split("-")[1].lstrip("M"))
@@ -638,6 +672,7 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract LEF")
     parser.add_argument("--gds", required=True, help="merged GDS")
     parser.add_argument("--top", required=True, help="top cell")
+    parser.add_argument("--same-as", help="abstract LEF of a release whose outline, pins and layers must match")
     args = parser.parse_args()
 
     tech = os.path.join(args.platform, "KLayout", "asap7.lyt")
@@ -674,6 +709,9 @@ def main():
         check_pin_plan("DEF", signal, die, settings, report)
 
         obstructions = check_lef(args.lef, args.top, settings, design, ports, report, scale)
+        if args.same_as:
+            need_file(args.same_as)
+            compare_with_release(args.lef, args.same_as, args.top, report, scale)
         bank_size = read_macro_size(bank_lef, settings["bank_master"], scale)
         check_gds(args.gds, tech, args.top, settings, design, obstructions, bank_size, report, scale)
     except (ParseError, IndexError, ValueError) as error:
