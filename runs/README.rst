@@ -6,31 +6,35 @@ hold are at SS for setup and at FF for hold, in ps, from the layout tool's
 estimate unless the run is a sign-off run; area is the standard-cell area
 without the banks (2,247 um2). Runs 01 to 07 are on the first outline, and
 runs 08 to 13 on the outline derived again after the second plan review.
-Run 14 and later are release 1.1, the markers ECO on run 11's routed layout,
-with their own sign-off configuration.
+Runs 14 to 18 are release 1.1, the markers ECO on run 11's routed layout,
+with their own sign-off configuration. Run 19 and later are release 1.2, the
+1.25 GHz grade laid out anew from release 1.1's RTL, timed at 800 ps.
 
-=====  ========  ===========================  ======  ====  =====  ========  =====  ========
-Run    Commit    Stage reached                WNS     TNS   Hold   Overflow  DRC    Area um2
-=====  ========  ===========================  ======  ====  =====  ========  =====  ========
-01     b2f0e88   synthesis                    -       -     -      -         -      -
-02     8b3cc95   detailed placement           +42.4   0     -      -         -      6,606
-03     dc0fcb8   equivalence of placement     -       -     -      -         -      -
-04     dc0fcb8   ECO on the routed layout     +24.6   0     +5.6   0         0      7,092
-05     96d37cd   whole sign-off (FAIL)        +98.4   0     +9.5   0         0      7,006
-06     2c4a8d8   whole sign-off (PASS)        +98.4   0     +9.5   0         0      7,006
-07     f6bef8a   make signoff, clean clone    +98.4   0     +9.5   0         0      7,006
-08     38e5060   whole sign-off (PASS)        +79.7   0     +10.4  0         0      7,371
-09     97d3368   make signoff, clean clone    +79.7   0     +10.4  0         0      7,371
-10     0e2069a   whole sign-off (PASS)        +80.9   0     +11.1  0         0      7,396
-11     672ab04   whole sign-off (PASS)        +89.1   0     +8.4   0         0      7,286
-12     913fe00   release run (PASS)           +89.1   0     +8.4   0         0      7,286
-13     913fe00   make signoff, clean clone    +89.1   0     +8.4   0         0      7,286
-14     f127ff5   ECO of release 1.1 (PASS)    +89.2   0     +8.4   0         0      7,297
-15     d2e6d49   release run of 1.1 (PASS)    +89.2   0     +8.4   0         0      7,297
-16     d2e6d49   make signoff, clean clone    +89.2   0     +8.4   0         0      7,297
-17     cf2deab   release run of 1.1 (PASS)    +89.2   0     +8.4   0         0      7,297
-18     cf2deab   make signoff, clean clone    +89.2   0     +8.4   0         0      7,297
-=====  ========  ===========================  ======  ====  =====  ========  =====  ========
+=====  ========  ===========================  ======  ======  =====  ========  =====  ========
+Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  DRC    Area um2
+=====  ========  ===========================  ======  ======  =====  ========  =====  ========
+01     b2f0e88   synthesis                    -       -       -      -         -      -
+02     8b3cc95   detailed placement           +42.4   0       -      -         -      6,606
+03     dc0fcb8   equivalence of placement     -       -       -      -         -      -
+04     dc0fcb8   ECO on the routed layout     +24.6   0       +5.6   0         0      7,092
+05     96d37cd   whole sign-off (FAIL)        +98.4   0       +9.5   0         0      7,006
+06     2c4a8d8   whole sign-off (PASS)        +98.4   0       +9.5   0         0      7,006
+07     f6bef8a   make signoff, clean clone    +98.4   0       +9.5   0         0      7,006
+08     38e5060   whole sign-off (PASS)        +79.7   0       +10.4  0         0      7,371
+09     97d3368   make signoff, clean clone    +79.7   0       +10.4  0         0      7,371
+10     0e2069a   whole sign-off (PASS)        +80.9   0       +11.1  0         0      7,396
+11     672ab04   whole sign-off (PASS)        +89.1   0       +8.4   0         0      7,286
+12     913fe00   release run (PASS)           +89.1   0       +8.4   0         0      7,286
+13     913fe00   make signoff, clean clone    +89.1   0       +8.4   0         0      7,286
+14     f127ff5   ECO of release 1.1 (PASS)    +89.2   0       +8.4   0         0      7,297
+15     d2e6d49   release run of 1.1 (PASS)    +89.2   0       +8.4   0         0      7,297
+16     d2e6d49   make signoff, clean clone    +89.2   0       +8.4   0         0      7,297
+17     cf2deab   release run of 1.1 (PASS)    +89.2   0       +8.4   0         0      7,297
+18     cf2deab   make signoff, clean clone    +89.2   0       +8.4   0         0      7,297
+19     68c93af   release 1.1 timed at 800 ps  -54.6   -8,482  +8.6   -         -      -
+20     d893abf   grade layout trials A1 to D  +21.8   0       +4.6   0         0      7,292
+21     d893abf   grade sign-off (PASS)        +28.9   0       +6.4   0         0      7,206
+=====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r03-equivalence.rst``, ``r04-first-route.rst``, ``r05-first-signoff.rst``,
@@ -38,7 +42,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r08-second-review.rst``, ``r09-clean-signoff.rst``, ``r10-closure.rst``,
 ``r11-closure-signoff.rst``, ``r12-release.rst``, ``r13-release-clean.rst``,
 ``r14-eco-markers.rst``, ``r15-eco-release.rst``, ``r16-eco-clean.rst``
-(``make handoff`` failed), ``r17-eco-release.rst``, ``r18-eco-clean.rst``.
+(``make handoff`` failed), ``r17-eco-release.rst``, ``r18-eco-clean.rst``,
+``r19-grade-baseline.rst``, ``r20-grade-layout.rst`` (trials A1 to C
+failed), ``r21-grade-signoff.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
-from run 11, ``burrow_rhe_eco`` from run 14.
+from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21.

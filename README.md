@@ -6,7 +6,8 @@ with a road-plane homography, searches the residual parallax along the epipolar
 line over seven candidate rows, converts the parallax to a height in millimetres
 and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
 cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
-SS, 0.63 V, 100 C. It takes one grid point per cycle, sustained.
+SS, 0.63 V, 100 C, and in its 1.25 GHz grade (release 1.2) at 800 ps. It
+takes one grid point per cycle, sustained.
 
 ![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
 
@@ -17,6 +18,12 @@ Both show the layout of release 1.0 (runs 11 to 13), which release 1.1 keeps
 but for the cells and nets of its ECO.
 
 ## Status
+
+Release 1.2 is the 1.25 GHz grade of release 1.1: the same function, bit for
+bit and cycle for cycle, laid out anew from release 1.1's RTL at 800 ps on
+release 1.1's outline with its pins, so that it drops into the same slot. The
+sign-off command passes every check on it. Like releases 1.0 and 1.1, it is
+**not signed off**, for the latency target below.
 
 Release 1.1 adds a start-of-frame and an end-of-line marker to the result word
 (flag bits 4 and 5, result bits 36 and 37), so that the fusion block can place
@@ -29,6 +36,86 @@ meet it at one point per cycle (specification, section Throughput and
 schedule). Its best figure is the steady state, 16 to 117 cycles, which is
 the bound that the input order forces, in both releases. It stands in
 `signoff/pending`, and `make signoff` fails on it.
+
+## Release 1.2
+
+Release 1.2's figures come from the recorded sign-off run 21 on commit
+d893abf (`runs/signoff.csv`, rows `burrow_rhe_1250`) and from the project's
+checks on the same layout, unless a row names another source. Its release
+run and the rebuild from a clean clone are still to come.
+
+![Placed cells and banks of the 1.25 GHz grade](doc/layout_1250_placed.png)
+
+The picture shows the grade's placed cells and the eight banks, which sit
+where they sit in release 1.1 (`make grade-picture`).
+
+The grade has its own constraints (`constraints/burrow_rhe_1250_func.sdc` and
+`_shift.sdc`, which set the period and the reset bound and reuse the
+interface files), its own design file (`build/g1250/design.json`, generated
+from the project's by `scripts/grade_design.py` with only the clock, the
+constraints and the flow settings changed), its own settings
+(`flow/settings_1250.tcl`, `flow/settings_back_1250.tcl`) and its own
+sign-off configuration (`signoff/burrow_rhe_1250.toml`) with a `[frozen]`
+table against release 1.1's DEF. `make grade-place`, `grade-route`,
+`grade-final` and the other `grade-` targets run the release's stages with
+these in a folder of its own (`build/g1250`).
+
+How it was closed (runs 19 to 21):
+
+- Release 1.1's routed layout timed at 800 ps (run 19, `make grade-classes`)
+  failed 532 endpoints, worst -54.6 ps: 530 register to register, most in the
+  warp's two reciprocal units, and two from `res_ready` (-9.0 ps). The bank
+  inputs kept +75.4 ps by sign-off's reading, and the gated branches' offsets
+  were at most 13.4 ps, so the work was in the data paths.
+- Synthesis maps for 800 ps, and setup repair takes SLVT cells first and
+  gives back those with most slack down to 15%. Every repair of the grade
+  times by the cell tables alone, as sign-off does, with a setup margin of
+  15 ps; the release's timing aim, about 60 ps worse than sign-off, had
+  pushed the placed area 3.0% over release 1.0's and the SLVT share to 25%
+  (run 20, trials A1 to A3).
+- Router markers at the outer banks' pins came from nets on the M5 track
+  just inside a bank's pin column, which drop onto the pin from inside; the
+  grade's floorplan blocks that track, and the grade routes in under a
+  minute with no marker (trials B and C). The release's router had cleared
+  the same markers in about nine minutes.
+- A buffer is kept at every port, which sign-off requires (trial C failed
+  on three unbuffered inputs).
+
+What is closed and what is open:
+
+- The whole sign-off run (run 21) ended `SIGNOFF PASS burrow_rhe_1250: 29
+  passed`. The `[frozen]` table holds ports, pins, pin order and outline
+  against release 1.1's DEF with no change, and the LEF equals release 1.1's
+  in outline, pins and layers (`make handoff`).
+- The project's checks pass on the grade's netlist: equivalence with release
+  1.1's RTL, scan shift through every chain, four-state reset, floorplan
+  (utilization 52.84%) and SLVT share (10.9%).
+- The latency target stays missed, with release 1.1's figures.
+- The grade's scan chains and Liberty arcs are its own (integration notes of
+  the grade, `doc/integration_1250.rst`); test programs and SoC timing must
+  use them.
+- Setup has 28.9 ps of margin at SS and hold 6.4 ps at FF. No gated clock
+  branch was moved and no skew was lent; the 15 ps repair margin was not
+  tuned.
+
+### Targets of release 1.2
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 800 ps, setup uncertainty 28 ps | +28.9 ps at SS (func), +754 ps in shift (run 21) | met |
+| Hold, every corner | hold uncertainty 8 ps | +6.4 ps at FF, +21.0 ps at SS (run 21) | met |
+| Port budgets | release 1.1's: luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +107.3 ps, inputs +70.3 ps, outputs +144.6 ps at SS (run 21) | met |
+| Slot | release 1.1's outline, pins and pin order | `[frozen]` ports, pins, pin order and outline: 0 changes (run 21); LEF equal to release 1.1's (`make handoff`) | met |
+| Function | release 1.1's, bit for bit and cycle for cycle | release 1.1's RTL unchanged; the locked bench passes (run 21); routed netlist proved equal to the RTL (`make grade-equiv-final`) | met |
+| Throughput | 1000 points per 1000 cycles | 1001 (run 21) | met |
+| Latency | at most 17 cycles, constant | release 1.1's: 16 to 117 cycles in steady state (`make grade-latency-figures`) | **missed** |
+| Starting utilization | 53% plus or minus one point | 52.84% at placement, cell area within 0.1% of release 1.0's (run 20) | met |
+| SLVT share | at most 28%, the grade's aim 15% | 10.9% of the routed netlist; 70% of the leakage at TT (`make grade-leakage`) | met |
+| Scan | 10 chains within 10% | 1,040 to 1,041 flops; every bit shifted through (`make grade-final-scan-shift`) | met |
+| Static IR drop | 3% per rail, each bank at 1.77 mW | 0.78% on VDD, 0.72% on VSS (57.1 mW at TT on the workload at 800 ps, run 21) | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks (run 21) | met |
+| Mutants | the sign-off draw | 29 of 30 and 17 of 20 caught, release 1.1's survivors (run 21) | met |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass (run 21) | met |
 
 ## Release 1.1
 
@@ -201,27 +288,32 @@ sizes, fault runs, four-state reset check and marker mutants on the patched
 copy, the layout flow through detailed placement, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks on
 the placed design, and the floorplan and scan check (also on a broken copy,
-which must fail). It ends with a line `ci: N passed, N failed`; from a clean
-clone of commit 9f4c076 it passed its 19 steps in 15 minutes.
+which must fail). For release 1.2 it runs the sign-off command's lock,
+design and bench checks on the grade's configuration, the grade's flow
+through detailed placement and the sign-off command's early checks on it.
+It ends with a line `ci: N passed, N failed`.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
-then the ECO of release 1.1 on it, and runs both sign-off configurations and
-the project's own checks on both final netlists (equivalence, scan shift,
-four-state reset, floorplan, SLVT share, latency figures, other sizes). Every
-step runs, and a line `signoff: N steps passed, N failed` ends it; it ends in
-an error while the latency target is open. It took 49 minutes on 15 cores
-(run 18). `make signoff-checks` runs release
-1.0's project checks alone.
+then the ECO of release 1.1 on it, then the 1.25 GHz grade, and runs all
+three sign-off configurations and the project's own checks on the three
+final netlists (equivalence, scan shift, four-state reset, floorplan, SLVT
+share, latency figures, other sizes, and the grade's pin table against
+release 1.1's DEF). Every step runs, and a line `signoff: N steps passed, N
+failed` ends it; it ends in an error while the latency target is open. For
+releases 1.0 and 1.1 alone it took 49 minutes on 15 cores (run 18). `make
+signoff-checks` runs release 1.0's project checks alone.
 
-`make handoff` gathers release 1.1's views for the SoC in `build/handoff`, and
+`make handoff` gathers release 1.2's views for the SoC in `build/handoff-1.2`,
+`make handoff HANDOFF_RELEASE=1.1` release 1.1's in `build/handoff`, and
 `make handoff HANDOFF_RELEASE=1.0` release 1.0's in `build/handoff-1.0`: the
 merged GDS (the eight banks as an empty cell, `fakeregfile_128x64`, that the
 SoC fills), the abstract LEF, Liberty at SS, TT and FF, the routed netlist, its
 SPEF and one SDC for each mode with every port budget resolved. It reads the
 GDS and LEF back against the layout, times the netlist, SPEF and SDC in fresh
 sessions of the open timer against the routed database (within 1 ps), and
-compares each Liberty view with the block's own timing (within 2 ps). The
-integration notes describe each view.
+compares each Liberty view with the block's own timing (within 2 ps). For
+release 1.2 it also compares the LEF with release 1.1's in outline, pins and
+layers. The integration notes describe each view.
 
 The ECO's steps can be run one by one: `make eco-src` (the patched copy),
 `eco-synth`, `eco-patch` (the cones), `eco-place`, `eco-route` (scratch
@@ -249,6 +341,6 @@ pictures alone. The ASAP7 platform is read where it is installed
 | `flow/`, `mk/`, `scripts/` | the layout flow by stage, make files and the project's scripts |
 | `eco/` | the patches of release 1.1 on release 1.0's sources, with fault and mutant patches |
 | `tools/` | everything that names the tools of this team |
-| `signoff/` | the locked limits, both releases' sign-off configurations and the open items |
+| `signoff/` | the locked limits, the three releases' sign-off configurations and the open items |
 | `doc/` | specification, interface, integration notes, constraints and design review |
 | `runs/` | the run table, run records and `signoff.csv` |
