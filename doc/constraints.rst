@@ -135,18 +135,18 @@ Release 1.2 is the same block at 800 ps (1.25 GHz at SS, 0.63 V, 100 C). Its
 two top files set the period and the reset bound and then read the files
 above, so every budget, derate and limit is the release's unless named here.
 
-============================  ===========  ==========  ===========================================
-Item                          Release 1.1  Grade       Reason
-============================  ===========  ==========  ===========================================
-``core_clk`` in ``func``      941 ps       800 ps      the grade's clock
-Setup and hold uncertainty    28 and 8 ps  28 and 8 ps jitter does not shrink with the period
-Derates                       5%, banks    5%, banks   on-chip variation is the same silicon
+============================  ===========  ============  ===========================================
+Item                          Release 1.1  Grade         Reason
+============================  ===========  ============  ===========================================
+``core_clk`` in ``func``      941 ps       800 ps        the grade's clock
+Setup and hold uncertainty    28 and 8 ps  28 and 8 ps   jitter does not shrink with the period
+Derates                       5%, banks    5%, banks     on-chip variation is the same silicon
                               10%          10%
-Port budgets                  see above    unchanged   the wiring and logic beyond the pins do not
-                                                       speed up with the clock
-Reset bound                   941 ps       800 ps      one functional period, ``reset_bound``
-``shift``                     10 ns, 4 ns  unchanged   the tester's clock
-============================  ===========  ==========  ===========================================
+Port budgets                  see above    unchanged     the wiring and logic beyond the pins do not
+                                                         speed up with the clock
+Reset bound                   941 ps       800 ps        one functional period, ``reset_bound``
+``shift``                     10 ns, 4 ns  unchanged     the tester's clock
+============================  ===========  ============  ===========================================
 
 The port budgets stay in picoseconds, so the grade leaves less inside the
 block (800 - budget - 28):
