@@ -205,7 +205,7 @@ check-floorplan-broken: $(FLOW)/3_5_detail.odb
 # Constraints and taps of the placed design, by the sign-off command
 early: $(FLOW)/3_5_detail.odb
 	@echo "== early sign-off"
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_5_detail.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_5_detail.def --out $(FLOW)/signoff_early
 
 signoff-quick:
 	@echo "== sign-off of lock, design, bench, mutants and coverage"

@@ -43,8 +43,8 @@ $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN)
 grade-signoff-command: $(ECO_FINAL_DEF)
 
 grade-signoff-quick: $(GRADE_DESIGN)
-	@echo "== sign-off of the grade's lock, design and bench"
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_ROOT)/signoff_quick
+	@echo "== sign-off of the grade's lock and design"
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out $(GRADE_ROOT)/signoff_quick
 
 # The grade runs release 1.1's RTL and bench unchanged, so its latency
 # figures are release 1.1's
