@@ -35,6 +35,7 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 20     d893abf   grade layout trials A1 to D  +21.8   0       +4.6   0         0      7,292
 21     d893abf   grade sign-off (PASS)        +28.9   0       +6.4   0         0      7,206
 22     17f39d2   release run of 1.2 (PASS)    +28.9   0       +6.4   0         0      7,206
+23     17f39d2   make signoff, clean clone    +28.9   0       +6.4   0         0      7,206
 24     ae68fc5   surviving mutants, units     -       -       -      -         -      -
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
@@ -46,7 +47,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r14-eco-markers.rst``, ``r15-eco-release.rst``, ``r16-eco-clean.rst``
 (``make handoff`` failed), ``r17-eco-release.rst``, ``r18-eco-clean.rst``,
 ``r19-grade-baseline.rst``, ``r20-grade-layout.rst`` (trials A1 to C
-failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``,
+failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean.rst``,
 ``r24-mutant-equivalence.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``

@@ -39,10 +39,17 @@ the bound that the input order forces, in both releases. It stands in
 
 ## Release 1.2
 
-Release 1.2's figures come from the recorded sign-off run 21 on commit
-d893abf (`runs/signoff.csv`, rows `burrow_rhe_1250`) and from the project's
-checks on the same layout, unless a row names another source. Its release
-run and the rebuild from a clean clone are still to come.
+Release 1.2 is commit 17f39d2. The release run of the sign-off command on
+the grade's configuration (run 22, `signoff run
+signoff/burrow_rhe_1250.toml --release`) ended `SIGNOFF PASS
+burrow_rhe_1250: 30 passed`, its figures matching the rows that run 21
+recorded in `runs/signoff.csv`. `make signoff` in a clean clone of the commit
+(run 23, 73 minutes) rebuilt all three releases' layouts, byte for byte in
+the DEF, passed the three sign-off configurations and every project check
+but the three latency checks, and `make handoff` built and checked the views
+of releases 1.2, 1.1 and 1.0. The figures below come from run 21 on commit
+d893abf, whose layout is that of 17f39d2, and from the project's checks on
+it, unless a row names another source.
 
 ![Placed cells and banks of the 1.25 GHz grade](doc/layout_1250_placed.png)
 
@@ -97,6 +104,13 @@ What is closed and what is open:
 - Setup has 28.9 ps of margin at SS and hold 6.4 ps at FF. No gated clock
   branch was moved and no skew was lent; the 15 ps repair margin was not
   tuned.
+- Of the four mutants that survive the sign-off draw in every release, the
+  equivalence check proves mutant 24 harmless in every release and mutant 93
+  in release 1.0; 93 stays argued on release 1.1's RTL, which the grade runs,
+  and 105 and 107 change the census unit's outputs and stay argued (run 24).
+- The release's router still spends about ten minutes at the pins of banks 4
+  and 7 (704 s in run 23); the fix of the grade's floorplan is not carried
+  back, since release 1.0's layout stays as it is.
 
 ### Targets of release 1.2
 
@@ -289,9 +303,11 @@ copy, the layout flow through detailed placement, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks on
 the placed design, and the floorplan and scan check (also on a broken copy,
 which must fail). For release 1.2 it runs the sign-off command's lock,
-design and bench checks on the grade's configuration, the grade's flow
-through detailed placement and the sign-off command's early checks on it.
-It ends with a line `ci: N passed, N failed`.
+design checks on the grade's configuration, the grade's flow through
+detailed placement and the sign-off command's early checks on it (the
+grade's bench runs are release 1.1's, which CI already runs). It ends with a
+line `ci: N passed, N failed`; from a clean clone of commit 17f39d2 it
+passed its 22 steps in 21 minutes, beside a sign-off run.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, and runs all
@@ -299,9 +315,10 @@ three sign-off configurations and the project's own checks on the three
 final netlists (equivalence, scan shift, four-state reset, floorplan, SLVT
 share, latency figures, other sizes, and the grade's pin table against
 release 1.1's DEF). Every step runs, and a line `signoff: N steps passed, N
-failed` ends it; it ends in an error while the latency target is open. For
-releases 1.0 and 1.1 alone it took 49 minutes on 15 cores (run 18). `make
-signoff-checks` runs release 1.0's project checks alone.
+failed` ends it; it ends in an error while the latency target is open. It
+took 73 minutes on 15 cores (run 23: 23 steps passed, the three latency
+checks failed). `make signoff-checks` runs release 1.0's project checks
+alone.
 
 `make handoff` gathers release 1.2's views for the SoC in `build/handoff-1.2`,
 `make handoff HANDOFF_RELEASE=1.1` release 1.1's in `build/handoff`, and
@@ -314,6 +331,11 @@ sessions of the open timer against the routed database (within 1 ps), and
 compares each Liberty view with the block's own timing (within 2 ps). For
 release 1.2 it also compares the LEF with release 1.1's in outline, pins and
 layers. The integration notes describe each view.
+
+`make mutant-equiv` checks the four mutants that survive the sign-off draw
+against their own units by the equivalence check (17 minutes, outside CI and
+`make signoff`), and `make mutant-equiv-broken` shows that it finds mutants
+that change a unit's outputs (run 24).
 
 The ECO's steps can be run one by one: `make eco-src` (the patched copy),
 `eco-synth`, `eco-patch` (the cones), `eco-place`, `eco-route` (scratch
