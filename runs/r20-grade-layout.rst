@@ -103,7 +103,8 @@ one item:
             luma_valid, prev_valid, res_ready
 
 Timed by the cell tables alone, the router's port buffering had left out 109
-of the 110 inputs, whose budgets it judged easy (``RSZ-9991``), and three of
+of the 110 inputs, whose budgets it judged easy (the message is quoted in
+``tools/README.rst``), and three of
 them feed logic directly. Two fixes were tried first and dropped: marking the
 port nets untouchable left the hold repair unable to pad the input paths
 (-39.7 ps at FF after the tree), and forbidding buffer removal in setup
