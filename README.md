@@ -29,12 +29,12 @@ Release 1.1 adds a start-of-frame and an end-of-line marker to the result word
 (flag bits 4 and 5, result bits 36 and 37), so that the fusion block can place
 results by counting markers instead of cycles. It is an ECO on release 1.0's
 routed database, with a sign-off configuration of its own. The design is
-**not signed off**. The sign-off command passes every check on both releases'
-layouts, but the requirements' latency of at most 17 cycles, constant, from
+**not signed off**. The sign-off command passes every check on all three
+releases' layouts, but the requirements' latency of at most 17 cycles, constant, from
 the beat that completes a point's census window is missed, and no design can
 meet it at one point per cycle (specification, section Throughput and
 schedule). Its best figure is the steady state, 16 to 117 cycles, which is
-the bound that the input order forces, in both releases. It stands in
+the bound that the input order forces, in every release. It stands in
 `signoff/pending`, and `make signoff` fails on it.
 
 ## Release 1.2
