@@ -85,8 +85,20 @@ VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
 # The grade takes release 1.1's slot, so its LEF must match release 1.1's
 HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef
 HANDOFF_SAME_AS := --same-as $(HANDOFF_REFERENCE_LEF)
+else ifeq ($(HANDOFF_RELEASE),1.3)
+# The level's views are made in its own make, where the back-end folder is its own
+HANDOFF := $(BUILD)/handoff-1.3
+HANDOFF_FROM := $(BACK)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_GDS := $(FINAL_GDS)
+HANDOFF_DOCS := $(LP_SRC)/doc
+HANDOFF_NOTES := doc/integration_lp.rst
+VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+# The level takes release 1.1's slot, so its LEF must match release 1.1's
+HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef
+HANDOFF_SAME_AS := --same-as $(HANDOFF_REFERENCE_LEF)
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 HANDOFF_NOTES ?= $(HANDOFF_DOCS)/integration.rst
 HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_FROM)/views/$(TOP)_$(corner).lib)

@@ -1,0 +1,53 @@
+# Road-height estimator, release 1.3: sign-off of the low-power version of release 1.1
+
+include = "signoff/burrow_rhe_lp.limits.toml"
+design = "build/lp/design.json"
+
+[files]
+synth = "build/lp/flow/synth/burrow_rhe.v"
+def = "build/lp/flow/6_final.def"
+gds = "build/lp/flow/6_final.gds"
+
+# Functional mode first, as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/burrow_rhe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/burrow_rhe_shift.sdc"]
+
+# The kit's view of the bank has the wrong ports, so the project's model stands in
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the ten chains are stitched after the first global placement"
+
+# Shift needs no entry: scan_en selects the scan input of every flop there, and
+# a mode that only shifts is not searched, so an entry would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset pin enters the two-flop synchroniser and nothing else"
+
+# The bench runs take the level's copy of release 1.1's cases, which the run names show by the folder's name
+[power]
+workload = "test=workload,case_dir=cases"
+
+# Result bits that the specification fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]"]
+reason = "flag bits 7:6 are zero, and the confidence is a multiple of 8, so its bits 2:0 are zero (specification, sections Search and Result word)"
+
+# Release 1.1's routed layout, whose slot the level takes
+[frozen]
+start = "build/eco/markers/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power version drops into release 1.1's slot in the SoC, so its outline, pins and pin order are release 1.1's"
