@@ -14,12 +14,15 @@ LP_STAMPS := $(LP_ROOT)/stamps
 LP_SIGNOFF_CONFIG := signoff/$(TOP)_lp.toml
 LP_PINS := flow/pins_release_1_1.txt
 PNR_HOOKS_LP := tools/pnr_hooks_lp.tcl
+# Trials of other settings name files of their own here
+LP_SETTINGS ?= flow/settings_lp.tcl
+LP_SETTINGS_BACK ?= flow/settings_back_lp.tcl
 LP_RTL = $(addprefix $(LP_SRC)/,$(shell python3 scripts/design_files.py files 2>/dev/null))
 
 LP_VARS = FLOW=$(LP_ROOT)/flow BACK=$(LP_ROOT)/route CHECKS=$(LP_ROOT)/checks \
   RTL_FILES="$(LP_RTL)" FUNC_SDC=constraints/$(TOP)_func.sdc MODE_SDC=constraints/$(TOP) \
-  SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BACK=flow/settings_back_lp.tcl \
-  FLOW_INPUTS="flow/settings.tcl $(LP_PINS) $(PNR_HOOKS_GRADE) $(PNR_HOOKS) $(PNR_HOOKS_BACK)" \
+  SETTINGS=$(LP_SETTINGS) FLOW_SETTINGS_BACK=$(LP_SETTINGS_BACK) \
+  FLOW_INPUTS="flow/settings.tcl flow/settings_lp.tcl $(LP_PINS) $(PNR_HOOKS_GRADE) $(PNR_HOOKS) $(PNR_HOOKS_BACK)" \
   SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) \
   PICTURE=doc/layout_lp_placed.png ROUTED_PICTURE=doc/layout_lp_routed.png \
   PNR_HOOKS=$(PNR_HOOKS_LP) PNR_HOOKS_BACK=$(PNR_HOOKS_LP) \
@@ -113,3 +116,64 @@ lp-fourstate-rtl: $(LP_DESIGN)
 	@grep -q '^exit 0$$' $(LP_FOURSTATE)/sim.log && grep -q '^FOURSTATE PASS$$' $(LP_FOURSTATE)/sim.log \
 	  && ! grep -q '^FOURSTATE FAIL' $(LP_FOURSTATE)/sim.log \
 	  || { echo "== four-state check of the release 1.3 RTL failed"; exit 1; }
+
+# The level's own testbench, at the planned size and at half-ranges 2 and 4
+.PHONY: lp-own-bench lp-own-sizes lp-reuse-mutants
+
+lp-own-bench: $(LP_DESIGN)
+	@echo "== the level's own testbench on release 1.3"
+	@LP_SRC=$(LP_SRC) BENCH_BUILD=$(LP_ROOT)/bench bash lowpower/run_bench.sh
+
+lp-own-sizes: $(LP_DESIGN)
+	@echo "== the level's own testbench at search half-ranges 2 and 4"
+	@LP_SRC=$(LP_SRC) SIZES_BUILD=$(LP_ROOT)/sizes bash lowpower/run_sizes.sh
+
+# Each reuse mutant goes onto a fresh copy of the level's RTL, and the
+# level's own testbench must fail on it, after passing on the copy as it is.
+# A run counts as catching a mutant only when the bench itself ends it in
+# BENCH FAIL. The mutants that the runs cannot catch are listed with their
+# reasons in lowpower/mutants/survivors.txt; the target fails on a survivor
+# that is not listed, and on a listed one that the runs catch.
+LP_MUTANTS := $(sort $(wildcard lowpower/mutants/*.patch))
+LP_SURVIVORS := lowpower/mutants/survivors.txt
+
+lp-reuse-mutants: $(LP_DESIGN)
+	@echo "== reuse mutants of release 1.3"
+	@[ -n "$(LP_MUTANTS)" ] || { echo "no mutant patch in lowpower/mutants"; exit 1; }
+	@[ -f $(LP_SURVIVORS) ] || { echo "missing $(LP_SURVIVORS)"; exit 1; }
+	@start=$$(date +%s); \
+	LP_SRC=$(LP_SRC) BENCH_BUILD=$(LP_ROOT)/mutants/reference bash lowpower/run_bench.sh \
+	  > $(LP_ROOT)/mutants_reference.log 2>&1 \
+	  || { grep -E '^(FAIL|build failed)' $(LP_ROOT)/mutants_reference.log; echo "the runs fail on release 1.3 itself"; exit 1; }; \
+	echo "release 1.3 as patched: $$(tail -1 $(LP_ROOT)/mutants_reference.log)"; \
+	wrong=0; caught_count=0; survived_count=0; \
+	for mutant in $(LP_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); copy=$(LP_ROOT)/mutants/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -a $(LP_SRC)/rtl $(LP_SRC)/tests $$copy/; \
+	  if ! patch -p1 -d $$copy --no-backup-if-mismatch -s -F0 < $$mutant; then \
+	    echo "WRONG   $$name does not apply"; wrong=$$((wrong + 1)); continue; \
+	  fi; \
+	  files=$$(python3 scripts/design_files.py files | sed "s#^#$$copy/#; s# # $$copy/#g"); \
+	  RTL_FILES="$$files" LP_SRC=$$copy BENCH_BUILD=$$copy/bench bash lowpower/run_bench.sh > $$copy/bench.log 2>&1; \
+	  status=$$?; \
+	  rm -rf $$copy/bench/obj; \
+	  caught=$$(grep -E '^FAIL .* exit 0: BENCH FAIL' $$copy/bench.log | awk '{printf " %s", $$2}'); \
+	  other=$$(grep -E '^FAIL ' $$copy/bench.log | grep -v -E ' exit 0: BENCH FAIL' | awk '{printf " %s", $$2}'); \
+	  listed=$$(grep -c "^$$name " $(LP_SURVIVORS)); \
+	  if grep -q '^build failed' $$copy/bench.log; then \
+	    echo "WRONG   $$name: the bench did not build, see $$copy/bench.log"; wrong=$$((wrong + 1)); \
+	  elif [ -n "$$other" ]; then \
+	    echo "WRONG   $$name: runs ended without the bench's verdict:$$other"; wrong=$$((wrong + 1)); \
+	  elif [ $$status -eq 0 ] || [ -z "$$caught" ]; then \
+	    survived_count=$$((survived_count + 1)); \
+	    if [ $$listed = 1 ]; then echo "survives $$name, listed: $$(grep "^$$name " $(LP_SURVIVORS) | cut -d' ' -f2-)"; \
+	    else echo "WRONG   $$name survives every run and is not listed"; wrong=$$((wrong + 1)); fi; \
+	  elif [ $$listed = 1 ]; then \
+	    echo "WRONG   $$name is listed as a survivor but is caught by$$caught"; wrong=$$((wrong + 1)); \
+	  else \
+	    caught_count=$$((caught_count + 1)); echo "caught  $$name by$$caught"; \
+	  fi; \
+	done; \
+	echo "$(words $(LP_MUTANTS)) mutants run: $$caught_count caught, $$survived_count survive, $$wrong wrong outcomes, in $$(( $$(date +%s) - start )) s"; \
+	[ $$wrong -eq 0 ]

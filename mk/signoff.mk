@@ -1,5 +1,6 @@
 # Whole sign-off, from the checkout to GDS, of release 1.0, of the markers ECO
-# (release 1.1) and of the 1.25 GHz grade (release 1.2)
+# (release 1.1), of the 1.25 GHz grade (release 1.2) and of the low-power
+# version (release 1.3)
 
 # The sign-off command judges the final layout; the project's own checks cover
 # what it does not measure: scan shift through every chain and the four-state
@@ -12,7 +13,9 @@ SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-b
   eco-signoff-command eco-equiv-final eco-scan-shift eco-scan-polarity-broken eco-fourstate-netlist \
   eco-check-floorplan eco-slvt eco-latency-figures \
   grade-signoff-command grade-pins grade-equiv-final grade-final-scan-shift grade-final-fourstate \
-  grade-check-floorplan grade-final-slvt grade-latency-figures
+  grade-check-floorplan grade-final-slvt grade-latency-figures \
+  lp-signoff-command lp-pins lp-equiv-final lp-final-scan-shift lp-final-fourstate \
+  lp-check-floorplan lp-final-slvt lp-reuse-mutants lp-latency-figures
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
   final-fourstate final-slvt handoff handoff-views compare-liberty
@@ -53,9 +56,9 @@ final-slvt: $(FINAL_DEF)
 signoff-checks:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-% grade-%,$(SIGNOFF_STEPS))"
 
-# Hand-off views in one folder for the top-level owner: release 1.2, the
-# 1.25 GHz grade, by default, and releases 1.1 and 1.0 with HANDOFF_RELEASE
-HANDOFF_RELEASE ?= 1.2
+# Hand-off views in one folder for the top-level owner: release 1.3, the
+# low-power version, by default, and releases 1.2, 1.1 and 1.0 with HANDOFF_RELEASE
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_MODES := func shift
 VIEW_CHECK_INPUTS := 'luma_data[0]' luma_valid 'prev_data[0]' prev_valid res_ready
 VIEW_CHECK_OUTPUTS := 'res_data[0]' res_valid luma_ready prev_ready
@@ -120,6 +123,9 @@ ifeq ($(HANDOFF_RELEASE)$(GRADE_BUILD),1.2)
 # Release 1.1's views are made here, where its rules see release 1.0's folders
 handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
 	@$(MAKE) --no-print-directory grade-handoff-views
+else ifeq ($(HANDOFF_RELEASE)$(LP_BUILD),1.3)
+handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
+	@$(MAKE) --no-print-directory lp-handoff-views
 else
 handoff: handoff-views
 endif
@@ -136,7 +142,7 @@ handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) ch
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF)/
 	cp $(HANDOFF_NOTES) $(HANDOFF)/integration.rst
-	$(if $(filter 1.2,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
+	$(if $(filter 1.2 1.3,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
 	@ls -l $(HANDOFF)
 	@echo "== hand-off timing check"
 	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(HANDOFF_FROM)/logs/handoff_check

@@ -1,12 +1,16 @@
 # Road-height estimator, release 1.3: sign-off of the low-power version of release 1.1
 
 include = "signoff/burrow_rhe_lp.limits.toml"
-design = "build/lp/design.json"
+design = "$lp/design.json"
+
+# The level's build folder; a layout trial names its own with -D lp=FOLDER
+[vars]
+lp = "build/lp"
 
 [files]
-synth = "build/lp/flow/synth/burrow_rhe.v"
-def = "build/lp/flow/6_final.def"
-gds = "build/lp/flow/6_final.gds"
+synth = "$lp/flow/synth/burrow_rhe.v"
+def = "$lp/flow/6_final.def"
+gds = "$lp/flow/6_final.gds"
 
 # Functional mode first, as the main one
 [[mode]]
