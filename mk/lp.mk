@@ -69,9 +69,10 @@ $(addprefix lp-,$(LP_STEPS)): lp-%: $(LP_DESIGN)
 # The frozen items are judged against release 1.1's final layout
 lp-signoff-command: $(ECO_FINAL_DEF)
 
+# The bench check runs release 1.1's bench and the level's own on the level's RTL
 lp-signoff-quick: $(LP_DESIGN)
-	@echo "== sign-off of the level's lock and design"
-	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out $(LP_ROOT)/signoff_quick
+	@echo "== sign-off of the level's lock, design and benches"
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(LP_ROOT)/signoff_quick
 
 # The level keeps release 1.1's ports, cycles and bench, so its latency
 # figures are release 1.1's

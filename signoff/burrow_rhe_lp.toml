@@ -21,10 +21,32 @@ sdc = ["constraints/burrow_rhe_func.sdc"]
 name = "shift"
 sdc = ["constraints/burrow_rhe_shift.sdc"]
 
-# The kit's view of the bank has the wrong ports, so the project's model stands in
+# The kit's view of the bank has the wrong ports, so the project's model stands
+# in. The level's copy behaves as release 1.1's and reports each bank's reads
+# and writes to the level's own testbench, which alone turns the report on.
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tests/models/fakeregfile_128x64.sv"]
+model = ["lowpower/bench/fakeregfile_128x64.sv"]
+
+# The level's own testbench: read pulses per bank against the reference
+# model, and every served word against a shadow copy of its bank
+[[extra_bench]]
+top = "burrow_rhe_lp_tb"
+files = ["lowpower/bench/burrow_rhe_lp_tb.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=stalls +seed=1",
+  "+test=reset +reset_edges=5",
+  "+test=frame",
+  "+test=outer_strip",
+  "+test=backpressure",
+  "+test=res_ready",
+  "+test=scan_shift",
+  "+test=slot_rewrite",
+  "+test=slot_bits",
+  "+test=write_before_read",
+  "+test=write_behind_read",
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
