@@ -26,6 +26,15 @@ python3 tests/scan/trace_chains.py "$netlist" --plusargs "$build/chains.args" --
 echo "== preparing the netlist copy"
 python3 tests/fourstate/file_list.py "$netlist" "$build" || fail "file list of $netlist"
 
+# Put the scan flops on a model with a nonblocking update
+# The simulator turns the kit's flop primitive into blocking updates, so a bit
+# can pass two flops of a chain in one edge
+sed -i -E 's/\bSDFHx[1-4]_ASAP7_75t_(R|L|SL)\b/scan_flop/' "$build/netlist.v"
+modelled=$(grep -c '^ *scan_flop ' "$build/netlist.v")
+[ "$modelled" -gt 0 ] || fail "no scan flop of $netlist on the model"
+echo "$modelled scan flops on the model"
+echo tests/scan/scan_flop.sv >> "$build/files.f"
+
 # Build the bench, compiled without optimisation because the build takes far
 # longer than the few thousand shift cycles
 echo "== building the shift bench in $build"

@@ -42,7 +42,10 @@ module scan_shift_tb;
   int errors [CHAINS];
   int checked [CHAINS];
   int first_error [CHAINS];
-  bit pattern [CHAINS][];
+  // Keep every chain's bit of a cycle in one packed word, because the simulator
+  // drops writes into an unpacked array of dynamic arrays and would shift zeros
+  bit [CHAINS-1:0] pattern [];
+  int ones;
   int seed;
 
   // Drive bit t of each chain's pattern before edge t, and compare what
@@ -68,33 +71,46 @@ module scan_shift_tb;
     // Build the patterns: a walking one, a walking zero, then random bits
     segment = longest + 16;
     cycles = 4 * segment + longest;
+    pattern = new[cycles];
     for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = new[cycles];
       for (int t = 0; t < cycles; t++) begin
         if (t < segment)
-          pattern[chain][t] = (t == 3 + chain);
+          pattern[t][chain] = (t == 3 + chain);
         else if (t < 2 * segment)
-          pattern[chain][t] = (t != segment + 3 + chain);
+          pattern[t][chain] = (t != segment + 3 + chain);
         else if (t < 4 * segment)
-          pattern[chain][t] = 1'($urandom(seed * 7919 + chain * 104729 + t));
+          pattern[t][chain] = 1'($urandom(seed * 7919 + chain * 104729 + t));
         else
-          pattern[chain][t] = 1'b0;
+          pattern[t][chain] = 1'b0;
       end
       errors[chain] = 0;
       checked[chain] = 0;
       first_error[chain] = -1;
+    end
+
+    // Read the patterns back before trusting them
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      ones = 0;
+      for (int t = 2 * segment; t < 4 * segment; t++)
+        ones += pattern[t][chain];
+      if (pattern.size() != cycles || !pattern[3 + chain][chain] || pattern[segment + 3 + chain][chain] ||
+          ones < segment / 2 || ones > 3 * segment / 2) begin
+        $display("SCAN FAIL pattern of chain %0d reads back wrong, %0d random ones in %0d bits", chain, ones,
+                 2 * segment);
+        $fatal(1);
+      end
     end
     $display("shifting %0d cycles through %0d chains, longest %0d", cycles, CHAINS, longest);
 
     // Shift
     for (int t = 0; t < cycles; t++) begin
       for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = pattern[chain][t];
+        scan_in[chain] = pattern[t][chain];
       #(PERIOD_NS / 2);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (t >= length[chain]) begin
           checked[chain]++;
-          if (scan_out[chain] !== (pattern[chain][t - length[chain]] ^ invert[chain])) begin
+          if (scan_out[chain] !== (pattern[t - length[chain]][chain] ^ invert[chain])) begin
             errors[chain]++;
             if (first_error[chain] < 0)
               first_error[chain] = t;
