@@ -26,6 +26,11 @@ estimate, the port registers' skew against 40 ps, the reset bound and the
 lock's layout held. G1 to G5 are its findings. G3 rested on the router's own
 timing, and sign-off's reading of release 1.1 did not confirm it (run 19).
 
+The plan of release 1.3, the low-power version of release 1.1 with band read
+reuse, was reviewed once from the requirements and the plan alone, for faults
+in ordinary operation, at limits and mode changes, and against the budgets.
+P1 to P3 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 27 20 12
@@ -303,3 +308,48 @@ timing, and sign-off's reading of release 1.1 did not confirm it (run 19).
      - fixed: the first trial placed at 54.06% (3.0% more area) and failed;
        the grade as built places at 52.84%, within 0.1% of release 1.0's cell
        area (run 20)
+   * - P1
+     - Nothing in sign-off can judge the read reuse: a reuse condition stuck
+       so that no read is skipped keeps every port cycle and result bit, so
+       release 1.1's bench passes and the mutant survives. A lost reset or
+       write clear changes no port in any of its cases either.
+     - high
+     - The level has a testbench of its own of the same top, written from
+       the specification, which counts read clock pulses per bank against
+       the reference model and checks every served word against a shadow
+       copy of the bank, with directed cases for reset, scan shift, a slot
+       rewritten under an idle bank and writes next to reads. The project's
+       mutant run of the reuse logic must see it fail.
+     - ``make lp-own-bench`` and ``make lp-reuse-mutants``; the level's
+       sign-off run with the testbench as an extra bench.
+     - fixed, two mutants argued: run 27 catches 7 of the 9 reuse mutants;
+       the lost reset clear (02) and the ignored decision-cycle write (04)
+       are unobservable by the band's flow control, listed with reasons,
+       not proved. The sign-off draw's three reuse mutants are caught with
+       the level's bench (run 28)
+   * - P2
+     - The held flags and addresses are scan flops and the bank clock gates
+       open in shift, so after shift a bank may hold the shifted-in word
+       with its flag set, and functional traffic without a reset could be
+       served that word.
+     - low
+     - The rule holds after reset only. The specification, the interface
+       description and the level's integration notes require a reset after
+       scan shift and before functional traffic.
+     - The four-state reset simulation of the level's RTL and netlist, and
+       the ``scan_shift`` case of the level's testbench (shift, reset, then
+       a word read before the shift).
+     - fixed: ``make lp-fourstate-rtl`` and ``lp-final-fourstate`` pass
+       (2,285 results from an all-X start), and ``scan_shift`` passes with
+       504 bank reads during the shift (run 27)
+   * - P3
+     - The plan's bank split left out the writes: 3,070 writes take about
+       1.6 mW, so reuse saves about 7.9 mW, not more, and leaves about 1.0
+       mW under the 40.5 mW goal.
+     - low
+     - The plan restates the split, and the first run record derives the
+       saving from release 1.1's read and write clock pulses per bank.
+     - Run 25, and the power goal at sign-off.
+     - fixed: run 25 counts 30,191 read and 3,072 write pulses in release
+       1.1's power run and derives a saving of 7.36 mW, an estimate of 39.99
+       mW; the level measured 39.77 mW (runs 26 and 28)

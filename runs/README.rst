@@ -7,8 +7,10 @@ estimate unless the run is a sign-off run; area is the standard-cell area
 without the banks (2,247 um2). Runs 01 to 07 are on the first outline, and
 runs 08 to 13 on the outline derived again after the second plan review.
 Runs 14 to 18 are release 1.1, the markers ECO on run 11's routed layout,
-with their own sign-off configuration. Run 19 and later are release 1.2, the
-1.25 GHz grade laid out anew from release 1.1's RTL, timed at 800 ps.
+with their own sign-off configuration. Runs 19 to 24 are release 1.2, the
+1.25 GHz grade laid out anew from release 1.1's RTL, timed at 800 ps. Run 25
+and later are release 1.3, the low-power version laid out anew from release
+1.1's RTL with band read reuse, at 941 ps.
 
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  DRC    Area um2
@@ -37,6 +39,9 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 22     17f39d2   release run of 1.2 (PASS)    +28.9   0       +6.4   0         0      7,206
 23     17f39d2   make signoff, clean clone    +28.9   0       +6.4   0         0      7,206
 24     ae68fc5   surviving mutants, units     -       -       -      -         -      -
+25     21293a6   bank reads, model and RTL    -       -       -      -         -      -
+26     21293a6   low-power layout, trials     +39.2   0       +5.5   0         0      7,063
+27     3227b31   level's bench, mutants       -       -       -      -         -      -
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -48,7 +53,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 (``make handoff`` failed), ``r17-eco-release.rst``, ``r18-eco-clean.rst``,
 ``r19-grade-baseline.rst``, ``r20-grade-layout.rst`` (trials A1 to C
 failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean.rst``,
-``r24-mutant-equivalence.rst``.
+``r24-mutant-equivalence.rst``, ``r25-lp-reads.rst``, ``r26-lp-layout.rst``
+(trial T2 failed), ``r27-lp-bench.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
-from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21.
+from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,
+``burrow_rhe_lp`` from run 28.
