@@ -6,7 +6,8 @@ with a road-plane homography, searches the residual parallax along the epipolar
 line over seven candidate rows, converts the parallax to a height in millimetres
 and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
 cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
-SS, 0.63 V, 100 C, and in its 1.25 GHz grade (release 1.2) at 800 ps. It
+SS, 0.63 V, 100 C, in its 1.25 GHz grade (release 1.2) at 800 ps, and in its
+low-power version (release 1.3) at 941 ps with about half the bank reads. It
 takes one grid point per cycle, sustained.
 
 ![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
@@ -19,6 +20,13 @@ but for the cells and nets of its ECO.
 
 ## Status
 
+Release 1.3 is the low-power version of release 1.1: the same function, bit
+for bit and cycle for cycle at the ports, laid out anew at 941 ps on release
+1.1's outline with its pins, with one power change, band read reuse. Its
+power at TT on the workload is 39.77 mW against release 1.1's 47.35 mW and
+the goal of 40.5 mW. The sign-off command passes every check on it. Like the
+other releases, it is **not signed off**, for the latency target below.
+
 Release 1.2 is the 1.25 GHz grade of release 1.1: the same function, bit for
 bit and cycle for cycle, laid out anew from release 1.1's RTL at 800 ps on
 release 1.1's outline with its pins, so that it drops into the same slot. The
@@ -29,13 +37,112 @@ Release 1.1 adds a start-of-frame and an end-of-line marker to the result word
 (flag bits 4 and 5, result bits 36 and 37), so that the fusion block can place
 results by counting markers instead of cycles. It is an ECO on release 1.0's
 routed database, with a sign-off configuration of its own. The design is
-**not signed off**. The sign-off command passes every check on all three
+**not signed off**. The sign-off command passes every check on all four
 releases' layouts, but the requirements' latency of at most 17 cycles, constant, from
 the beat that completes a point's census window is missed, and no design can
 meet it at one point per cycle (specification, section Throughput and
 schedule). Its best figure is the steady state, 16 to 117 cycles, which is
 the bound that the input order forces, in every release. It stands in
 `signoff/pending`, and `make signoff` fails on it.
+
+## Release 1.3
+
+Release 1.3 is the low-power version of release 1.1. The figures below come
+from the sign-off run 28 on commit 3227b31, with run 26's layout, and from the
+project's checks on it, unless a row names another source.
+
+![Placed cells and banks of the low-power version](doc/layout_lp_placed.png)
+
+The picture shows the level's placed cells and the eight banks, which sit
+where they sit in release 1.1 (`make lp-picture`).
+
+**Band read reuse.** Consecutive points on a grid row read the same band rows
+and move by about one column a point, while a bank word holds two columns, so
+a bank often reads the word it read last. Each bank keeps the address of the
+word at its output and a flag that says it is still valid; a read of that
+word is skipped, and the held output serves the point. A read of another
+word, a write to the held word and reset end the hold. The comparison is made
+in the cycle in which the point is decided, one stage ahead of its issue, so
+the read clock gate's enable comes straight from a register. The block must
+be reset after scan shift (specification, section *Band read reuse*;
+integration notes, `doc/integration_lp.rst`). The change is a patch on
+release 1.1's copy, `lowpower/01-rtl.patch`, with the model's counts and the
+specification's text beside it (`lowpower/README.rst`); releases 1.0 to 1.2
+keep their sources.
+
+The level has its own design file (`build/lp/design.json`, the project's with
+its paths into the copy, which `scripts/lp_design.py` checks), release 1.1's
+constraints unchanged, its own settings (`flow/settings_lp.tcl`,
+`flow/settings_back_lp.tcl`) and its own sign-off configuration
+(`signoff/burrow_rhe_lp.toml`) with a `[frozen]` table against release 1.1's
+DEF. `make lp-place`, `lp-route`, `lp-final` and the other `lp-` targets run
+the release's stages with these in `build/lp`.
+
+How it was closed (runs 25 to 29):
+
+- Release 1.1's power run makes 30,191 read and 3,072 write pulses; the RTL
+  with reuse makes 14,929 reads, bank for bank as the reference model counts
+  them, so reuse saves 7.36 mW (run 25). The plan's 31,106 reads missed the
+  rule, kept since release 1.0, that a point whose candidate 0 fails on its
+  row reads nothing; the level's specification now states it.
+- The layout takes the grade's lessons: repair timed by the cell tables
+  alone, as sign-off times, with a 15 ps setup margin; a buffer at every
+  port; the M5 track inside each bank pin column blocked. The first layout
+  met the goal at 39.77 mW (run 26). Three trials (a sparser clock tree, and
+  two ways to cut SLVT cells) were judged at global route and by the power
+  run and not taken: none saved more than 0.09 mW, and each cost hold cells,
+  area or SLVT share.
+- The level's own testbench, written from the specification, counts read
+  pulses per bank against the model and checks every served word against a
+  shadow copy of the bank (run 27). It catches 7 of the 9 project mutants of
+  the reuse logic and the sign-off draw's three.
+- The scan shift check had fed only zeros to every chain since it was
+  written; it now stores its patterns and models the scan flop properly, and
+  passes on all four releases (run 29).
+
+What is closed and what is open:
+
+- The whole sign-off run (run 28) ended `SIGNOFF PASS burrow_rhe_lp: 29
+  passed`. The `[frozen]` table holds ports, pins, pin order and outline
+  against release 1.1's DEF with no change, and the LEF equals release 1.1's
+  in outline, pins and layers (`make handoff`).
+- The project's checks pass on the level's netlist: equivalence with its
+  RTL, scan shift through every chain, four-state reset, floorplan
+  (utilization 52.54%) and SLVT share (6.1%).
+- The latency target stays missed, with release 1.1's figures.
+- Two of the nine reuse mutants survive the level's testbench: a lost reset
+  clear (02) and an ignored write in the decision cycle (04). Both are
+  argued to be unobservable by the band's flow control
+  (`lowpower/mutants/survivors.txt`), not proved.
+- The level's testbench carries a copy of release 1.1's stream drivers and
+  checkers (1,809 lines), since release 1.1's testbench file is locked.
+- The saving depends on the traffic: a warp that moves by more than one
+  column a point repeats fewer words. Only the workload is measured in mW.
+- The level's scan chains and Liberty arcs are its own (integration notes,
+  `doc/integration_lp.rst`); test programs and SoC timing must use them.
+
+### Targets of release 1.3
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +39.2 ps at SS (func), +875.8 ps in shift (run 28) | met |
+| Hold, every corner | hold uncertainty 8 ps | +5.5 ps at FF, +22.1 ps at SS (run 28) | met |
+| Port budgets | release 1.1's: luma 376, prev 470, ready 423, result 470 ps | all paths met in both modes; `res_ready` +205.3 ps, inputs +223.4 ps, outputs +167.4 ps at SS (run 28) | met |
+| Power | at most 40.5 mW at TT on the workload | 39.77 mW: banks 21.92, clock 5.08, registers 9.34, logic 3.43 (run 28; release 1.1 47.35) | met |
+| Slot | release 1.1's outline, pins and pin order | `[frozen]` ports, pins, pin order and outline: 0 changes (run 28); LEF equal to release 1.1's (`make handoff`) | met |
+| Function | release 1.1's at every port cycle and result bit | the locked bench passes on the patched RTL (run 28); routed netlist proved equal to the level's RTL (`make lp-equiv-final`) | met |
+| Read reuse | reads per bank as the model counts them; every served word right | 14,929 reads of 30,199 requests, bank for bank as the model; 14 runs of the level's bench pass (run 27) | met |
+| Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued unobservable (run 27) | **open** |
+| Throughput | 1000 points per 1000 cycles | 1001 (run 28) | met |
+| Latency | at most 17 cycles, constant | release 1.1's: 16 to 117 cycles in steady state (`make lp-latency-figures`) | **missed** |
+| Placed utilization | at most 54% | 52.54%, cell area 3.2% under release 1.1's (run 26) | met |
+| SLVT share | at most 28% | 6.1% of the routed netlist, chosen by repair (run 26) | met |
+| Hold cells | no more than 941 ps needs | 317, release 1.1 713 (run 26); a trial with a sparser tree had 306 at 1 point more SLVT | reported |
+| Scan | 10 chains within 10% | 1,048 to 1,049 flops; every bit shifted through (`make lp-final-scan-shift`, run 29) | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.73% on VDD, 0.68% on VSS (run 28) | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks (run 28) | met |
+| Mutants | the sign-off draw | 29 of 30 and 18 of 20 caught with the level's bench, 28 and 16 without (run 28) | met |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass (run 28) | met |
 
 ## Release 1.2
 
@@ -305,22 +412,25 @@ the placed design, and the floorplan and scan check (also on a broken copy,
 which must fail). For release 1.2 it runs the sign-off command's lock,
 design checks on the grade's configuration, the grade's flow through
 detailed placement and the sign-off command's early checks on it (the
-grade's bench runs are release 1.1's, which CI already runs). It ends with a
-line `ci: N passed, N failed`; from a clean clone of commit 17f39d2 it
-passed its 22 steps in 21 minutes, beside a sign-off run.
+grade's bench runs are release 1.1's, which CI already runs). For release
+1.3 it runs the sign-off command's lock, design and bench checks on the
+level's configuration (release 1.1's bench on the level's RTL), the level's
+model tests and the level's own testbench; the reuse mutants
+(`make lp-reuse-mutants`, about 7 minutes) run in `make signoff` only. It
+ends with a line `ci: N passed, N failed`.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
-then the ECO of release 1.1 on it, then the 1.25 GHz grade, and runs all
-three sign-off configurations and the project's own checks on the three
-final netlists (equivalence, scan shift, four-state reset, floorplan, SLVT
-share, latency figures, other sizes, and the grade's pin table against
-release 1.1's DEF). Every step runs, and a line `signoff: N steps passed, N
-failed` ends it; it ends in an error while the latency target is open. It
-took 73 minutes on 15 cores (run 23: 23 steps passed, the three latency
-checks failed). `make signoff-checks` runs release 1.0's project checks
-alone.
+then the ECO of release 1.1 on it, then the 1.25 GHz grade and the low-power
+version, and runs all four sign-off configurations and the project's own
+checks on the four final netlists (equivalence, scan shift, four-state
+reset, floorplan, SLVT share, latency figures, other sizes, the pin tables of
+releases 1.2 and 1.3 against release 1.1's DEF, and the reuse mutants).
+Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
+ends in an error while the latency target is open. `make signoff-checks`
+runs release 1.0's project checks alone.
 
-`make handoff` gathers release 1.2's views for the SoC in `build/handoff-1.2`,
+`make handoff` gathers release 1.3's views for the SoC in `build/handoff-1.3`,
+`make handoff HANDOFF_RELEASE=1.2` release 1.2's in `build/handoff-1.2`,
 `make handoff HANDOFF_RELEASE=1.1` release 1.1's in `build/handoff`, and
 `make handoff HANDOFF_RELEASE=1.0` release 1.0's in `build/handoff-1.0`: the
 merged GDS (the eight banks as an empty cell, `fakeregfile_128x64`, that the
@@ -329,8 +439,8 @@ SPEF and one SDC for each mode with every port budget resolved. It reads the
 GDS and LEF back against the layout, times the netlist, SPEF and SDC in fresh
 sessions of the open timer against the routed database (within 1 ps), and
 compares each Liberty view with the block's own timing (within 2 ps). For
-release 1.2 it also compares the LEF with release 1.1's in outline, pins and
-layers. The integration notes describe each view.
+releases 1.2 and 1.3 it also compares the LEF with release 1.1's in outline,
+pins and layers. The integration notes describe each view.
 
 `make mutant-equiv` checks the four mutants that survive the sign-off draw
 against their own units by the equivalence check (17 minutes, outside CI and
@@ -362,7 +472,8 @@ pictures alone. The ASAP7 platform is read where it is installed
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/`, `mk/`, `scripts/` | the layout flow by stage, make files and the project's scripts |
 | `eco/` | the patches of release 1.1 on release 1.0's sources, with fault and mutant patches |
+| `lowpower/` | the patches of release 1.3 on release 1.1's copy, the level's own testbench, cases and reuse mutants |
 | `tools/` | everything that names the tools of this team |
-| `signoff/` | the locked limits, the three releases' sign-off configurations and the open items |
+| `signoff/` | the locked limits, the four releases' sign-off configurations and the open items |
 | `doc/` | specification, interface, integration notes, constraints and design review |
 | `runs/` | the run table, run records and `signoff.csv` |
