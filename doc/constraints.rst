@@ -178,6 +178,19 @@ The grade's sign-off configuration, ``signoff/burrow_rhe_1250.toml``, reads
 these two files and takes the static drop with each bank at 1.77 mW, the
 specification's 1.5 mW scaled from 1.0625 to 1.25 GHz with the access rate.
 
+The low-power version
+---------------------
+
+Release 1.3 reads release 1.1's two top files, ``burrow_rhe_func.sdc`` and
+``burrow_rhe_shift.sdc``, unchanged: 941 ps, every budget, derate, limit and
+the reset bound as above. Band read reuse adds no exception. The read clock
+gate's enable now comes straight from a register in each bank
+(``read_enable``), so the gate's enable path starts at that register and is
+timed like any other register path, and the decision that feeds it is timed
+in the cycle before. Its sign-off configuration,
+``signoff/burrow_rhe_lp.toml``, takes the static drop with each bank at the
+specification's 1.5 mW.
+
 Reading the constraints
 -----------------------
 

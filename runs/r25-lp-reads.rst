@@ -13,13 +13,17 @@ command's activity annotation of the workload run::
 
     python3 scripts/bank_pulses.py build/signoff/burrow_rhe_eco/activity --edge-pj 1.345
 
-The level's counts come from the workload run of the level's own testbench
-(``make lp-own-bench``), which counts each bank's read and write clock pulses
-at the bank model, and from the level's reference model
-(``lowpower/02-model.patch``), which counts each bank's reads in issue order
-under the reuse rule and writes each band row's 24 words. The model and the
-RTL agree bank for bank on every run of the level's bench, and the level's
-first sign-off power run (run 26) annotated the same 14,929 read pulses.
+The RTL's counts were taken before the layout, from the workload run of
+release 1.1's testbench with a bank model that counts each bank's read and
+write clock pulses, on release 1.1's RTL (30,199 reads) and on the level's
+(14,929 reads, 3,072 writes in both). The level's reference model
+(``lowpower/02-model.patch``) counts each bank's reads in issue order under
+the reuse rule and writes each band row's 24 words. It was written from the
+specification while the first layout ran, and its first version did not
+agree (see below); once the read rule was stated, the model and the RTL
+agreed bank for bank on every run of the level's own testbench
+(``make lp-own-bench``, run 27), and the level's first sign-off power run
+(run 26) annotated the same 14,929 read pulses.
 
 =====  ===============  ===========  ===========  ===========  ======
 Bank   Release 1.1      Model        Model        RTL read     Writes
