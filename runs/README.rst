@@ -45,6 +45,7 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 28     3227b31   low-power sign-off (PASS)    +39.2   0       +5.5   0         0      7,063
 29     fbff843   scan shift check repaired    -       -       -      -         -      -
 30     cfe2f1a   release run of 1.3 (PASS)    +39.2   0       +5.5   0         0      7,063
+31     cfe2f1a   make signoff, clean clone    +39.2   0       +5.5   0         0      7,063
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -57,7 +58,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r19-grade-baseline.rst``, ``r20-grade-layout.rst`` (trials A1 to C
 failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean.rst``,
 ``r24-mutant-equivalence.rst``, ``r25-lp-reads.rst``, ``r26-lp-layout.rst``
-(trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``.
+(trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``, ``r31-lp-clean.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,

@@ -47,9 +47,17 @@ the bound that the input order forces, in every release. It stands in
 
 ## Release 1.3
 
-Release 1.3 is the low-power version of release 1.1. The figures below come
-from the sign-off run 28 on commit 3227b31, with run 26's layout, and from the
-project's checks on it, unless a row names another source.
+Release 1.3 is the low-power version of release 1.1, commit cfe2f1a. The
+release run of the sign-off command on the level's configuration (run 30,
+`signoff run signoff/burrow_rhe_lp.toml --release`) ended `SIGNOFF PASS
+burrow_rhe_lp: 30 passed`, its figures matching the rows that run 28
+recorded in `runs/signoff.csv`. `make signoff` in a clean clone of the
+commit (run 31, 94 minutes) rebuilt all four releases' layouts, byte for
+byte in the DEF, passed the four sign-off configurations and every project
+check but the four latency checks, and `make handoff` built and checked the
+views of releases 1.3, 1.2, 1.1 and 1.0. The figures below come from run 28
+on commit 3227b31, whose layout is that of cfe2f1a, and from the project's
+checks on it, unless a row names another source.
 
 ![Placed cells and banks of the low-power version](doc/layout_lp_placed.png)
 
@@ -417,7 +425,8 @@ grade's bench runs are release 1.1's, which CI already runs). For release
 level's configuration (release 1.1's bench on the level's RTL), the level's
 model tests and the level's own testbench; the reuse mutants
 (`make lp-reuse-mutants`, about 7 minutes) run in `make signoff` only. It
-ends with a line `ci: N passed, N failed`.
+ends with a line `ci: N passed, N failed`; from a clean clone of commit
+cfe2f1a it passed its 25 steps in 22 minutes, beside a sign-off run.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade and the low-power
@@ -426,8 +435,9 @@ checks on the four final netlists (equivalence, scan shift, four-state
 reset, floorplan, SLVT share, latency figures, other sizes, the pin tables of
 releases 1.2 and 1.3 against release 1.1's DEF, and the reuse mutants).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
-ends in an error while the latency target is open. `make signoff-checks`
-runs release 1.0's project checks alone.
+ends in an error while the latency target is open. It took 94 minutes on 15
+cores (run 31: 31 steps passed, the four latency checks failed). `make
+signoff-checks` runs release 1.0's project checks alone.
 
 `make handoff` gathers release 1.3's views for the SoC in `build/handoff-1.3`,
 `make handoff HANDOFF_RELEASE=1.2` release 1.2's in `build/handoff-1.2`,
