@@ -54,7 +54,8 @@ Group, mW               Release 1.1  Release 1.3  Change
 
 Leakage is part of the groups above. The banks' group fell by 7.30 mW,
 against the 7.36 mW that run 25 derived from the read pulses. The registers'
-group rose by the 72 reuse flops and the scan flops that come with them. The
+group rose with the 80 flops of the reuse logic (each bank's held address,
+flag, read enable and reset copy: 10,482 flops against 10,402). The
 logic and clock groups fell with the smaller netlist: cell area 7,063 um2
 against 7,297 um2 (sign-off's figure, -3.2%), wire 243,907 um against
 249,308 um.
