@@ -185,7 +185,11 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 # Every grade keeps release 1.0's floorplan, so its settings judge every layout
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(KIT_LEFS) --def
+# but the derivative's, which names its own
+CHECK_FLOORPLAN_SETTINGS ?= flow/settings.tcl
+CHECK_FLOORPLAN_ARGS ?=
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(CHECK_FLOORPLAN_SETTINGS) $(CHECK_FLOORPLAN_ARGS) \
+  --lef $(KIT_LEFS) --def
 
 check-floorplan: $(FLOW)/3_5_detail.odb
 	@echo "== floorplan check"

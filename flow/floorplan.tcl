@@ -74,21 +74,43 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# Place the banks in two rows of two face-to-face pairs
-# The west bank of a pair is mirrored so that its pins face the channel.
+# Place the banks in two rows of face-to-face pairs
+# The west bank of a pair is mirrored so that its pins face the channel. With
+# an odd count a row, the last bank stands at the row's west or east end, its
+# pin column facing a channel of its own next to the pairs.
 set bank_master_db [$db findMaster $bank_master]
 set bank_width [expr {double([$bank_master_db getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master_db getHeight]) / $dbu}]
 set channel [snap $bank_channel $site_width]
 set pair_gap [snap $bank_pair_gap $site_width]
-set offsets [list 0]
-foreach space [list $channel $pair_gap $channel] {
+set row_count [expr {[llength $banks] / 2}]
+set orients {}
+set spaces {}
+for {set pair 0} {$pair < $row_count / 2} {incr pair} {
+  lappend orients MY R0
+  lappend spaces [expr {$pair == 0 ? 0 : $pair_gap}] $channel
+}
+if { $row_count % 2 } {
+  if { $bank_single_side eq "west" } {
+    set orients [linsert $orients 0 MY]
+    set spaces [lreplace $spaces 0 0 $channel]
+    set spaces [linsert $spaces 0 0]
+  } else {
+    lappend orients R0
+    lappend spaces $channel
+  }
+}
+set offsets {}
+foreach space $spaces {
+  if { [llength $offsets] == 0 } {
+    lappend offsets 0
+    continue
+  }
   set last [lindex $offsets end]
   lappend offsets [expr {ceil(($last + $bank_width + $space) / $site_width - 1e-6) * $site_width}]
 }
 set group_width [expr {[lindex $offsets end] + $bank_width}]
 set group_lx [expr {$core_lx + [snap [expr {($core_width - $group_width) / 2}] $site_width]}]
-set orients {MY R0 MY R0}
 set row_ys [list $core_ly [expr {$core_uy - $bank_height}]]
 set index 0
 foreach y $row_ys {
@@ -190,10 +212,19 @@ if { [info exists pin_table] } {
   set block [ord::get_db_block]
   set channel [open $pin_table]
   set copied 0
+  set pins {}
   foreach line [split [read $channel] "\n"] {
     if { [regexp {^\s*(#|$)} $line] } {
       continue
     }
+    lappend pins $line
+  }
+  close $channel
+  if { [info exists pin_spread_from] } {
+    source [file dirname [info script]]/spread_pins.tcl
+    set pins [spread_pins $pins $pin_spread_from [list $die_width $die_height]]
+  }
+  foreach line $pins {
     lassign $line name layer status x1 y1 x2 y2
     set bterm [$block findBTerm $name]
     if { $bterm eq "NULL" } {
@@ -208,7 +239,6 @@ if { [info exists pin_table] } {
     $bpin setPlacementStatus [string map {FIXED FIRM} $status]
     incr copied
   }
-  close $channel
   puts "Copied $copied pins from $pin_table"
 }
 

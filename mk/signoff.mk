@@ -100,8 +100,17 @@ VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
 # The level takes release 1.1's slot, so its LEF must match release 1.1's
 HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef
 HANDOFF_SAME_AS := --same-as $(HANDOFF_REFERENCE_LEF)
+else ifeq ($(HANDOFF_RELEASE),1.4)
+# The derivative's views are made in its own make, on an outline of its own
+HANDOFF := $(BUILD)/handoff-1.4
+HANDOFF_FROM := $(BACK)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_GDS := $(FINAL_GDS)
+HANDOFF_DOCS := $(H2_SRC)/doc
+HANDOFF_NOTES := doc/integration_h2.rst
+VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 HANDOFF_NOTES ?= $(HANDOFF_DOCS)/integration.rst
 HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_FROM)/views/$(TOP)_$(corner).lib)
@@ -126,6 +135,9 @@ handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
 else ifeq ($(HANDOFF_RELEASE)$(LP_BUILD),1.3)
 handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
 	@$(MAKE) --no-print-directory lp-handoff-views
+else ifeq ($(HANDOFF_RELEASE)$(H2_BUILD),1.4)
+handoff:
+	@$(MAKE) --no-print-directory h2-handoff-views
 else
 handoff: handoff-views
 endif

@@ -21,12 +21,13 @@ CHANNEL_TOLERANCE = 1.0
 CHAIN_SPREAD = 0.10
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_SIGNAL_LAYER = "M7"
-ORIENTATIONS = ["FN", "N", "FN", "N"]
+DEF_ORIENT = {"MY": "FN", "R0": "N"}
 
 
-def read_settings(path, names=SETTINGS):
+def read_settings(path, names=SETTINGS, optional=("bank_single_side",)):
     script = f"source {path}\n" + "".join(
-        f'puts "{name}\\t[set {name}]"\n' for name in names)
+        f'puts "{name}\\t[set {name}]"\n' for name in names) + "".join(
+        f'if {{[info exists {name}]}} {{ puts "{name}\\t[set {name}]" }}\n' for name in optional)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                             check=True)
     settings = {}
@@ -163,6 +164,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--banks", type=int, default=8, help="bank count, two rows of half of it")
+    parser.add_argument("--pin-order", help="pin table whose order along each edge the pins keep")
     parser.add_argument("--skip", nargs=2, action="append", default=[], metavar=("CHECK", "REASON"),
                         help="leave a check unjudged, for the reason given")
     args = parser.parse_args()
@@ -210,26 +213,37 @@ def main():
     bank_width, bank_height = sizes[bank_master]
     banks = [(name, place) for name, (master, place) in design["components"].items()
              if master == bank_master]
-    report.check("bank count", len(banks) == 8, f"{len(banks)} instances of {bank_master}")
+    report.check("bank count", len(banks) == args.banks, f"{len(banks)} instances of {bank_master}, want {args.banks}")
+    per_row = args.banks // 2
     south = sorted((place[0], name, place) for name, place in banks
                    if place and abs(place[1] - core_ly) < 1e-3)
     north = sorted((place[0], name, place) for name, place in banks
                    if place and abs(place[1] + bank_height - core_uy) < 1e-3)
-    report.check("bank rows flush", len(south) == 4 and len(north) == 4,
+    report.check("bank rows flush", len(south) == per_row and len(north) == per_row,
                  f"{len(south)} banks on the south core edge, {len(north)} on the north edge")
     columns = read_pin_columns(args.lef, bank_master)
     report.check("bank pin column", len(columns) == 1, f"{len(columns)} x ranges of {bank_master} signal pins")
     pin_column = next(iter(columns)) if columns else (0.0, 0.0)
     track_origin, track_step = design["tracks_x"].get("M5", (0.0, 1.0))
     report.check("M5 tracks", "M5" in design["tracks_x"], f"{len(design['tracks_x'])} layers with vertical tracks")
+
+    # Face-to-face pairs, and with an odd count a row one bank at the named end
+    wanted_orients = ["MY", "R0"] * (per_row // 2)
+    if per_row % 2:
+        side = settings.get("bank_single_side")
+        wanted_orients = ["MY"] + wanted_orients if side == "west" else wanted_orients + ["R0"]
+    wanted = [DEF_ORIENT[orient] for orient in wanted_orients]
+    channel_after = [index for index in range(per_row - 1)
+                     if wanted[index] == "FN" or wanted[index + 1] == "N"]
     for row_name, row in (("south", south), ("north", north)):
         orients = [place[2] for _, _, place in row]
-        report.check(f"{row_name} bank orientation", orients == ORIENTATIONS,
-                     f"{' '.join(orients)} from west to east, want {' '.join(ORIENTATIONS)} (MY R0 MY R0)")
-        channels = [row[index + 1][0] - (row[index][0] + bank_width) for index in (0, 2)]
+        report.check(f"{row_name} bank orientation", orients == wanted,
+                     f"{' '.join(orients)} from west to east, want {' '.join(wanted)} ({' '.join(wanted_orients)})")
+        channels = [row[index + 1][0] - (row[index][0] + bank_width) for index in channel_after
+                    if index + 1 < len(row)]
         channel = float(settings["bank_channel"])
         report.check(f"{row_name} pin channels",
-                     len(row) == 4 and all(abs(value - channel) <= CHANNEL_TOLERANCE for value in channels),
+                     len(row) == per_row and all(abs(value - channel) <= CHANNEL_TOLERANCE for value in channels),
                      "channels " + ", ".join(f"{value:.3f}" for value in channels) + f" um, target {channel} um")
         if row:
             middle = (row[0][0] + row[-1][0] + bank_width) / 2
@@ -297,6 +311,8 @@ def main():
                  f"{len(signal_pins)} signal pins, {len(misplaced)} off their edge"
                  + (f": {', '.join(misplaced[:5])}" if misplaced else "")
                  + (f", {len(unplaced_pins)} not on an edge" if unplaced_pins else ""))
+    if args.pin_order:
+        check_pin_order(design, edges, args.pin_order, report)
     clock = design["pins"].get(settings["clock_port"])
     middle = (die_ly + die_uy) / 2
     report.check("clock pin", clock is not None and clock[1] is not None
@@ -323,6 +339,28 @@ def main():
         print(f"{len(report.failed)} floorplan checks failed: {', '.join(report.failed)}")
         sys.exit(1)
     print("Every floorplan check passed")
+
+
+def check_pin_order(design, edges, table, report):
+    """Each edge holds the table's pins of that edge, in the table's order."""
+    entries = [line.split() for line in open(table) if line.strip() and not line.startswith("#")]
+    width = max(int(words[5]) for words in entries)
+    reference = {"west": [], "east": [], "south": [], "north": []}
+    for name, _, _, x1, y1, x2, y2 in entries:
+        x1, y1, x2, y2 = (int(value) for value in (x1, y1, x2, y2))
+        edge = "west" if x1 == 0 else "east" if x2 == width else "south" if y1 == 0 else "north"
+        place = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+        reference[edge].append((place, name))
+    differ = []
+    for edge, names in edges.items():
+        axis = 1 if edge in ("west", "east") else 0
+        here = [bracket(name) for _, name in sorted((design["pins"][name][1][axis], name) for name in names)]
+        there = [name for _, name in sorted(reference[edge])]
+        if here != there:
+            differ.append(edge)
+    report.check("pin order", not differ,
+                 f"pins of each edge against {table}: "
+                 + (f"{', '.join(differ)} differ" if differ else "same pins in the same order on every edge"))
 
 
 # Repair may put buffers or pairs of inverters on a chain
