@@ -35,7 +35,7 @@ H2_VARS = FLOW=$(H2_ROOT)/flow BACK=$(H2_ROOT)/route CHECKS=$(H2_ROOT)/checks \
 h2-src: $(H2_STAMPS)/copy
 h2-design: $(H2_DESIGN)
 
-$(H2_STAMPS)/src: $(LP_DESIGN) $(H2_PATCHES) FORCE
+$(H2_STAMPS)/src: $(BUILD)/lp/design.json $(H2_PATCHES) FORCE
 	$(write_stamp)
 
 $(H2_STAMPS)/cases: $(H2_STAMPS)/copy $(shell find $(H2_CASES) -type f 2>/dev/null | sort) \
@@ -76,6 +76,9 @@ H2_STEPS := synth floorplan pdn scan place equiv equiv-rtl early check-floorplan
 
 $(addprefix h2-,$(H2_STEPS)): h2-%: $(H2_STAMPS)/copy
 	@$(MAKE) --no-print-directory $(H2_VARS) $*
+
+# The sign-off command and the four-state check read the level's cases
+h2-signoff-command h2-final-fourstate: $(H2_DESIGN)
 
 h2-signoff-quick: $(H2_DESIGN)
 	@echo "== sign-off of the level's lock, design and benches"

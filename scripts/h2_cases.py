@@ -47,6 +47,9 @@ def main():
         shutil.rmtree(destination, ignore_errors=True)
         shutil.copytree(source, destination)
         replaced += 1
+    readme = os.path.join(args.cases, "README.rst")
+    if os.path.isfile(readme):
+        shutil.copy(readme, os.path.join(target, "README.rst"))
     for name in sorted(needed):
         folder = os.path.join(target, name)
         if not os.path.isdir(os.path.join(args.cases, name)):
