@@ -51,7 +51,7 @@ mkdir -p "$build/logs"
 echo "building the bench in $build"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module burrow_rhe_lp_tb --threads 4 \
-    -Mdir "$build/obj" -j 4 -o burrow_rhe_lp_tb $files > "$build/logs/build.log" 2>&1; then
+    ${BENCH_BUILD_FLAGS:-} -Mdir "$build/obj" -j 4 -o burrow_rhe_lp_tb $files > "$build/logs/build.log" 2>&1; then
   tail -20 "$build/logs/build.log"
   echo "build failed, see $build/logs/build.log"
   echo "0 passed, ${#runs[@]} failed"

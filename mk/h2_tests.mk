@@ -118,3 +118,35 @@ h2-tests-broken: $(H2_DESIGN)
 	  H2_SURVIVORS=$(H2_BROKEN)/no_survivors.txt H2_MUTANTS=lowpower/mutants/02-reset-keeps-held.patch; \
 	echo "6 checks run on bad inputs, $$wrong wrong outcomes"; \
 	[ $$wrong -eq 0 ]
+
+# Release 1.3's bench with every X of the RTL given a random value, as the
+# sign-off command's runs give it, from three seeds. At six banks a point
+# without a valid centre row once turned the rotation past the last bank and
+# read a bank at random (derivative/04-rtl-band-count.patch).
+H2_RANDOM_X_RUNS := +test=slot_bits +verilator+seed+1;+test=slot_bits +verilator+seed+2;+test=slot_bits +verilator+seed+3;+test=frame +case=band_window +verilator+seed+1;+test=frame +case=band_window +verilator+seed+2;+test=frame +case=band_window +verilator+seed+3
+H2_RANDOM_X_RTL ?=
+
+.PHONY: h2-random-x h2-random-x-broken
+h2-random-x: $(H2_DESIGN)
+	@echo "== the low-power testbench on release 1.4 with random values for X"
+	@$(if $(H2_RANDOM_X_RTL),RTL_FILES="$(H2_RANDOM_X_RTL)") BENCH_BUILD_FLAGS="--x-initial unique --x-assign unique" \
+	  H2_OWN_CASES=$(H2_TEST_OWN_CASES) BENCH_BUILD=$(H2_TESTS)/random_x$(if $(H2_RANDOM_X_RTL),_other) \
+	  BENCH_RUNS="$(H2_RANDOM_X_RUNS)" bash derivative/run_bench.sh
+
+# The same runs must fail on the level's RTL without the rotation fix
+H2_UNFIXED := $(H2_TESTS)/unfixed
+
+h2-random-x-broken: $(H2_DESIGN)
+	@echo "== random values for X on release 1.4 without the rotation fix"
+	@rm -rf $(H2_UNFIXED)
+	@mkdir -p $(H2_UNFIXED)
+	@cp -a $(H2_SRC)/rtl $(H2_UNFIXED)/
+	@patch -R -p1 -d $(H2_UNFIXED) --no-backup-if-mismatch -s -F0 < derivative/04-rtl-band-count.patch
+	@if $(MAKE) --no-print-directory h2-random-x \
+	    H2_RANDOM_X_RTL="$(addprefix $(H2_UNFIXED)/,$(shell python3 scripts/design_files.py files))" \
+	    > $(H2_UNFIXED)/runs.log 2>&1; then \
+	  echo "the runs passed on the unfixed RTL"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(H2_UNFIXED)/runs.log | cut -c1-110
+	@grep -q '^FAIL  test=slot_bits' $(H2_UNFIXED)/runs.log
+	@echo "The runs failed on the unfixed RTL, as they should"
