@@ -31,6 +31,11 @@ reuse, was reviewed once from the requirements and the plan alone, for faults
 in ordinary operation, at limits and mode changes, and against the budgets.
 P1 to P3 are its findings.
 
+The plan of release 1.4, a six-bank derivative of release 1.3 at search
+half-range 2 on an outline of its own, was reviewed once from the
+requirements and the whole plan, with cases worked through the derivative's
+section. D1 to D4 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 27 20 12
@@ -353,3 +358,60 @@ P1 to P3 are its findings.
      - fixed: run 25 counts 30,191 read and 3,072 write pulses in release
        1.1's power run and derives a saving of 7.36 mW, an estimate of 39.99
        mW; the level measured 39.77 mW (runs 26 and 28)
+   * - D1
+     - The plan claimed no hold cells on the bank inputs from release 1.0's
+       gate placement, while release 1.1 needed 242 there with the banks
+       clocked 2 to 14 ps ahead at FF. Release 1.3, repaired by the cell
+       tables alone, measured 14 to 18 ps and 2 cells, so the fault lies in
+       the plan's wording.
+     - low, not confirmed
+     - The plan takes release 1.3's gate placement and figures, and the run
+       record counts hold cells by endpoint class against release 1.3's.
+     - The level's layout run record and hold at FF in sign-off.
+     - closed: the signed-off layout has 243 hold cells against release
+       1.3's 317, one of them on a bank enable; the south banks are clocked
+       13 to 16 ps ahead at FF, the north banks 6 to 9 ps, and sign-off reads
+       hold +6.6 ps at FF (run 35; the first layout, run 32, had 347 cells)
+   * - D2
+     - Applying 2.2:1 to the core and adding release 1.0's margins gives a
+       die of about 195.6 x 90.7 um, 2.156:1, while the requirements fix the
+       aspect at the die.
+     - medium
+     - The rule makes the die exactly 2.2:1, with a whole number of
+       eight-row steps in the core and the starting utilization nearest 53%.
+     - The specification's derivation, the floorplan check's aspect and
+       utilization items, and the die area goal once locked.
+     - closed for the level: ``make h2-outline`` derives a die of 194.832 x
+       88.560 um (2.200:1, 53.32% at the start) from the RTL freeze and
+       checks the frozen core; the floorplan check passes (52.67% placed)
+       and sign-off's locked ``die_aspect`` goal reads 2.200 (runs 32 and
+       35); the die area joins the locked limits later
+   * - D3
+     - At ``s`` = 0, ``y`` = 100 and a warped row of 113, the window is rows
+       86 to 114, so candidates 111 to 114 are valid and only 115 is cut. The
+       point matches on a search cut short on one side, while the plan said
+       that beyond 12 rows there is no match.
+     - low
+     - The search is whole within 12 rows of ``y + s``, cut short at 13 and
+       14 rows, and without a match beyond 14, since candidate 0 then lies
+       outside the window.
+     - The level's integration notes, the specification's section *Search
+       range at H = 2*, and the directed case ``band_window``.
+     - closed: ``band_window`` puts the warped row 12 to 15 rows from ``y +
+       s`` on each side; the model's trace shows the cut at 13 and 14 rows
+       and no match at 15, and both testbenches pass on it (``make
+       h2-directed``, run 33)
+   * - D4
+     - The band residency term ``B(i)`` waits for row ``y + s + V``, and
+       ``V`` falls from 19 to 14, so ``T(i)`` and the latency figures differ
+       from release 1.3's at every strip start.
+     - low
+     - The plan keeps the formula and states ``V`` = 14, and the level's
+       latency figures come from its own bench run.
+     - The level's bench, which checks every point against the schedule,
+       and the level's latency row in the pending list.
+     - closed as a finding, the target open: release 1.1's testbench checks
+       every point of the level's cases against ``T(i)`` with ``V`` = 14;
+       the first frame after reset measures 113 to 252 cycles against 113
+       to 300 at ``V`` = 19, and the latency row of the pending list names
+       the level (``make h2-latency-figures``, run 33)

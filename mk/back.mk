@@ -141,7 +141,7 @@ $(FINAL_GDS): $(BACK_STAMPS)/6_gds
 	@tail -3 $(BACK_LOGS)/6_gds.log
 
 # Hand-off GDS and abstract LEF read back against the final DEF and the floorplan
-CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --settings $(CHECK_FLOORPLAN_SETTINGS) --platform $(PLATFORM_DIR) \
   --def $(HANDOFF_DEF) --netlist $(HANDOFF_FROM)/6_final.v --gds $(HANDOFF_GDS) --top $(TOP) $(HANDOFF_SAME_AS) --lef
 
 check-views: $(HANDOFF_GDS) $(HANDOFF_VIEWS)

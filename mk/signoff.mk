@@ -1,6 +1,6 @@
 # Whole sign-off, from the checkout to GDS, of release 1.0, of the markers ECO
 # (release 1.1), of the 1.25 GHz grade (release 1.2) and of the low-power
-# version (release 1.3)
+# version (release 1.3) and of the six-bank derivative (release 1.4)
 
 # The sign-off command judges the final layout; the project's own checks cover
 # what it does not measure: scan shift through every chain and the four-state
@@ -15,7 +15,10 @@ SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-b
   grade-signoff-command grade-pins grade-equiv-final grade-final-scan-shift grade-final-fourstate \
   grade-check-floorplan grade-final-slvt grade-latency-figures \
   lp-signoff-command lp-pins lp-equiv-final lp-final-scan-shift lp-final-fourstate \
-  lp-check-floorplan lp-final-slvt lp-reuse-mutants lp-latency-figures
+  lp-check-floorplan lp-final-slvt lp-reuse-mutants lp-latency-figures \
+  h2-signoff-command h2-outline h2-equiv-final h2-final-scan-shift h2-final-fourstate \
+  h2-check-floorplan h2-final-slvt h2-reuse-mutants h2-random-x h2-random-x-broken h2-latency-figures \
+  lp-premises lp-premises-survivors h2-premises premises-broken
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
   final-fourstate final-slvt handoff handoff-views compare-liberty
@@ -54,7 +57,7 @@ final-slvt: $(FINAL_DEF)
 
 # The project's checks of release 1.0 alone
 signoff-checks:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-% grade-%,$(SIGNOFF_STEPS))"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-% grade-% lp-% h2-%,$(SIGNOFF_STEPS))"
 
 # Hand-off views in one folder for the top-level owner: release 1.3, the
 # low-power version, by default, and releases 1.2, 1.1 and 1.0 with HANDOFF_RELEASE
@@ -154,7 +157,8 @@ handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) ch
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF)/
 	cp $(HANDOFF_NOTES) $(HANDOFF)/integration.rst
-	$(if $(filter 1.2 1.3,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
+	$(if $(filter 1.2 1.3 1.4,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
+	$(if $(filter 1.4,$(HANDOFF_RELEASE)),cp doc/integration_lp.rst $(HANDOFF)/integration_1_3.rst)
 	@ls -l $(HANDOFF)
 	@echo "== hand-off timing check"
 	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(HANDOFF_FROM)/logs/handoff_check

@@ -28,12 +28,24 @@ sdc = ["constraints/burrow_rhe_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["lowpower/bench/fakeregfile_128x64.sv"]
 
-# Release 1.3's own testbench with its request lists made at half-range 2
+# Release 1.3's own testbench with its request lists made at half-range 2,
+# reading the streams of the level's cases in its copy
 [[extra_bench]]
 top = "burrow_rhe_lp_tb"
 files = ["lowpower/bench/burrow_rhe_lp_tb.sv"]
 plusargs = [
-  "+test=workload",
+  "+test=workload +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=stalls +seed=1 +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=reset +reset_edges=5 +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=frame +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=outer_strip +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=backpressure +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=res_ready +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=scan_shift +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=slot_rewrite +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=slot_bits +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=write_before_read +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
+  "+test=write_behind_read +case_dir=derivative/own_cases +release_cases=build/h2/src/tests/cases",
 ]
 
 [[inserted]]
