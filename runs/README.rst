@@ -46,6 +46,10 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 29     fbff843   scan shift check repaired    -       -       -      -         -      -
 30     cfe2f1a   release run of 1.3 (PASS)    +39.2   0       +5.5   0         0      7,063
 31     cfe2f1a   make signoff, clean clone    +39.2   0       +5.5   0         0      7,063
+32     f14b911   derivative outline, layout   +39.5   0       +4.8   0         0      6,767
+33     2eee30a   derivative tests, premises   -       -       -      -         -      -
+34     2eee30a   derivative sign-off (FAIL)   +39.5   0       +4.8   0         0      6,767
+35     7cf6ee0   derivative sign-off (PASS)   +35.9   0       +6.6   0         0      6,785
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -58,8 +62,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
 ``r19-grade-baseline.rst``, ``r20-grade-layout.rst`` (trials A1 to C
 failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean.rst``,
 ``r24-mutant-equivalence.rst``, ``r25-lp-reads.rst``, ``r26-lp-layout.rst``
-(trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``, ``r31-lp-clean.rst``.
+(trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``, ``r31-lp-clean.rst``,
+``r32-h2-layout.rst``, ``r33-h2-tests.rst``, ``r34-h2-signoff-fail.rst`` (coverage failed), ``r35-h2-signoff.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,
-``burrow_rhe_lp`` from run 28.
+``burrow_rhe_lp`` from run 28, ``burrow_rhe_h2`` from run 35.

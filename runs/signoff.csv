@@ -197,6 +197,73 @@ burrow_rhe_eco,setup_slack_ns,0.089227
 burrow_rhe_eco,synth_cells,36361
 burrow_rhe_eco,timed_endpoints,43492
 burrow_rhe_eco,wire_length_um,249308
+burrow_rhe_h2,bench_band_fill_cycles,353
+burrow_rhe_h2,bench_cycles,5485
+burrow_rhe_h2,bench_latency_first_along_row_bound_max,37
+burrow_rhe_h2,bench_latency_first_along_row_bound_min,17
+burrow_rhe_h2,bench_latency_first_along_row_max,252
+burrow_rhe_h2,bench_latency_first_along_row_min,114
+burrow_rhe_h2,bench_latency_first_along_row_points,1014
+burrow_rhe_h2,bench_latency_first_band_max,231
+burrow_rhe_h2,bench_latency_first_band_min,231
+burrow_rhe_h2,bench_latency_first_band_points,1
+burrow_rhe_h2,bench_latency_first_max,252
+burrow_rhe_h2,bench_latency_first_min,113
+burrow_rhe_h2,bench_latency_first_pipeline_points,0
+burrow_rhe_h2,bench_latency_first_points,1280
+burrow_rhe_h2,bench_latency_first_port_max,252
+burrow_rhe_h2,bench_latency_first_port_min,113
+burrow_rhe_h2,bench_latency_first_port_points,1279
+burrow_rhe_h2,bench_latency_first_row_start_bound_max,16
+burrow_rhe_h2,bench_latency_first_row_start_bound_min,16
+burrow_rhe_h2,bench_latency_first_row_start_max,231
+burrow_rhe_h2,bench_latency_first_row_start_min,113
+burrow_rhe_h2,bench_latency_first_row_start_points,26
+burrow_rhe_h2,bench_latency_first_strip_bottom_bound_max,117
+burrow_rhe_h2,bench_latency_first_strip_bottom_bound_min,16
+burrow_rhe_h2,bench_latency_first_strip_bottom_max,214
+burrow_rhe_h2,bench_latency_first_strip_bottom_min,113
+burrow_rhe_h2,bench_latency_first_strip_bottom_points,240
+burrow_rhe_h2,bench_latency_later_along_row_bound_max,37
+burrow_rhe_h2,bench_latency_later_along_row_bound_min,17
+burrow_rhe_h2,bench_latency_later_along_row_max,113
+burrow_rhe_h2,bench_latency_later_along_row_min,51
+burrow_rhe_h2,bench_latency_later_along_row_points,3042
+burrow_rhe_h2,bench_latency_later_band_points,0
+burrow_rhe_h2,bench_latency_later_max,193
+burrow_rhe_h2,bench_latency_later_min,50
+burrow_rhe_h2,bench_latency_later_pipeline_points,0
+burrow_rhe_h2,bench_latency_later_points,3840
+burrow_rhe_h2,bench_latency_later_port_max,193
+burrow_rhe_h2,bench_latency_later_port_min,50
+burrow_rhe_h2,bench_latency_later_port_points,3840
+burrow_rhe_h2,bench_latency_later_row_start_bound_max,16
+burrow_rhe_h2,bench_latency_later_row_start_bound_min,16
+burrow_rhe_h2,bench_latency_later_row_start_max,92
+burrow_rhe_h2,bench_latency_later_row_start_min,50
+burrow_rhe_h2,bench_latency_later_row_start_points,78
+burrow_rhe_h2,bench_latency_later_strip_bottom_bound_max,117
+burrow_rhe_h2,bench_latency_later_strip_bottom_bound_min,16
+burrow_rhe_h2,bench_latency_later_strip_bottom_max,193
+burrow_rhe_h2,bench_latency_later_strip_bottom_min,50
+burrow_rhe_h2,bench_latency_later_strip_bottom_points,720
+burrow_rhe_h2,bench_latency_max,252
+burrow_rhe_h2,bench_latency_min,50
+burrow_rhe_h2,bench_points_per_kcycle,1001
+burrow_rhe_h2,cell_area_um2,6784.6
+burrow_rhe_h2,core_area_um2,15866.8
+burrow_rhe_h2,die_area_um2,17254.3
+burrow_rhe_h2,die_aspect,2.2
+burrow_rhe_h2,excepted_endpoints,4
+burrow_rhe_h2,exceptions,4
+burrow_rhe_h2,hold_slack_ns,0.00661
+burrow_rhe_h2,max_delays_ns,0.941
+burrow_rhe_h2,period_ns,0.941
+burrow_rhe_h2,power_mw,33.8574
+burrow_rhe_h2,setup_slack_ns,0.035902
+burrow_rhe_h2,synth_cells,35062
+burrow_rhe_h2,timed_endpoints,42476
+burrow_rhe_h2,wire_length_um,221458
 burrow_rhe_lp,bench_band_fill_cycles,401
 burrow_rhe_lp,bench_cycles,5533
 burrow_rhe_lp,bench_latency_first_along_row_bound_max,37
