@@ -6,9 +6,10 @@ with a road-plane homography, searches the residual parallax along the epipolar
 line over seven candidate rows, converts the parallax to a height in millimetres
 and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
 cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
-SS, 0.63 V, 100 C, in its 1.25 GHz grade (release 1.2) at 800 ps, and in its
-low-power version (release 1.3) at 941 ps with about half the bank reads. It
-takes one grid point per cycle, sustained.
+SS, 0.63 V, 100 C, in its 1.25 GHz grade (release 1.2) at 800 ps, in its
+low-power version (release 1.3) at 941 ps with about half the bank reads, and
+in a six-bank derivative at search half-range 2 (release 1.4) on a smaller
+outline of its own. It takes one grid point per cycle, sustained.
 
 ![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
 
@@ -19,6 +20,13 @@ Both show the layout of release 1.0 (runs 11 to 13), which release 1.1 keeps
 but for the cells and nets of its ECO.
 
 ## Status
+
+Release 1.4 is a six-bank derivative of release 1.3 at search half-range 2,
+with every port and timing target of release 1.3, laid out on an outline that
+the specification's rule derives from its own netlist. The sign-off command
+passes every check on it (run 35). Its release run and the rebuild from a
+clean clone come once the derived die area joins the locked limits. Like the
+other releases, it is **not signed off**, for the latency target below.
 
 Release 1.3 is the low-power version of release 1.1: the same function, bit
 for bit and cycle for cycle at the ports, laid out anew at 941 ps on release
@@ -37,13 +45,110 @@ Release 1.1 adds a start-of-frame and an end-of-line marker to the result word
 (flag bits 4 and 5, result bits 36 and 37), so that the fusion block can place
 results by counting markers instead of cycles. It is an ECO on release 1.0's
 routed database, with a sign-off configuration of its own. The design is
-**not signed off**. The sign-off command passes every check on all four
-releases' layouts, but the requirements' latency of at most 17 cycles, constant, from
+**not signed off**. The sign-off command passes every check on all five
+levels' layouts, but the requirements' latency of at most 17 cycles, constant, from
 the beat that completes a point's census window is missed, and no design can
 meet it at one point per cycle (specification, section Throughput and
 schedule). Its best figure is the steady state, 16 to 117 cycles, which is
 the bound that the input order forces, in every release. It stands in
 `signoff/pending`, and `make signoff` fails on it.
+
+## Release 1.4
+
+Release 1.4 is the six-bank derivative of release 1.3 at search half-range 2:
+five candidates, six banks, band read reuse and the frame and line markers, at
+941 ps. There is no release commit yet: the level has passed the sign-off
+command on its derived outline (run 35, `SIGNOFF PASS burrow_rhe_h2: 28
+passed`, recorded in `runs/signoff.csv`) on commit 7cf6ee0, and its release
+run, its clean-clone rebuild and the release of its hand-off views follow once
+the die area joins the locked limits. The figures below come from run 35 and
+from the project's checks on the same layout, unless a row names another
+source.
+
+![Placed cells and banks of the six-bank derivative](doc/layout_h2_placed.png)
+
+The picture shows the level's placed cells and its six banks in two rows of
+three on the 194.8 x 88.6 um die (`make h2-picture`).
+
+**The derivative.** The level's sources are release 1.3's copy with the
+patches in `derivative/`: the half-range in `rhe_pkg`, the specification and
+interface text, a model fix and one RTL fix (`derivative/README.rst`).
+Candidates reach two rows either side of the warped row and the band window
+14 rows either side of `y + s`, so the search is whole within 12 rows, cut
+short at 13 and 14, and finds no match beyond (specification, section *Search
+range at H = 2*; integration notes, `doc/integration_h2.rst`). The outline
+comes from the netlist of the RTL freeze by the specification's rule: the die
+exactly 2.2:1, the core a whole number of eight-row steps, the starting
+utilization nearest 53%. That gives a die of 194.832 x 88.560 um, 9.1% smaller
+than release 1.3's, which `make h2-outline` derives again and compares with the
+frozen core. The banks stand in two rows of three, each row a face-to-face
+pair and a west bank with a pin channel of its own, placed by index from the
+bank count. The pins are release 1.1's, on the same edges in the same order,
+spread over the new edges. `make h2-place`, `h2-route`, `h2-signoff-command`
+and the other `h2-` targets run the release's stages in `build/h2`.
+
+How it was closed (runs 32 to 35):
+
+- The west side for the third bank gave better read and write data paths and
+  3.7 ps more design slack at placement than the east (run 32).
+- Both locked testbenches judge the level: release 1.1's with its cases built
+  at half-range 2, and release 1.3's own with request lists made at
+  half-range 2. A directed case puts the warped row 12 to 15 rows from `y + s`
+  on both sides (run 33). The model gave a point whose window holds no frame
+  row a band row to wait for, against the specification, and is patched.
+- The first whole sign-off failed in coverage: at six banks a point without a
+  valid centre row could turn the bank rotation past the last bank, and the
+  RTL left that select undefined, so under random X a bank read at random
+  (run 34). A one-line RTL fix counts such a point as band row 0; `make
+  h2-random-x` covers it. The layout was run again, and the sign-off command
+  passed (run 35).
+- The two survivors of the reuse mutants rest on two premises, now assertions
+  bound to every bank (`checkers/`), which hold on every run of release 1.3's
+  testbench on releases 1.3 and 1.4 and fire on their own faults (run 33).
+
+What is closed and what is open:
+
+- The sign-off command passes every check on the level's layout (run 35), and
+  the project's checks pass on its routed netlist: equivalence with its RTL,
+  scan shift through every chain, four-state reset, floorplan with the pin
+  order, and SLVT share. `make handoff HANDOFF_RELEASE=1.4` builds and checks
+  its views.
+- The latency target stays missed: 113 to 252 cycles in the first frame after
+  reset and 16 to 117 in steady state (`make h2-latency-figures`).
+- Reuse mutants 02 and 04 survive at half-range 2 as at 3. Their premises are
+  asserted in simulation, with no margin on the write distance (exactly three
+  edges in `write_before_read`), and not proved.
+- The RTL fix goes beyond the half-range that the plan named as the level's
+  only change. The same out-of-range select exists at half-range 4, which no
+  release builds.
+- The die area is derived and stated in the specification, but not yet a
+  locked limit. Power has no goal at this level: 33.86 mW against release
+  1.3's 39.77 mW, on a workload case of the level's own.
+
+### Targets of release 1.4
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +35.9 ps at SS (func), +872.2 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +6.6 ps at FF, +25.8 ps at SS | met |
+| Port budgets | release 1.3's: luma 376, prev 470, ready 423, result 470 ps | every path met in both modes; outputs +209.2 ps at SS | met |
+| Port register skew | at most 47 ps from the mean | 10.5 ps at SS | met |
+| Outline | die 2.2:1 by the specification's rule, aspect 2.195 to 2.205 | 194.832 x 88.560 um, 2.200:1, 53.32% at the start (run 32, `make h2-outline`) | met |
+| Pins | release 1.1's sides and order, spread by release 1.0's rules | pin sides and order against release 1.1's table pass (`make h2-check-floorplan`) | met |
+| Function | release 1.3's at half-range 2 | release 1.1's bench 12 of 12 and release 1.3's 12 of 12 in sign-off; routed netlist proved equal to the level's RTL | met |
+| Band offset limits | search whole within 12 rows, cut at 13 and 14, no match beyond | `band_window` on both benches (run 33) | met |
+| Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued, their premises asserted (run 33) | **open** |
+| Throughput | 1000 points per 1000 cycles | 1001 | met |
+| Latency | at most 17 cycles, constant | 113 to 252 cycles in the first frame, 16 to 117 in steady state (run 33) | **missed** |
+| Placed utilization | 53% at the start | 52.67% | met |
+| SLVT share | at most 28% | 7.0% of the routed netlist | met |
+| Hold cells | counted by class against release 1.3 | 243 (register data 220, scan 22, bank enable 1), release 1.3 317 | reported |
+| Power | reported by group against release 1.3 | 33.86 mW: banks 16.81, clock 4.99, registers 8.96, logic 3.10 (release 1.3 39.77) | reported |
+| Scan | 10 chains within 10% | 1,022 to 1,023 flops; every bit shifted through (`make h2-final-scan-shift`) | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.55% on VDD, 0.58% on VSS | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks | met |
+| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught; lines 99.8%, branches 99.7% | met |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Release 1.3
 
@@ -424,21 +529,28 @@ grade's bench runs are release 1.1's, which CI already runs). For release
 1.3 it runs the sign-off command's lock, design and bench checks on the
 level's configuration (release 1.1's bench on the level's RTL), the level's
 model tests and the level's own testbench; the reuse mutants
-(`make lp-reuse-mutants`, about 7 minutes) run in `make signoff` only. It
-ends with a line `ci: N passed, N failed`; from a clean clone of commit
-cfe2f1a it passed its 25 steps in 22 minutes, beside a sign-off run.
+(`make lp-reuse-mutants`, about 7 minutes) run in `make signoff` only. For
+release 1.4 it runs the sign-off command's lock, design and bench checks on
+the level's configuration, the level's model and case tests and release
+1.3's testbench on the level. It ends with a line `ci: N passed, N failed`;
+from a clean clone of commit cfe2f1a it passed its 25 steps in 22 minutes,
+beside a sign-off run.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
-then the ECO of release 1.1 on it, then the 1.25 GHz grade and the low-power
-version, and runs all four sign-off configurations and the project's own
-checks on the four final netlists (equivalence, scan shift, four-state
-reset, floorplan, SLVT share, latency figures, other sizes, the pin tables of
-releases 1.2 and 1.3 against release 1.1's DEF, and the reuse mutants).
+then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
+version and the six-bank derivative, and runs all five sign-off
+configurations and the project's own checks on the five final netlists
+(equivalence, scan shift, four-state reset, floorplan, SLVT share, latency
+figures, other sizes, the pin tables of releases 1.2 and 1.3 against release
+1.1's DEF, the derivative's outline, the reuse mutants and premises, and the
+derivative's runs with random X).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
 ends in an error while the latency target is open. It took 94 minutes on 15
 cores (run 31: 31 steps passed, the four latency checks failed). `make
 signoff-checks` runs release 1.0's project checks alone.
 
+`make handoff HANDOFF_RELEASE=1.4` gathers release 1.4's views in
+`build/handoff-1.4`, with the level's outline and release 1.1's pin names.
 `make handoff` gathers release 1.3's views for the SoC in `build/handoff-1.3`,
 `make handoff HANDOFF_RELEASE=1.2` release 1.2's in `build/handoff-1.2`,
 `make handoff HANDOFF_RELEASE=1.1` release 1.1's in `build/handoff`, and
@@ -483,7 +595,9 @@ pictures alone. The ASAP7 platform is read where it is installed
 | `flow/`, `mk/`, `scripts/` | the layout flow by stage, make files and the project's scripts |
 | `eco/` | the patches of release 1.1 on release 1.0's sources, with fault and mutant patches |
 | `lowpower/` | the patches of release 1.3 on release 1.1's copy, the level's own testbench, cases and reuse mutants |
+| `derivative/` | the patches of release 1.4 on release 1.3's copy, the level's cases at half-range 2 and their generator |
+| `checkers/` | the assertions of the reuse premises, bound to every bank, with their faults |
 | `tools/` | everything that names the tools of this team |
-| `signoff/` | the locked limits, the four releases' sign-off configurations and the open items |
+| `signoff/` | the locked limits, the five releases' sign-off configurations and the open items |
 | `doc/` | specification, interface, integration notes, constraints and design review |
 | `runs/` | the run table, run records and `signoff.csv` |
