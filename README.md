@@ -533,8 +533,8 @@ model tests and the level's own testbench; the reuse mutants
 release 1.4 it runs the sign-off command's lock, design and bench checks on
 the level's configuration, the level's model and case tests and release
 1.3's testbench on the level. It ends with a line `ci: N passed, N failed`;
-from a clean clone of commit cfe2f1a it passed its 25 steps in 22 minutes,
-beside a sign-off run.
+from a clean clone of commit a540e11 it passed its 28 steps in 22 minutes,
+beside a `make signoff` run.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
