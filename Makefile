@@ -204,6 +204,7 @@ check-floorplan-broken: $(FLOW)/3_5_detail.odb
 	fi
 	@grep "^FAIL" $(FLOW)/broken_pin.log
 	@grep -q "^FAIL pin sides" $(FLOW)/broken_pin.log
+	@if [[ "$(CHECK_FLOORPLAN_ARGS)" == *--pin-order* ]]; then grep -q "^FAIL pin order" $(FLOW)/broken_pin.log; fi
 	@echo "The floorplan check failed the broken copy, as it should"
 
 # Constraints and taps of the placed design, by the sign-off command
