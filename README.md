@@ -545,8 +545,11 @@ figures, other sizes, the pin tables of releases 1.2 and 1.3 against release
 1.1's DEF, the derivative's outline, the reuse mutants and premises, and the
 derivative's runs with random X).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
-ends in an error while the latency target is open. It took 94 minutes on 15
-cores (run 31: 31 steps passed, the four latency checks failed). `make
+ends in an error while the latency target is open. For four levels it took 94
+minutes on 15 cores (run 31: 31 steps passed, the four latency checks
+failed). In a clean clone of a540e11 (run 36) every step passed but the five
+latency checks, over two passes, since the disk filled up in the first; all
+five DEFs came out byte for byte the development build's. `make
 signoff-checks` runs release 1.0's project checks alone.
 
 `make handoff HANDOFF_RELEASE=1.4` gathers release 1.4's views in
