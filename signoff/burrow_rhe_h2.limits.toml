@@ -83,9 +83,16 @@ load_ff = 5.0
 figure = "bench_points_per_kcycle"
 min = 1000
 
-# Outline: a rectangle of 2.2:1, long east-west; its area joins at the level's RTL freeze
+# Outline: a rectangle of 2.2:1, long east-west, fixed at the level's RTL freeze
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 2.195
 max = 2.205
+
+# Outline fixed at the level's RTL freeze: 194.832 x 88.560 um, 2.2:1, from the
+# frozen netlist at 53% starting utilization (specification, Size and floorplan)
+[[goal]]
+figure = "die_area_um2"
+min = 17254
+max = 17255
