@@ -75,7 +75,60 @@ package reuse_premises_record;
       held_writes[id]++;
   endfunction
 
+  // Bank select of the warp unit, judged apart from the banks
+  localparam string SELECT_NAME = "bank_select_in_range";
+  int select_instances = 0;
+  int select_banks = 0;
+  longint select_evaluated = 0;
+  longint select_failed = 0;
+  int select_highest = -1;
+
+  function automatic void register_select(input int banks);
+    select_instances++;
+    select_banks = banks;
+  endfunction
+
+  // Called at every point judged, with the assertion's verdict
+  function automatic void note_select(input int rotation, input bit in_range, input string text);
+    select_evaluated++;
+    if (rotation > select_highest)
+      select_highest = rotation;
+    if (!in_range) begin
+      select_failed++;
+      $display("ERROR: %s: %s", SELECT_NAME, text);
+    end
+  endfunction
+
 endpackage
+
+// Edges counted from the first, as the testbench counts them, and the
+// window in which a checker judges: from a reset on, until the next scan shift
+module premises_window (
+  input logic clk,
+  input logic reset,
+  input logic shift,
+  output int edge_number,
+  output logic checking
+);
+
+  logic armed = 1'b0;
+
+  initial
+    edge_number = 0;
+
+  always_ff @(posedge clk)
+    edge_number <= edge_number + 1;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+    else if (shift)
+      armed <= 1'b0;
+  end
+
+  assign checking = armed & ~reset & ~shift;
+
+endmodule
 
 // One bank's traffic at the rhe_bank ports. A request sampled at edge k is
 // read at edge k + 1; a write sampled at edge j lands at edge j.
@@ -100,24 +153,17 @@ module reuse_premises #(
   initial
     id = reuse_premises_record::register($sformatf("%m"));
 
-  // Edges counted from the first, as the testbench counts them
-  int edge_number = 0;
-
-  always_ff @(posedge clk)
-    edge_number <= edge_number + 1;
-
   // Judge traffic from a reset on, until the next scan shift
-  logic armed = 1'b0;
+  int edge_number;
   logic checking;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      armed <= 1'b1;
-    else if (test_enable)
-      armed <= 1'b0;
-  end
-
-  assign checking = armed & ~reset & ~test_enable;
+  premises_window u_window (
+    .clk         (clk),
+    .reset       (reset),
+    .shift       (test_enable),
+    .edge_number (edge_number),
+    .checking    (checking)
+  );
 
   // Read landing at this edge
   logic read_now = 1'b0;
@@ -222,6 +268,50 @@ module reuse_premises #(
 
 endmodule
 
+// The bank that a point selects. The warp unit turns each point's band row
+// count into a rotation, the bank of its candidate 0, which picks the bank
+// every candidate reads. The rotation must name one of the level's banks
+// (an index below the bank count) at every point, whatever the half-range.
+// Where the bank count is a power of two the rotation's width alone keeps
+// it in range; at six or ten banks only the band row count does.
+module bank_select_check #(
+  parameter int BANKS = 8,
+  parameter int INDEX_BITS = 3
+) (
+  input logic clk,
+  input logic reset,
+  input logic scan_en,
+  input logic point_valid,
+  input logic [INDEX_BITS-1:0] rotation
+);
+
+  initial
+    reuse_premises_record::register_select(BANKS);
+
+  // Judge points from a reset on, until the next scan shift
+  int edge_number;
+  logic checking;
+
+  premises_window u_window (
+    .clk         (clk),
+    .reset       (reset),
+    .shift       (scan_en),
+    .edge_number (edge_number),
+    .checking    (checking)
+  );
+
+  always_ff @(posedge clk) begin
+    if (checking && point_valid) begin
+      bank_select_in_range: assert (int'(rotation) < BANKS)
+        reuse_premises_record::note_select(int'(rotation), 1'b1, "");
+      else
+        reuse_premises_record::note_select(int'(rotation), 1'b0,
+          $sformatf("edge %0d: a point selects bank %0d, the level has %0d banks", edge_number + 1, rotation, BANKS));
+    end
+  end
+
+endmodule
+
 // Bank count and verdict of a run, to the file that +premises_report names
 // or to the log
 module reuse_premises_summary #(
@@ -291,12 +381,23 @@ module reuse_premises_summary #(
       if (verdict == "" && passes + failures == 0)
         verdict = $sformatf("FAIL: %s was never evaluated", ASSERTION_NAME[a]);
     end
+    $fdisplay(file, "premises assertion test=%s: %s %0d evaluated %0d failed", test, SELECT_NAME,
+              select_evaluated, select_failed);
+    $fdisplay(file, "premises select test=%s: %0d checkers bound for %0d banks, highest bank selected %0d", test,
+              select_instances, select_banks, select_highest);
+    if (verdict == "" && select_failed > 0)
+      verdict = $sformatf("FAIL: %s failed %0d times", SELECT_NAME, select_failed);
+    if (verdict == "" && select_evaluated == 0)
+      verdict = $sformatf("FAIL: %s was never evaluated", SELECT_NAME);
     $fdisplay(file, "premises total test=%s: %0d reads, %0d read clock pulses, %0d writes of a held word", test,
               total_reads, total_pulses, total_writes);
 
     // Fail a run that judged nothing as well as one that broke a premise
     if (instances != BANKS)
       verdict = $sformatf("FAIL: %0d checkers bound to %0d banks", instances, BANKS);
+    else if (select_instances != 1 || select_banks != BANKS)
+      verdict = $sformatf("FAIL: %0d bank select checkers bound for %0d banks, the design has %0d", select_instances,
+                          select_banks, BANKS);
     else if (verdict == "" && total_reads == 0)
       verdict = "FAIL: no bank read to judge";
     else if (verdict == "")
@@ -321,3 +422,11 @@ bind rhe_bank reuse_premises #(.ADDRESS_BITS(rhe_pkg::BANK_ADDR_BITS)) u_reuse_p
 );
 
 bind burrow_rhe reuse_premises_summary #(.BANKS(rhe_pkg::BANKS)) u_reuse_premises_summary ();
+
+bind rhe_warp bank_select_check #(.BANKS(rhe_pkg::BANKS), .INDEX_BITS(rhe_pkg::BANK_INDEX_BITS)) u_bank_select_check (
+  .clk         (clk),
+  .reset       (rst_q),
+  .scan_en     (scan_en),
+  .point_valid (band_valid),
+  .rotation    (rotation)
+);

@@ -26,9 +26,12 @@ if [ -n "${PREMISES_PATCH:-}" ]; then
   rm -rf "$build/rtl"
   mkdir -p "$build"
   cp -a "$rtl" "$build/rtl"
-  patch -p1 -d "$build" --no-backup-if-mismatch -s -F0 < "$PREMISES_PATCH" \
-    || { echo "$PREMISES_PATCH does not apply to $rtl"; exit 1; }
-  echo "applied $PREMISES_PATCH to a copy of $rtl"
+  # A fix of the level's own is taken out by applying its patch in reverse
+  direction=
+  [ "${PREMISES_PATCH_REVERSE:-0}" = 1 ] && direction=-R
+  patch $direction -p1 -d "$build" --no-backup-if-mismatch -s -F0 < "$PREMISES_PATCH" \
+    || { echo "$PREMISES_PATCH does not apply ${direction:+in reverse }to $rtl"; exit 1; }
+  echo "applied $PREMISES_PATCH ${direction:+in reverse }to a copy of $rtl"
   rtl=$build/rtl
 fi
 
@@ -116,7 +119,7 @@ done
 # Add up the runs by assertion and by bank
 echo "== all runs"
 cat "$build"/report/*.txt > "$build/report_all.txt" 2>/dev/null
-for assertion in read_word_written held_write_distance read_placement; do
+for assertion in read_word_written held_write_distance read_placement bank_select_in_range; do
   awk -v name="$assertion" '$1 == "premises" && $2 == "assertion" && $4 == name {evaluated += $5; failed += $7}
     END {printf "%-20s %10d evaluated %6d failed\n", name, evaluated, failed}' "$build/report_all.txt"
 done | tee "$build/assertions.txt"

@@ -48,8 +48,10 @@ lp-premises-survivors: $(LP_DESIGN) $(PREMISES_FILES) $(LP_SURVIVORS)
 	[ $$failed -eq 0 ]
 
 # Each fault must make the assertion that its patch names fail, the runs
-# must fail without the checker, and with a bank count other than the level's
-premises-broken: $(LP_DESIGN) $(PREMISES_FILES) $(PREMISES_FAULTS)
+# must fail without the checker, and with a bank count other than the level's;
+# release 1.4's RTL without its band count fix (derivative/04-rtl-band-count.patch
+# in reverse) must fail bank_select_in_range
+premises-broken: $(LP_DESIGN) $(H2_STAMPS)/copy $(PREMISES_FILES) $(PREMISES_FAULTS) derivative/04-rtl-band-count.patch
 	@echo "== premise checker on broken inputs, each of which must fail"
 	@mkdir -p $(PREMISES_ROOT)/broken
 	@[ -n "$(PREMISES_FAULTS)" ] || { echo "no fault in checkers/faults"; exit 1; }; \
@@ -76,4 +78,13 @@ premises-broken: $(LP_DESIGN) $(PREMISES_FILES) $(PREMISES_FAULTS)
 	  bash checkers/run_premises.sh > $$log 2>&1; \
 	if [ $$? -ne 0 ] && grep -q 'the level has 6' $$log; then echo "caught  a bank count of 6 on release 1.3: $$(grep -m1 PROBLEM $$log)"; \
 	else echo "WRONG   a bank count of 6 on release 1.3 was not failed, see $$log"; wrong=$$((wrong + 1)); fi; \
+	log=$(PREMISES_ROOT)/broken/h2_unfixed.log; \
+	PREMISES_SRC=$(H2_SRC) PREMISES_BUILD=$(PREMISES_ROOT)/broken/h2_unfixed PREMISES_BANKS=6 PREMISES_RANGE=2 \
+	  PREMISES_CASES=$(H2_PREMISES_CASES) PREMISES_RELEASE_CASES=$(H2_PREMISES_RELEASE_CASES) \
+	  PREMISES_PATCH=derivative/04-rtl-band-count.patch PREMISES_PATCH_REVERSE=1 PREMISES_EXPECT=bank_select_in_range \
+	  bash checkers/run_premises.sh > $$log 2>&1; \
+	status=$$?; \
+	grep -e '^bank_select_in_range *[0-9]* evaluated' -e '^CHECKER' $$log | sed "s/^/h2_unfixed: /"; \
+	if [ $$status -eq 0 ]; then echo "caught  release 1.4 without its band count fix by bank_select_in_range"; \
+	else echo "WRONG   release 1.4 without its band count fix: bank_select_in_range did not fail, see $$log"; wrong=$$((wrong + 1)); fi; \
 	[ $$wrong -eq 0 ]

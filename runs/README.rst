@@ -51,6 +51,7 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 34     2eee30a   derivative sign-off (FAIL)   +39.5   0       +4.8   0         0      6,767
 35     7cf6ee0   derivative sign-off (PASS)   +35.9   0       +6.6   0         0      6,785
 36     a540e11   make signoff, clean clone    +35.9   0       +6.6   0         0      6,785
+37     -         bank select assertion        -       -       -      -         -      -
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -65,7 +66,7 @@ failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean
 ``r24-mutant-equivalence.rst``, ``r25-lp-reads.rst``, ``r26-lp-layout.rst``
 (trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``, ``r31-lp-clean.rst``,
 ``r32-h2-layout.rst``, ``r33-h2-tests.rst``, ``r34-h2-signoff-fail.rst`` (coverage failed), ``r35-h2-signoff.rst``,
-``r36-clean-signoff.rst`` (first pass stopped by a full disk).
+``r36-clean-signoff.rst`` (first pass stopped by a full disk), ``r37-bank-select.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,
