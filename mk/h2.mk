@@ -110,3 +110,41 @@ h2-outline: h2-synth
 	grep -q "^chosen: core $$(echo $$frozen | awk '{ printf "%.3f x %.3f", $$1, $$2 }') um" $(H2_ROOT)/outline.txt \
 	  && echo "The settings freeze the derived core ($$frozen)" \
 	  || { echo "== the settings freeze a core of $$frozen, not the derived one"; exit 1; }
+
+# Pin table of the integration notes, generated from the routed DEF. The
+# check fails when the committed table differs from the DEF's, and must fail
+# on release 1.3's DEF, whose outline and pins are release 1.1's. Both read
+# the final DEFs as they stand, and fail when one is missing: make h2-final
+# and lp-final build them.
+H2_PIN_TABLE := doc/pins_h2.rst
+H2_PIN_TITLE := Pins of release 1.4
+.PHONY: h2-pin-table h2-pin-table-write h2-pin-table-broken
+h2-pin-table:
+	@python3 scripts/pin_table.py --def $(H2_ROOT)/route/6_final.def --title "$(H2_PIN_TITLE)" --check $(H2_PIN_TABLE)
+
+h2-pin-table-write:
+	@python3 scripts/pin_table.py --def $(H2_ROOT)/route/6_final.def --title "$(H2_PIN_TITLE)" --out $(H2_PIN_TABLE)
+	@echo "wrote $(H2_PIN_TABLE)"
+
+h2-pin-table-broken:
+	@if python3 scripts/pin_table.py --def $(BUILD)/lp/route/6_final.def --title "$(H2_PIN_TITLE)" \
+	    --check $(H2_PIN_TABLE); then \
+	  echo "the pin table check passed release 1.3's DEF"; exit 1; \
+	fi
+	@echo "The pin table check failed release 1.3's DEF, as it should"
+
+# Small picture of release 1.4's placed cells, banks and pins (no wiring)
+# for the head of the README: drawn at 1000 pixels, where the cells show,
+# scaled to 560 and made smaller by palette reduction
+H2_SMALL_PICTURE := doc/layout_h2_small.png
+.PHONY: h2-small-picture
+h2-small-picture:
+	@echo "== small layout picture of release 1.4"
+	@mkdir -p $(H2_ROOT)/route/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(H2_ROOT)/flow/3_5_detail.def PICTURE_WIDTH=1000 \
+	PICTURE_FILE=$(H2_ROOT)/route/layout_large.png openroad -no_splash -exit \
+	  scripts/layout_picture.tcl > $(H2_ROOT)/route/logs/small_picture.log 2>&1 \
+	  || { tail $(H2_ROOT)/route/logs/small_picture.log; exit 1; }
+	convert $(H2_ROOT)/route/layout_large.png -resize 560x $(H2_ROOT)/route/layout_small.png
+	pngquant --quality 40-80 --speed 1 --force --output $(H2_SMALL_PICTURE) $(H2_ROOT)/route/layout_small.png
+	@ls -l $(H2_SMALL_PICTURE)

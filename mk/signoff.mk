@@ -18,6 +18,7 @@ SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-b
   lp-check-floorplan lp-final-slvt lp-reuse-mutants lp-latency-figures \
   h2-signoff-command h2-outline h2-equiv-final h2-final-scan-shift h2-final-fourstate \
   h2-check-floorplan h2-final-slvt h2-reuse-mutants h2-random-x h2-random-x-broken h2-latency-figures \
+  h2-pin-table h2-pin-table-broken \
   lp-premises lp-premises-survivors h2-premises premises-broken
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
@@ -111,11 +112,13 @@ HANDOFF_DEF := $(FINAL_DEF)
 HANDOFF_GDS := $(FINAL_GDS)
 HANDOFF_DOCS := $(H2_SRC)/doc
 HANDOFF_NOTES := doc/integration_h2.rst
+HANDOFF_BANKS := 6
 VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
 else
 $(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 HANDOFF_NOTES ?= $(HANDOFF_DOCS)/integration.rst
+HANDOFF_BANKS ?= 8
 HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_FROM)/views/$(TOP)_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FROM)/views/$(TOP)_$(mode).sdc)
 
@@ -159,7 +162,18 @@ handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) ch
 	cp $(HANDOFF_NOTES) $(HANDOFF)/integration.rst
 	$(if $(filter 1.2 1.3 1.4,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
 	$(if $(filter 1.4,$(HANDOFF_RELEASE)),cp doc/integration_lp.rst $(HANDOFF)/integration_1_3.rst)
-	@ls -l $(HANDOFF)
+	$(if $(filter 1.4,$(HANDOFF_RELEASE)),cp doc/pins_h2.rst $(HANDOFF)/pins_h2.rst)
+	@echo "== list of the views with their checksums"
+	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --top $(TOP) --release $(HANDOFF_RELEASE) \
+	  --banks $(HANDOFF_BANKS) > $(HANDOFF_FROM)/logs/handoff_manifest.log \
+	  || { cat $(HANDOFF_FROM)/logs/handoff_manifest.log; exit 1; }
+	@cat $(HANDOFF)/MANIFEST.rst
+	@if python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --top $(TOP) --release $(HANDOFF_RELEASE) \
+	    --banks $$(( $(HANDOFF_BANKS) + 1 )) > $(HANDOFF_FROM)/logs/handoff_manifest_broken.log; then \
+	  echo "the list passed a wrong bank count"; exit 1; \
+	fi; grep '^FAIL' $(HANDOFF_FROM)/logs/handoff_manifest_broken.log
+	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --top $(TOP) --release $(HANDOFF_RELEASE) \
+	  --banks $(HANDOFF_BANKS) > /dev/null
 	@echo "== hand-off timing check"
 	@$(HANDOFF_CHECK) --handoff $(HANDOFF) --logs $(HANDOFF_FROM)/logs/handoff_check
 	@$(MAKE) --no-print-directory compare-liberty
