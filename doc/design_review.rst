@@ -36,6 +36,10 @@ half-range 2 on an outline of its own, was reviewed once from the
 requirements and the whole plan, with cases worked through the derivative's
 section. D1 to D4 are its findings.
 
+Runs 32 to 36 of release 1.4 were read once more before its release, for
+weak guards and for what the runs left unmeasured. F1 and F2 are the
+findings of that reading.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 27 20 12
@@ -385,7 +389,8 @@ section. D1 to D4 are its findings.
        88.560 um (2.200:1, 53.32% at the start) from the RTL freeze and
        checks the frozen core; the floorplan check passes (52.67% placed)
        and sign-off's locked ``die_aspect`` goal reads 2.200 (runs 32 and
-       35); the die area joins the locked limits later
+       35); the ``die_area_um2`` goal, 17,254 to 17,255 um2, is now in the
+       locked limits and judged by the release run
    * - D3
      - At ``s`` = 0, ``y`` = 100 and a warped row of 113, the window is rows
        86 to 114, so candidates 111 to 114 are valid and only 115 is cut. The
@@ -415,3 +420,36 @@ section. D1 to D4 are its findings.
        the first frame after reset measures 113 to 252 cycles against 113
        to 300 at ``V`` = 19, and the latency row of the pending list names
        the level (``make h2-latency-figures``, run 33)
+   * - F1
+     - At six banks a point whose centre candidate is invalid can carry a
+       row count outside the 30 rows held, which turned the bank rotation
+       past bank 5 and read a bank at random under random X (run 34). Patch
+       04 counts such a point as band row 0, but the same select leaves the
+       vector at ten banks (half-range 4), and the only guard was a
+       random-X run of one case.
+     - medium
+     - The rule is an assertion, ``bank_select_in_range`` in
+       ``checkers/reuse_premises.sv``, bound to ``rhe_warp``: at every point
+       the band stage holds, the selected bank is below the bank count,
+       whatever the half-range. The level's specification (section *Band*)
+       and integration notes state that a derivative whose bank count is
+       not a power of two needs patch 04's rule.
+     - ``make h2-premises`` and ``make lp-premises`` (the level's testbench
+       runs of releases 1.4 and 1.3 with the assertion bound), and ``make
+       premises-broken`` on release 1.4's RTL without patch 04.
+     - closed: 14 of 14 runs on each release with 0 failures (84,750
+       points judged on release 1.4, 86,748 on release 1.3, where eight
+       banks cannot fail it); without patch 04 the assertion fails 136
+       times in ``slot_bits`` (run 37). Half-range 4 is not built and its
+       runs were not made with the assertion.
+   * - F2
+     - Run 36 ran in two passes because the disk filled with earlier clones,
+       so no uninterrupted five-level run existed, and its duration and disk
+       use were unknown.
+     - low
+     - Earlier clones and build folders of this project freed first; the
+       release's clean-clone run made in one pass, timed, with its peak disk
+       use measured.
+     - The clean-clone run of the release commit.
+     - open until that run: earlier clones and trial folders of this
+       project (26 GB) were deleted before it

@@ -84,6 +84,15 @@ each row the middle and east banks face each other across a 10 um pin
 channel, and the west bank faces a channel of its own. The core is
 188.352 x 84.240 um, with the channel between the bank rows 17.04 um high.
 
+The table below gives every signal pin with its edge, layer and the centre of
+its shape, and the supply straps, in um from the die's lower left corner. It
+is generated from the routed DEF by ``scripts/pin_table.py`` (``make
+h2-pin-table-write``); ``make h2-pin-table`` fails when the committed table
+and the DEF differ, and ``make h2-pin-table-broken`` shows it failing on
+release 1.3's DEF. The abstract LEF holds the same shapes.
+
+.. include:: pins_h2.rst
+
 Clock
 -----
 
@@ -107,14 +116,65 @@ the banks' hold with one hold cell, on a bank enable (``make h2-hold-report``).
 The worst bank input keeps 427.6 ps of setup at SS and 19.3 ps of hold at FF,
 by the bank's single typical view.
 
+Port budgets
+------------
+
+The port budgets are release 1.3's, in ps, each counted from the clock pin of
+the register nearest the mean clock arrival at the port registers, as the
+hand-off SDC states it (``set_input_delay`` and ``set_output_delay``, minimum
+0 on every port, inputs driven by a ``BUFx4`` cell and outputs loaded with 5
+fF). The slacks are the sign-off run's worst per group, in functional mode
+(run 35; setup at SS, hold at FF):
+
+================================  =========  ===============  =========  ========
+Ports                             Direction  Budget outside,  Setup, ps  Hold, ps
+                                             ps
+================================  =========  ===============  =========  ========
+``luma_valid``, ``luma_data``     input      376              +280.0     +7.0
+``prev_valid``, ``prev_data``     input      470              +252.5     +9.8
+``res_ready``                     input      423              +141.5     +12.9
+``luma_ready``                    output     423              +225.8     +95.0
+``prev_ready``                    output     423              +209.1     +107.6
+``res_valid``, ``res_data``       output     470              +249.6     +58.0
+================================  =========  ===============  =========  ========
+
+Every stream port is registered next to its pin except ``res_ready``, which
+enables the output register in the same cycle, as in release 1.1. Shift mode
+keeps release 1.1's 4 ns of input and output delay on every port at 10 ns.
+``core_rst_n`` has a maximum delay of 941 ps from the pin to the
+synchroniser.
+
+Bank count
+----------
+
+Six banks is not a power of two, so the warp's bank select can name a bank
+that does not exist where eight banks cannot. A point whose centre candidate
+is invalid reads no bank, but the row count made from it can leave the 30 rows
+held and turn the bank rotation past bank 5. The level therefore counts such
+a point as band row 0 (``derivative/04-rtl-band-count.patch``; specification,
+section *Band*). Any derivative whose bank count is not a power of two,
+half-range 4 with ten banks among them, needs the same rule; releases 1.0 to
+1.3 have eight banks and keep their RTL. The assertion
+``bank_select_in_range`` (``checkers/reuse_premises.sv``) checks at every
+point of the level's testbench runs that the selected bank is below the bank
+count; ``make h2-premises`` runs it on release 1.4 and ``make lp-premises`` on
+release 1.3, and ``make premises-broken`` shows it failing on release 1.4's
+RTL without the rule.
+
 Scan
 ----
 
 The level has ten chains stitched by location and ordered by clock arrival,
 as in release 1.3, with lengths of their own. The scan flop has only an
 inverted output, so a chain inverts the shifted data exactly when its length
-is odd. You must pulse ``core_rst_n`` after scan shift and before functional
-traffic, as in release 1.3.
+is odd.
+
+You must pulse ``core_rst_n`` (at least five rising edges of ``core_clk``)
+after scan shift and before functional traffic, as in release 1.3: shift
+loads each bank's held address and valid flag with chain data, and the reset
+clears them. ``scan_en`` must be held at 0 in functional operation and at 1
+during shift, which runs at 100 MHz. The reuse logic's flops sit in the
+chains like any other register.
 
 =========  =========  ==============
 Chain      Flops      Shifted data
@@ -159,8 +219,12 @@ specification and interface description, these notes, and release 1.3's and
 release 1.1's notes. The views are the same kinds as release 1.3's: the GDS
 with the six banks as the empty cell ``fakeregfile_128x64``, the abstract LEF
 with the level's outline and release 1.1's pin names, Liberty at SS, TT and
-FF, the routed netlist, the SPEF and one resolved SDC per mode. You must time
-the SoC with the level's Liberty views. The block is not signed off: the
+FF, the routed netlist, the SPEF and one resolved SDC per mode, with the pin
+table ``pins_h2.rst`` that these notes include. ``scripts/handoff_manifest.py``
+lists every file of the folder with its size and SHA-256 checksum in
+``MANIFEST.rst``, and fails when a view is missing, empty, of the wrong kind,
+or when the netlist does not hold six banks. You must time the SoC with the
+level's Liberty views. The block is not signed off: the
 latency target of the requirements is missed, as in every release.
 
 ``make handoff`` reads the GDS and the LEF back against the routed database
@@ -204,3 +268,24 @@ core_clk insertion, late                   203.6       203.5       153.2       1
 None of these arcs passes through a bank. Every figure on a path through a
 bank rests on its single Liberty view, which serves as typical only, and is
 therefore an estimate.
+
+What stays open
+---------------
+
+- The block is not signed off: the requirements' latency of at most 17
+  cycles, constant, is missed in every release (113 to 252 cycles in the
+  first frame after reset, 16 to 117 in steady state with blanking). It is
+  listed in ``signoff/pending`` and needs the owner's ruling.
+- The bank has one Liberty view, typical only, so every figure on a path
+  through a bank (setup, hold, the banks' share of power) is an estimate.
+- The GDS holds the banks as an empty cell, ``fakeregfile_128x64``, to be
+  filled with the bank layout.
+- Two reuse mutants (02, a reset that keeps the held flag; 04, a write in the
+  decision cycle that is ignored) survive the level's testbench. Their
+  premises are asserted in simulation on every run, with no margin on the
+  write distance (exactly three edges), and not proved.
+- The Liberty views were compared with the block's own timing on bit 0 of
+  each port class only, and the LEF, Liberty and SPEF carry the layout tool's
+  name in a header line.
+- Half-range 4 (ten banks) is accepted by the architecture but no release
+  builds it; it would need the band count rule above.

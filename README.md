@@ -3,66 +3,91 @@
 burrow-rhe is the road-height estimator of a driver-assist vision SoC. For each
 point of a half-resolution grid it warps the previous frame onto the current one
 with a road-plane homography, searches the residual parallax along the epipolar
-line over seven candidate rows, converts the parallax to a height in millimetres
-and filters it over frames. It is one flat ASAP7 macro of about 45,000 placed
-cells and eight 128x64 two-port SRAM banks, clocked at 1.0625 GHz (941 ps) at
-SS, 0.63 V, 100 C, in its 1.25 GHz grade (release 1.2) at 800 ps, in its
-low-power version (release 1.3) at 941 ps with about half the bank reads, and
-in a six-bank derivative at search half-range 2 (release 1.4) on a smaller
-outline of its own. It takes one grid point per cycle, sustained.
+line over the candidate rows, converts the parallax to a height in millimetres
+and filters it over frames. It takes one grid point per cycle, sustained. It is
+one flat ASAP7 macro clocked at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, in
+five releases: 1.0 (about 45,000 placed cells and eight 128x64 two-port SRAM
+banks), 1.1 (frame and line markers, by ECO), 1.2 (the 1.25 GHz grade, 800
+ps), 1.3 (low power, with band read reuse) and 1.4 (a six-bank derivative at
+search half-range 2, on a smaller outline of its own).
 
-![Placed cells and banks of burrow-rhe](doc/layout_placed.png)
+![Placed cells and banks of release 1.4](doc/layout_h2_small.png)
 
-The picture shows the placed cells and the two rows of four banks at the middle
-of the 204.3 x 92.9 um die (`make picture`). The signal wiring on M2 to M7,
-without cells and fill, is `doc/layout_routed.png` (`make picture-routed`).
-Both show the layout of release 1.0 (runs 11 to 13), which release 1.1 keeps
-but for the cells and nets of its ECO.
+Release 1.4 on its 194.8 x 88.6 um die: the placed cells and the six banks in
+two rows of three (`make h2-small-picture`; larger pictures of every release
+in their sections below).
+
+## Targets of release 1.4
+
+Figures from the level's recorded sign-off run (run 35, sources of commit
+7cf6ee0) and the project's checks on the same layout, unless a row names
+another run. Each release's own table is in its section below.
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +35.9 ps at SS (func), +872.2 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +6.6 ps at FF, +25.8 ps at SS | met |
+| Port budgets | release 1.3's: luma 376, prev 470, ready 423, result 470 ps | every path met in both modes; worst setup +141.5 ps (`res_ready`) at SS, worst hold +7.0 ps (luma inputs) at FF, per group in the integration notes | met |
+| Port register skew | at most 47 ps from the mean | 10.5 ps at SS | met |
+| Outline | die 2.2:1 by the specification's rule, aspect 2.195 to 2.205 | 194.832 x 88.560 um, 2.200:1, 53.32% at the start (run 32, `make h2-outline`) | met |
+| Die area | 17,254 to 17,255 um2, locked at the level's RTL freeze | 17,254.3 um2 | met |
+| Pins | release 1.1's sides and order, spread by release 1.0's rules | pin sides and order against release 1.1's table pass (`make h2-check-floorplan`) | met |
+| Function | release 1.3's at half-range 2 | release 1.1's bench 12 of 12 and release 1.3's 12 of 12 in sign-off; routed netlist proved equal to the level's RTL | met |
+| Band offset limits | search whole within 12 rows, cut at 13 and 14, no match beyond | `band_window` on both benches (run 33) | met |
+| Bank select | the selected bank below the bank count at every point | 0 failures over 84,750 points in 14 runs; 136 failures without the band count fix (run 37) | met |
+| Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued, their premises asserted (run 33) | **open** |
+| Throughput | 1000 points per 1000 cycles | 1001 | met |
+| Latency | at most 17 cycles, constant | 113 to 252 cycles in the first frame, 16 to 117 in steady state (run 33) | **missed** |
+| Placed utilization | 53% at the start | 52.67% | met |
+| SLVT share | at most 28% | 7.0% of the routed netlist | met |
+| Hold cells | counted by class against release 1.3 | 243 (register data 220, scan 22, bank enable 1), release 1.3 317 | reported |
+| Power | reported by group against release 1.3 | 33.86 mW: banks 16.81, clock 4.99, registers 8.96, logic 3.10 (release 1.3 39.77) | reported |
+| Scan | 10 chains within 10% | 1,022 to 1,023 flops; every bit shifted through (`make h2-final-scan-shift`) | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.55% on VDD, 0.58% on VSS | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks | met |
+| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught; lines 99.8%, branches 99.7% | met |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Status
 
-Release 1.4 is a six-bank derivative of release 1.3 at search half-range 2,
-with every port and timing target of release 1.3, laid out on an outline that
-the specification's rule derives from its own netlist. The sign-off command
-passes every check on it (run 35). Its release run and the rebuild from a
-clean clone come once the derived die area joins the locked limits. Like the
-other releases, it is **not signed off**, for the latency target below.
-
-Release 1.3 is the low-power version of release 1.1: the same function, bit
-for bit and cycle for cycle at the ports, laid out anew at 941 ps on release
-1.1's outline with its pins, with one power change, band read reuse. Its
-power at TT on the workload is 39.77 mW against release 1.1's 47.35 mW and
-the goal of 40.5 mW. The sign-off command passes every check on it. Like the
-other releases, it is **not signed off**, for the latency target below.
-
-Release 1.2 is the 1.25 GHz grade of release 1.1: the same function, bit for
-bit and cycle for cycle, laid out anew from release 1.1's RTL at 800 ps on
-release 1.1's outline with its pins, so that it drops into the same slot. The
-sign-off command passes every check on it. Like releases 1.0 and 1.1, it is
-**not signed off**, for the latency target below.
-
-Release 1.1 adds a start-of-frame and an end-of-line marker to the result word
-(flag bits 4 and 5, result bits 36 and 37), so that the fusion block can place
-results by counting markers instead of cycles. It is an ECO on release 1.0's
-routed database, with a sign-off configuration of its own. The design is
-**not signed off**. The sign-off command passes every check on all five
-levels' layouts, but the requirements' latency of at most 17 cycles, constant, from
-the beat that completes a point's census window is missed, and no design can
-meet it at one point per cycle (specification, section Throughput and
-schedule). Its best figure is the steady state, 16 to 117 cycles, which is
-the bound that the input order forces, in every release. It stands in
+No release is **signed off**. The sign-off command passes every check on all
+five releases' layouts, but the requirements' latency of at most 17 cycles,
+constant, from the beat that completes a point's census window is missed, and
+no design can meet it at one point per cycle (specification, section
+Throughput and schedule). The best figure is the steady state, 16 to 117
+cycles, the bound that the input order forces, in every release. It stands in
 `signoff/pending`, and `make signoff` fails on it.
+
+- Release 1.4, the six-bank derivative of release 1.3 at search half-range 2,
+  keeps every port and timing target of release 1.3 on an outline that the
+  specification's rule derives from its own netlist. The sign-off command
+  passes every check on it (run 35), with the derived die area now a locked
+  goal. Its release run and clean-clone rebuild are made on its release
+  commit, the commit that first carries this status.
+- Release 1.3 is the low-power version of release 1.1: the same function, bit
+  for bit and cycle for cycle at the ports, with band read reuse, on release
+  1.1's outline with its pins; 39.77 mW at TT on the workload against release
+  1.1's 47.35 mW and the goal of 40.5 mW.
+- Release 1.2 is the 1.25 GHz grade of release 1.1, laid out anew from
+  release 1.1's RTL at 800 ps on release 1.1's outline with its pins.
+- Release 1.1 adds a start-of-frame and an end-of-line marker to the result
+  word (flag bits 4 and 5, result bits 36 and 37), as an ECO on release 1.0's
+  routed database.
+- Release 1.0 is the first layout of the block.
 
 ## Release 1.4
 
 Release 1.4 is the six-bank derivative of release 1.3 at search half-range 2:
 five candidates, six banks, band read reuse and the frame and line markers, at
-941 ps. There is no release commit yet: the level has passed the sign-off
-command on its derived outline (run 35, `SIGNOFF PASS burrow_rhe_h2: 28
-passed`, recorded in `runs/signoff.csv`) on commit 7cf6ee0, and its release
-run, its clean-clone rebuild and the release of its hand-off views follow once
-the die area joins the locked limits. The figures below come from run 35 and
-from the project's checks on the same layout, unless a row names another
+941 ps. Its release commit is the commit that first carries this section's
+release text, with run 35's sources (commit 7cf6ee0) and the layout they
+make, the die area goal in the locked limits, the bank select assertion and
+the complete hand-off notes. The level passed the sign-off command on its
+derived outline in run 35 (`SIGNOFF PASS burrow_rhe_h2: 28 passed`, recorded
+in `runs/signoff.csv`); the release run on the release commit and the
+rebuild of all five releases from a clean clone of it are recorded in the
+runs after it. The figures below and in the targets table come from run 35
+and from the project's checks on the same layout, unless a row names another
 source.
 
 ![Placed cells and banks of the six-bank derivative](doc/layout_h2_placed.png)
@@ -105,6 +130,13 @@ How it was closed (runs 32 to 35):
 - The two survivors of the reuse mutants rest on two premises, now assertions
   bound to every bank (`checkers/`), which hold on every run of release 1.3's
   testbench on releases 1.3 and 1.4 and fire on their own faults (run 33).
+- The bank select of the fix is an assertion too, `bank_select_in_range`,
+  bound to the warp unit in the same runs: the bank that a point selects is
+  below the bank count, whatever the half-range. It holds at every point on
+  releases 1.3 and 1.4 and fails 136 times on release 1.4's RTL without the
+  fix (`make premises-broken`, run 37). The specification (section *Band*)
+  and the integration notes say that any bank count other than a power of
+  two needs the fix's rule.
 
 What is closed and what is open:
 
@@ -112,7 +144,13 @@ What is closed and what is open:
   the project's checks pass on its routed netlist: equivalence with its RTL,
   scan shift through every chain, four-state reset, floorplan with the pin
   order, and SLVT share. `make handoff HANDOFF_RELEASE=1.4` builds and checks
-  its views.
+  its views, and lists them with their checksums (`MANIFEST.rst`, by
+  `scripts/handoff_manifest.py`). The integration notes
+  (`doc/integration_h2.rst`) give the outline, every pin with its
+  coordinates (`doc/pins_h2.rst`, generated from the routed DEF and checked
+  against it by `make h2-pin-table`), clock and port budgets, band offset
+  limits, scan chains and the reset after shift, power by group, the static
+  drop and what stays open.
 - The latency target stays missed: 113 to 252 cycles in the first frame after
   reset and 16 to 117 in steady state (`make h2-latency-figures`).
 - Reuse mutants 02 and 04 survive at half-range 2 as at 3. Their premises are
@@ -120,35 +158,14 @@ What is closed and what is open:
   edges in `write_before_read`), and not proved.
 - The RTL fix goes beyond the half-range that the plan named as the level's
   only change. The same out-of-range select exists at half-range 4, which no
-  release builds.
-- The die area is derived and stated in the specification, but not yet a
-  locked limit. Power has no goal at this level: 33.86 mW against release
-  1.3's 39.77 mW, on a workload case of the level's own.
+  release builds; the assertion was not run there.
+- The bank's Liberty view is typical only, so the bank paths' figures are
+  estimates; the GDS holds the banks as empty cells.
+- The die area (17,254.3 um2) is a locked goal from this release on. Power
+  has no goal at this level: 33.86 mW against release 1.3's 39.77 mW, on a
+  workload case of the level's own.
 
-### Targets of release 1.4
-
-| Target | Requirement | Measured | Status |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +35.9 ps at SS (func), +872.2 ps in shift | met |
-| Hold, every corner | hold uncertainty 8 ps | +6.6 ps at FF, +25.8 ps at SS | met |
-| Port budgets | release 1.3's: luma 376, prev 470, ready 423, result 470 ps | every path met in both modes; outputs +209.2 ps at SS | met |
-| Port register skew | at most 47 ps from the mean | 10.5 ps at SS | met |
-| Outline | die 2.2:1 by the specification's rule, aspect 2.195 to 2.205 | 194.832 x 88.560 um, 2.200:1, 53.32% at the start (run 32, `make h2-outline`) | met |
-| Pins | release 1.1's sides and order, spread by release 1.0's rules | pin sides and order against release 1.1's table pass (`make h2-check-floorplan`) | met |
-| Function | release 1.3's at half-range 2 | release 1.1's bench 12 of 12 and release 1.3's 12 of 12 in sign-off; routed netlist proved equal to the level's RTL | met |
-| Band offset limits | search whole within 12 rows, cut at 13 and 14, no match beyond | `band_window` on both benches (run 33) | met |
-| Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued, their premises asserted (run 33) | **open** |
-| Throughput | 1000 points per 1000 cycles | 1001 | met |
-| Latency | at most 17 cycles, constant | 113 to 252 cycles in the first frame, 16 to 117 in steady state (run 33) | **missed** |
-| Placed utilization | 53% at the start | 52.67% | met |
-| SLVT share | at most 28% | 7.0% of the routed netlist | met |
-| Hold cells | counted by class against release 1.3 | 243 (register data 220, scan 22, bank enable 1), release 1.3 317 | reported |
-| Power | reported by group against release 1.3 | 33.86 mW: banks 16.81, clock 4.99, registers 8.96, logic 3.10 (release 1.3 39.77) | reported |
-| Scan | 10 chains within 10% | 1,022 to 1,023 flops; every bit shifted through (`make h2-final-scan-shift`) | met |
-| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.55% on VDD, 0.58% on VSS | met |
-| Register fanout | at most 40 sinks | no net over 40 sinks | met |
-| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught; lines 99.8%, branches 99.7% | met |
-| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
+Its targets table stands at the head of this README.
 
 ## Release 1.3
 
@@ -437,6 +454,14 @@ in every item. `make signoff` and `make handoff` in a clean clone of the
 commit (run 13) rebuilt the same layout, byte for byte in the DEF, and built
 and checked every view.
 
+![Placed cells and banks of release 1.0](doc/layout_placed.png)
+
+The picture shows the placed cells and the two rows of four banks at the middle
+of the 204.3 x 92.9 um die (`make picture`). The signal wiring on M2 to M7,
+without cells and fill, is `doc/layout_routed.png` (`make picture-routed`).
+Both show the layout of release 1.0 (runs 11 to 13), which release 1.1 keeps
+but for the cells and nets of its ECO.
+
 The layout was closed at the causes of its last workarounds (run 10). Each
 bank's pin column lies midway between two M5 tracks, so the router needs no
 blocked strip beside the pins. The scan chains are ordered by clock arrival
@@ -542,8 +567,9 @@ version and the six-bank derivative, and runs all five sign-off
 configurations and the project's own checks on the five final netlists
 (equivalence, scan shift, four-state reset, floorplan, SLVT share, latency
 figures, other sizes, the pin tables of releases 1.2 and 1.3 against release
-1.1's DEF, the derivative's outline, the reuse mutants and premises, and the
-derivative's runs with random X).
+1.1's DEF, the derivative's outline and its pin table against its DEF, the
+reuse mutants, the premises and bank select assertions, and the derivative's
+runs with random X).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
 ends in an error while the latency target is open. For four levels it took 94
 minutes on 15 cores (run 31: 31 steps passed, the four latency checks
@@ -560,7 +586,10 @@ signoff-checks` runs release 1.0's project checks alone.
 `make handoff HANDOFF_RELEASE=1.0` release 1.0's in `build/handoff-1.0`: the
 merged GDS (the eight banks as an empty cell, `fakeregfile_128x64`, that the
 SoC fills), the abstract LEF, Liberty at SS, TT and FF, the routed netlist, its
-SPEF and one SDC for each mode with every port budget resolved. It reads the
+SPEF and one SDC for each mode with every port budget resolved, and a list of
+the folder's files with their SHA-256 checksums, `MANIFEST.rst`, made by
+`scripts/handoff_manifest.py`, which fails on a missing, empty or wrong view
+and on a netlist without the release's bank count. It reads the
 GDS and LEF back against the layout, times the netlist, SPEF and SDC in fresh
 sessions of the open timer against the routed database (within 1 ps), and
 compares each Liberty view with the block's own timing (within 2 ps). For
@@ -599,7 +628,7 @@ pictures alone. The ASAP7 platform is read where it is installed
 | `eco/` | the patches of release 1.1 on release 1.0's sources, with fault and mutant patches |
 | `lowpower/` | the patches of release 1.3 on release 1.1's copy, the level's own testbench, cases and reuse mutants |
 | `derivative/` | the patches of release 1.4 on release 1.3's copy, the level's cases at half-range 2 and their generator |
-| `checkers/` | the assertions of the reuse premises, bound to every bank, with their faults |
+| `checkers/` | the assertions of the reuse premises, bound to every bank, and of the bank select, bound to the warp unit, with their faults |
 | `tools/` | everything that names the tools of this team |
 | `signoff/` | the locked limits, the five releases' sign-off configurations and the open items |
 | `doc/` | specification, interface, integration notes, constraints and design review |
