@@ -440,8 +440,9 @@ findings of that reading.
      - closed: 14 of 14 runs on each release with 0 failures (84,750
        points judged on release 1.4, 86,748 on release 1.3, where eight
        banks cannot fail it); without patch 04 the assertion fails 136
-       times in ``slot_bits`` (run 37). Half-range 4 is not built and its
-       runs were not made with the assertion.
+       times in ``slot_bits``; at half-range 4 (release 1.3's RTL with ten
+       banks, ``make h4-bank-select``) it fails 40 times in
+       ``slot_rewrite`` without the fix and holds with it (run 37).
    * - F2
      - Run 36 ran in two passes because the disk filled with earlier clones,
        so no uninterrupted five-level run existed, and its duration and disk

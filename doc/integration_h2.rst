@@ -159,7 +159,10 @@ half-range 4 with ten banks among them, needs the same rule; releases 1.0 to
 point of the level's testbench runs that the selected bank is below the bank
 count; ``make h2-premises`` runs it on release 1.4 and ``make lp-premises`` on
 release 1.3, and ``make premises-broken`` shows it failing on release 1.4's
-RTL without the rule.
+RTL without the rule. ``make h4-bank-select`` runs release 1.3's RTL at
+half-range 4: without the rule the assertion fails 40 times in
+``slot_rewrite``, and with it every point selects one of the ten banks
+(run 37).
 
 Scan
 ----
@@ -288,4 +291,5 @@ What stays open
   each port class only, and the LEF, Liberty and SPEF carry the layout tool's
   name in a header line.
 - Half-range 4 (ten banks) is accepted by the architecture but no release
-  builds it; it would need the band count rule above.
+  builds it; it needs the band count rule above, as ``make h4-bank-select``
+  shows in simulation.

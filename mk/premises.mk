@@ -88,3 +88,37 @@ premises-broken: $(LP_DESIGN) $(H2_STAMPS)/copy $(PREMISES_FILES) $(PREMISES_FAU
 	if [ $$status -eq 0 ]; then echo "caught  release 1.4 without its band count fix by bank_select_in_range"; \
 	else echo "WRONG   release 1.4 without its band count fix: bank_select_in_range did not fail, see $$log"; wrong=$$((wrong + 1)); fi; \
 	[ $$wrong -eq 0 ]
+
+# Half-range 4 (ten banks), which the architecture accepts and no release
+# builds: release 1.3's RTL with the half-range set to 4 must keep
+# bank_select_in_range with the band count fix of release 1.4
+# (derivative/04-rtl-band-count.patch) and must fail it without, on the
+# level's bench with its cases made at half-range 4
+H4_SELECT_ROOT := $(PREMISES_ROOT)/h4
+H4_SELECT_RUNS := +test=workload +case=h4_workload;+test=slot_rewrite +case=h4_slot_rewrite
+H4_SELECT_ARGS = PREMISES_SRC=$(LP_SRC) PREMISES_RTL=$(H4_SELECT_ROOT)/src/rtl PREMISES_BANKS=10 \
+  PREMISES_RANGE=4 BENCH_RUNS="$(H4_SELECT_RUNS)"
+
+.PHONY: h4-bank-select
+h4-bank-select: $(LP_DESIGN) $(PREMISES_FILES) derivative/04-rtl-band-count.patch
+	@echo "== bank select at half-range 4, with and without the band count fix"
+	@rm -rf $(H4_SELECT_ROOT)
+	@mkdir -p $(H4_SELECT_ROOT)/src/rtl
+	@cp $(LP_SRC)/rtl/*.sv $(H4_SELECT_ROOT)/src/rtl/
+	@sed -i 's/parameter int SEARCH_HALF_RANGE = [0-9]*;/parameter int SEARCH_HALF_RANGE = 4;/' \
+	  $(H4_SELECT_ROOT)/src/rtl/rhe_pkg.sv
+	@grep -q 'parameter int SEARCH_HALF_RANGE = 4;' $(H4_SELECT_ROOT)/src/rtl/rhe_pkg.sv \
+	  || { echo "could not set half-range 4 in the package copy"; exit 1; }
+	@$(H4_SELECT_ARGS) PREMISES_BUILD=$(H4_SELECT_ROOT)/fixed PREMISES_PATCH=derivative/04-rtl-band-count.patch \
+	  bash checkers/run_premises.sh > $(H4_SELECT_ROOT)/fixed.log 2>&1; \
+	status=$$?; \
+	grep -e '^applied' -e '^bank_select_in_range *[0-9]* evaluated' -e '^PREMISES' $(H4_SELECT_ROOT)/fixed.log; \
+	grep -h '^premises select' $(H4_SELECT_ROOT)/fixed/report/*.txt; \
+	[ $$status -eq 0 ] || { echo "the fixed RTL at half-range 4 failed, see $(H4_SELECT_ROOT)/fixed.log"; exit 1; }
+	@$(H4_SELECT_ARGS) PREMISES_BUILD=$(H4_SELECT_ROOT)/unfixed PREMISES_EXPECT=bank_select_in_range \
+	  bash checkers/run_premises.sh > $(H4_SELECT_ROOT)/unfixed.log 2>&1; \
+	status=$$?; \
+	grep -e '^test=.*bank_select_in_range failed' -e '^bank_select_in_range *[0-9]* evaluated' -e '^CHECKER' \
+	  $(H4_SELECT_ROOT)/unfixed.log | cut -c1-120; \
+	[ $$status -eq 0 ] || { echo "without the fix, bank_select_in_range did not fail at half-range 4"; exit 1; }
+	@echo "Half-range 4 needs the band count fix: it holds the bank select with the fix and fails without"

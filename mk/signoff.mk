@@ -19,7 +19,7 @@ SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-b
   h2-signoff-command h2-outline h2-equiv-final h2-final-scan-shift h2-final-fourstate \
   h2-check-floorplan h2-final-slvt h2-reuse-mutants h2-random-x h2-random-x-broken h2-latency-figures \
   h2-pin-table h2-pin-table-broken \
-  lp-premises lp-premises-survivors h2-premises premises-broken
+  lp-premises lp-premises-survivors h2-premises premises-broken h4-bank-select
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
   final-fourstate final-slvt handoff handoff-views compare-liberty

@@ -39,8 +39,15 @@ Target                            Result
 The assertion cannot fail on release 1.3: at eight banks the rotation has
 three bits, which name only banks 0 to 7, whatever the count. It is bound
 there because a derivative of release 1.3 takes the same checker, and it
-fails at six banks without the fix. Half-range 4 (ten banks) is not built by
-any release, and the assertion was not run there.
+fails at six banks without the fix.
+
+Half-range 4 (ten banks) is not built by any release. ``make h4-bank-select``
+copies release 1.3's RTL with the half-range set to 4 and runs the level's
+testbench on its half-range 4 cases (``workload`` and ``slot_rewrite``) with
+the checker bound: with patch 04 applied, 7,322 points judged, 0 failures,
+highest bank 9, and the reuse premises hold; without it,
+``bank_select_in_range`` fails 40 times in ``slot_rewrite``. So the rule is
+needed at ten banks too, as the finding said.
 
 Both premise runs were repeated after the checkers' reset window and edge
 count were moved into a module of their own (``premises_window``), with the

@@ -34,7 +34,7 @@ another run. Each release's own table is in its section below.
 | Pins | release 1.1's sides and order, spread by release 1.0's rules | pin sides and order against release 1.1's table pass (`make h2-check-floorplan`) | met |
 | Function | release 1.3's at half-range 2 | release 1.1's bench 12 of 12 and release 1.3's 12 of 12 in sign-off; routed netlist proved equal to the level's RTL | met |
 | Band offset limits | search whole within 12 rows, cut at 13 and 14, no match beyond | `band_window` on both benches (run 33) | met |
-| Bank select | the selected bank below the bank count at every point | 0 failures over 84,750 points in 14 runs; 136 failures without the band count fix (run 37) | met |
+| Bank select | the selected bank below the bank count at every point | 0 failures over 84,750 points in 14 runs; 136 failures without the band count fix; at half-range 4, 40 failures without it and none with it (run 37) | met |
 | Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued, their premises asserted (run 33) | **open** |
 | Throughput | 1000 points per 1000 cycles | 1001 | met |
 | Latency | at most 17 cycles, constant | 113 to 252 cycles in the first frame, 16 to 117 in steady state (run 33) | **missed** |
@@ -63,7 +63,7 @@ cycles, the bound that the input order forces, in every release. It stands in
   specification's rule derives from its own netlist. The sign-off command
   passes every check on it (run 35), with the derived die area now a locked
   goal. Its release run and clean-clone rebuild are made on its release
-  commit, the commit that first carries this status.
+  commit and recorded after it.
 - Release 1.3 is the low-power version of release 1.1: the same function, bit
   for bit and cycle for cycle at the ports, with band read reuse, on release
   1.1's outline with its pins; 39.77 mW at TT on the workload against release
@@ -79,10 +79,10 @@ cycles, the bound that the input order forces, in every release. It stands in
 
 Release 1.4 is the six-bank derivative of release 1.3 at search half-range 2:
 five candidates, six banks, band read reuse and the frame and line markers, at
-941 ps. Its release commit is the commit that first carries this section's
-release text, with run 35's sources (commit 7cf6ee0) and the layout they
-make, the die area goal in the locked limits, the bank select assertion and
-the complete hand-off notes. The level passed the sign-off command on its
+941 ps. Its release commit holds run 35's sources (commit 7cf6ee0) and the
+layout they make, the die area goal in the locked limits, the bank select
+assertion and the complete hand-off notes; the records that follow it name
+it. The level passed the sign-off command on its
 derived outline in run 35 (`SIGNOFF PASS burrow_rhe_h2: 28 passed`, recorded
 in `runs/signoff.csv`); the release run on the release commit and the
 rebuild of all five releases from a clean clone of it are recorded in the
@@ -134,9 +134,10 @@ How it was closed (runs 32 to 35):
   bound to the warp unit in the same runs: the bank that a point selects is
   below the bank count, whatever the half-range. It holds at every point on
   releases 1.3 and 1.4 and fails 136 times on release 1.4's RTL without the
-  fix (`make premises-broken`, run 37). The specification (section *Band*)
-  and the integration notes say that any bank count other than a power of
-  two needs the fix's rule.
+  fix (`make premises-broken`, run 37); at half-range 4 (ten banks) it fails
+  40 times without the fix and holds with it (`make h4-bank-select`). The
+  specification (section *Band*) and the integration notes say that any bank
+  count other than a power of two needs the fix's rule.
 
 What is closed and what is open:
 
@@ -158,7 +159,9 @@ What is closed and what is open:
   edges in `write_before_read`), and not proved.
 - The RTL fix goes beyond the half-range that the plan named as the level's
   only change. The same out-of-range select exists at half-range 4, which no
-  release builds; the assertion was not run there.
+  release builds: on release 1.3's RTL at half-range 4 the assertion fails 40
+  times in `slot_rewrite` without the fix and holds with it (`make
+  h4-bank-select`, run 37).
 - The bank's Liberty view is typical only, so the bank paths' figures are
   estimates; the GDS holds the banks as empty cells.
 - The die area (17,254.3 um2) is a locked goal from this release on. Power
@@ -568,8 +571,8 @@ configurations and the project's own checks on the five final netlists
 (equivalence, scan shift, four-state reset, floorplan, SLVT share, latency
 figures, other sizes, the pin tables of releases 1.2 and 1.3 against release
 1.1's DEF, the derivative's outline and its pin table against its DEF, the
-reuse mutants, the premises and bank select assertions, and the derivative's
-runs with random X).
+reuse mutants, the premises and bank select assertions, the bank select at
+half-range 4, and the derivative's runs with random X).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
 ends in an error while the latency target is open. For four levels it took 94
 minutes on 15 cores (run 31: 31 steps passed, the four latency checks
