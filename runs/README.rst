@@ -8,9 +8,12 @@ without the banks (2,247 um2). Runs 01 to 07 are on the first outline, and
 runs 08 to 13 on the outline derived again after the second plan review.
 Runs 14 to 18 are release 1.1, the markers ECO on run 11's routed layout,
 with their own sign-off configuration. Runs 19 to 24 are release 1.2, the
-1.25 GHz grade laid out anew from release 1.1's RTL, timed at 800 ps. Run 25
-and later are release 1.3, the low-power version laid out anew from release
-1.1's RTL with band read reuse, at 941 ps.
+1.25 GHz grade laid out anew from release 1.1's RTL, timed at 800 ps. Runs 25
+to 31 are release 1.3, the low-power version laid out anew from release
+1.1's RTL with band read reuse, at 941 ps. Runs 32 and later are release 1.4,
+the six-bank derivative at search half-range 2 on an outline of its own (its
+area without the six banks' 1,685 um2); runs 36 and 40 rebuild all releases
+from a clean clone.
 
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  DRC    Area um2
@@ -51,7 +54,9 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 34     2eee30a   derivative sign-off (FAIL)   +39.5   0       +4.8   0         0      6,767
 35     7cf6ee0   derivative sign-off (PASS)   +35.9   0       +6.6   0         0      6,785
 36     a540e11   make signoff, clean clone    +35.9   0       +6.6   0         0      6,785
-37     -         bank select assertion        -       -       -      -         -      -
+37     64ebeaa   bank select assertion        -       -       -      -         -      -
+38     65f8a10   release run of 1.4, first    +35.9   0       +6.6   0         0      6,785
+39     ce08514   release run of 1.4 (PASS)    +35.9   0       +6.6   0         0      6,785
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -66,7 +71,8 @@ failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean
 ``r24-mutant-equivalence.rst``, ``r25-lp-reads.rst``, ``r26-lp-layout.rst``
 (trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``, ``r31-lp-clean.rst``,
 ``r32-h2-layout.rst``, ``r33-h2-tests.rst``, ``r34-h2-signoff-fail.rst`` (coverage failed), ``r35-h2-signoff.rst``,
-``r36-clean-signoff.rst`` (first pass stopped by a full disk), ``r37-bank-select.rst``.
+``r36-clean-signoff.rst`` (first pass stopped by a full disk), ``r37-bank-select.rst``, ``r38-h2-release-first.rst`` (superseded by run 39),
+``r39-h2-release.rst``.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,
