@@ -390,7 +390,7 @@ findings of that reading.
        checks the frozen core; the floorplan check passes (52.67% placed)
        and sign-off's locked ``die_aspect`` goal reads 2.200 (runs 32 and
        35); the ``die_area_um2`` goal, 17,254 to 17,255 um2, is now in the
-       locked limits and judged by the release run
+       locked limits and passes in the release run (run 39)
    * - D3
      - At ``s`` = 0, ``y`` = 100 and a warped row of 113, the window is rows
        86 to 114, so candidates 111 to 114 are valid and only 115 is cut. The
@@ -452,5 +452,8 @@ findings of that reading.
        release's clean-clone run made in one pass, timed, with its peak disk
        use measured.
      - The clean-clone run of the release commit.
-     - open until that run: earlier clones and trial folders of this
-       project (26 GB) were deleted before it
+     - closed: the earlier clones and trial folders of this project (26
+       GB) were deleted first; the clean clone of the release commit ran
+       ``make signoff`` and ``make handoff`` for all five releases in one
+       pass of 8,250 s (``make signoff`` 6,914 s), the clone peaking at
+       18.8 GB (run 40)

@@ -57,6 +57,7 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 37     64ebeaa   bank select assertion        -       -       -      -         -      -
 38     65f8a10   release run of 1.4, first    +35.9   0       +6.6   0         0      6,785
 39     ce08514   release run of 1.4 (PASS)    +35.9   0       +6.6   0         0      6,785
+40     ce08514   make signoff, clean clone    +35.9   0       +6.6   0         0      6,785
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -72,7 +73,8 @@ failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean
 (trial T2 failed), ``r27-lp-bench.rst``, ``r28-lp-signoff.rst``, ``r29-scan-check.rst``, ``r30-lp-release.rst``, ``r31-lp-clean.rst``,
 ``r32-h2-layout.rst``, ``r33-h2-tests.rst``, ``r34-h2-signoff-fail.rst`` (coverage failed), ``r35-h2-signoff.rst``,
 ``r36-clean-signoff.rst`` (first pass stopped by a full disk), ``r37-bank-select.rst``, ``r38-h2-release-first.rst`` (superseded by run 39),
-``r39-h2-release.rst``.
+``r39-h2-release.rst``, ``r40-release-clean.rst`` (one pass, 137.5 min, with
+``r40-manifest-1.4.rst``).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,

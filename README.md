@@ -60,10 +60,11 @@ cycles, the bound that the input order forces, in every release. It stands in
 
 - Release 1.4, the six-bank derivative of release 1.3 at search half-range 2,
   keeps every port and timing target of release 1.3 on an outline that the
-  specification's rule derives from its own netlist. The sign-off command
-  passes every check on it (run 35), with the derived die area now a locked
-  goal. Its release run and clean-clone rebuild are made on its release
-  commit and recorded after it.
+  specification's rule derives from its own netlist. Release 1.4 is commit
+  ce08514: its release run ended `SIGNOFF PASS burrow_rhe_h2` with the
+  derived die area among its locked goals (run 39), and a clean clone of it
+  rebuilt all five releases byte for byte and passed every step but the five
+  latency checks in one pass of 137.5 minutes (run 40).
 - Release 1.3 is the low-power version of release 1.1: the same function, bit
   for bit and cycle for cycle at the ports, with band read reuse, on release
   1.1's outline with its pins; 39.77 mW at TT on the workload against release
@@ -79,14 +80,14 @@ cycles, the bound that the input order forces, in every release. It stands in
 
 Release 1.4 is the six-bank derivative of release 1.3 at search half-range 2:
 five candidates, six banks, band read reuse and the frame and line markers, at
-941 ps. Its release commit holds run 35's sources (commit 7cf6ee0) and the
-layout they make, the die area goal in the locked limits, the bank select
-assertion and the complete hand-off notes; the records that follow it name
-it. The level passed the sign-off command on its
-derived outline in run 35 (`SIGNOFF PASS burrow_rhe_h2: 28 passed`, recorded
-in `runs/signoff.csv`); the release run on the release commit and the
-rebuild of all five releases from a clean clone of it are recorded in the
-runs after it. The figures below and in the targets table come from run 35
+941 ps. **Release 1.4 is commit ce08514.** It holds run 35's sources (commit
+7cf6ee0) and the layout they make, the die area goal in the locked limits,
+the bank select assertion and the complete hand-off notes. The level passed
+the sign-off command on its derived outline in run 35 (`SIGNOFF PASS
+burrow_rhe_h2: 28 passed`, recorded in `runs/signoff.csv`), and the release
+run on ce08514 (run 39, `signoff run signoff/burrow_rhe_h2.toml --release`)
+ended `SIGNOFF PASS burrow_rhe_h2: 29 passed`, with the die area goal among
+its five goals and all 69 recorded figures equal to run 35's. The figures below and in the targets table come from run 35
 and from the project's checks on the same layout, unless a row names another
 source.
 
@@ -141,6 +142,18 @@ How it was closed (runs 32 to 35):
 
 What is closed and what is open:
 
+- The release run on ce08514 passes every check of the sign-off command with
+  the release bars, five goals (die area 17,254.3 um2, aspect 2.200,
+  throughput) and all 69 recorded figures as run 35's (run 39). In a clean
+  clone of ce08514, `make signoff` rebuilt all five releases, each DEF byte
+  for byte the development build's, with `SIGNOFF PASS` on all five
+  configurations and 48 of 53 steps passing, the five latency checks failing
+  as listed; `make handoff` then built and checked the views of releases 1.4,
+  1.3, 1.2, 1.1 and 1.0; the whole run took 8,250 s in one pass, the clone
+  peaking at 18.8 GB (run 40, review finding F2). The clone's views equal the
+  development build's byte for byte but for the GDS write dates
+  (`scripts/gds_compare.py`); release 1.4's list of views with checksums is
+  `runs/r40-manifest-1.4.rst`.
 - The sign-off command passes every check on the level's layout (run 35), and
   the project's checks pass on its routed netlist: equivalence with its RTL,
   scan shift through every chain, four-state reset, floorplan with the pin
@@ -574,11 +587,12 @@ figures, other sizes, the pin tables of releases 1.2 and 1.3 against release
 reuse mutants, the premises and bank select assertions, the bank select at
 half-range 4, and the derivative's runs with random X).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
-ends in an error while the latency target is open. For four levels it took 94
-minutes on 15 cores (run 31: 31 steps passed, the four latency checks
-failed). In a clean clone of a540e11 (run 36) every step passed but the five
-latency checks, over two passes, since the disk filled up in the first; all
-five DEFs came out byte for byte the development build's. `make
+ends in an error while the latency target is open. For five levels, in a
+clean clone of the release commit ce08514 (run 40), it took 6,914 s (115
+minutes) on 15 cores in one pass: 48 steps passed, the five latency checks
+failed, all five DEFs came out byte for byte the development build's, and
+the clone grew to 18.8 GB; `make handoff` for the five releases took 22
+minutes more. `make
 signoff-checks` runs release 1.0's project checks alone.
 
 `make handoff HANDOFF_RELEASE=1.4` gathers release 1.4's views in
