@@ -135,3 +135,9 @@ before the notes last changed.
 
 Not in this run: CI (run afterwards on a clean clone of the commit that adds
 this record, see the README).
+
+Other runs of this work, all on the development build: the premise and bank
+select runs of run 37, the release runs 38 and 39, one ``make handoff
+HANDOFF_RELEASE=1.4`` before the release commit to try the list step (4 min
+23 s, passed), ``make h2-pin-table`` and ``h2-pin-table-broken`` (passed,
+and failed on release 1.3's DEF as they must), and ``make h2-small-picture``.

@@ -19,9 +19,11 @@ in their sections below).
 
 ## Targets of release 1.4
 
-Figures from the level's recorded sign-off run (run 35, sources of commit
-7cf6ee0) and the project's checks on the same layout, unless a row names
-another run. Each release's own table is in its section below.
+Release 1.4 is commit ce08514. Figures from the level's recorded sign-off run
+(run 35, sources of commit 7cf6ee0), which the release run on ce08514
+reproduced in all 69 recorded figures (run 39), and the project's checks on
+the same layout, unless a row names another run. Each release's own table is
+in its section below.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
@@ -574,8 +576,9 @@ model tests and the level's own testbench; the reuse mutants
 release 1.4 it runs the sign-off command's lock, design and bench checks on
 the level's configuration, the level's model and case tests and release
 1.3's testbench on the level. It ends with a line `ci: N passed, N failed`;
-from a clean clone of commit a540e11 it passed its 28 steps in 22 minutes,
-beside a `make signoff` run.
+from a clean clone of commit 03ce32e (the records of release 1.4's runs on
+the release commit ce08514) it passed its 28 steps in 24 minutes with nothing
+else running.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
