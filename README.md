@@ -47,7 +47,7 @@ in its section below.
 | Scan | 10 chains within 10% | 1,022 to 1,023 flops; every bit shifted through (`make h2-final-scan-shift`) | met |
 | Static IR drop | 3% per rail, each bank at 1.5 mW | 0.55% on VDD, 0.58% on VSS | met |
 | Register fanout | at most 40 sinks | no net over 40 sinks | met |
-| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught; lines 99.8%, branches 99.7% | met |
+| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught with both benches (run 35); 29 of 30 and 16 of 20 at the release, which counts the design's bench alone (run 39); lines 99.8%, branches 99.7% | met |
 | DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Status
