@@ -632,8 +632,9 @@ The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step. Open tools do the rest: Verilator (the benches), OpenROAD (pictures),
-KLayout's Python module (the GDS merge), Python 3, and pngquant for the
-pictures alone. The ASAP7 platform is read where it is installed
+KLayout's Python module (the GDS merge), Python 3, and pngquant and
+ImageMagick's `convert` (which scales the small picture) for the pictures
+alone. The ASAP7 platform is read where it is installed
 (`$FLOW_HOME/platforms/asap7`); no kit file is copied into the repository.
 
 ## Where things are
