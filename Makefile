@@ -237,8 +237,10 @@ ci:
 	  if [ $$placed = 0 ]; then \
 	    echo "== $$step not run: no placement"; failed=$$((failed + 1)); continue; \
 	  fi; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else echo "== $$step FAILED"; failed=$$((failed + 1)); [ $$step = place ] && placed=0; fi; \
+	  echo "== ci step $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
