@@ -1,0 +1,960 @@
+00000012000000000000007a0000011f
+00000002c00300000000007a0000011f
+00000002e07300000000007b0000011f
+00000002e0fb00000000007b0000011f
+0000000201f800000000007c0000011f
+00000002008800000000007c0000011f
+00000002000000000000007d0000011f
+00000002c07300000000007d0000011f
+00000002e87b00000000007e0000011f
+00000002007800000000007e0000011f
+00000002000000000000007f0000011f
+00000002000200000000007f0000011f
+00000002e0030000000000800000011f
+00000002e0730000000000800000011f
+00000002c0790000000000810000011f
+0000000200780000000000810000011f
+0000000200780000000000820000011f
+0000000200f80000000000820000011f
+0000000200f80000000000830000011f
+0000000200780000000000830000011f
+0000000200000000000000840000011f
+0000000200020000000000840000011f
+00000002e5030000000000850000011f
+00000002ff030000000000850000011f
+00000002ff030000000000860000011f
+00000002df010000000000860000011f
+00000002df030000000000870000011f
+00000002ff030000000000870000011f
+00000002ff030000000000880000011f
+00000002fe030000000000880000011f
+00000002dc730000000000890000011f
+00000002d9fb0000000000890000011f
+0000000213f800000000008a0000011f
+0000000207f800000000008a0000011f
+00000002060000000000008b0000011f
+000000020e0200000000008b0000011f
+00000002fc0300000000008c0000011f
+00000002fc0300000000008c0000011f
+00000002f87b00000000008c0000011f
+00000022100000000000008c0000011f
+03f87003800f0bf2000000a20000011f
+05ec7003800711d8000000a20000011f
+ff706003c03ffe57000000a30000011f
+01b9a003e0ff0535000000a30000011f
+fc3d8803c1fff4b5000000a40000011f
+0040b80300fc00cc000000a40000011f
+0408b00300040c2a000000a50000011f
+03c3780300320b5b000000a50000011f
+fe8c8003c03ffbaf000000a60000011f
+04778803e03f0d79000000a60000011f
+04727003c00f0d6f000000a70000011f
+02e98003c00708c2000000a70000011f
+05a70003e03f1104000000a80000011f
+fff07003e7ffffdd000000a80000011f
+005a000383bf0116000000a90000011f
+0383000387bf0a99000000a90000011f
+fedb6003df7ffc9e000000aa0000011f
+01ff9003ff7f060f000000aa0000011f
+00105003807f003b000000ab0000011f
+fd327803007cf799000000ab0000011f
+03d38003000c0b8e000000ac0000011f
+fdf160038007f9db000000ac0000011f
+03886803c3870aa1000000ad0000011f
+00258003e7ff0077000000ad0000011f
+005aa003ffbf0113000000ae0000011f
+061c8003bf81126e000000ae0000011f
+00857003ff87019f000000af0000011f
+01947803ff8f04ce000000af0000011f
+048d6803ffbf0db8000000b00000011f
+02e96803ff3f08c5000000b00000011f
+fea18003fffffbea000000b10000011f
+00958803ffff01ca000000b10000011f
+ffbb7803bfffff3d000000b20000011f
+01cf880307fc0577000000b20000011f
+fc9d98030000f5dd000000b30000011f
+031e90030000096e000000b30000011f
+ffc07803f007ff42000000b40000011f
+fae47003ff37f0ad000000b40000011f
+fec67803fffffc54000000b40000011f
+024e5823ffbf06f6000000b40000011f
+fb6770039e3ff1a9000000ca0000011f
+ffaea803841fff0f000000ca0000011f
+0280a801dc3f07d3000000cb0000011f
+03aea001ffff0b87000000cb0000011f
+00dc8801f7ff02be000000cc0000011f
+fbf1a00103fff35e000000cc0000011f
+fe159001003efa0d000000cd0000011f
+05c288010017120a000000cd0000011f
+03dca001c03f0c19000000ce0000011f
+03ae9801e03f0b8f000000ce0000011f
+02527801e01f074c000000cf0000011f
+029f8001e09f0835000000cf0000011f
+fb807001ebfff1ff000000d00000011f
+056b8801f7ff10f5000000d00000011f
+02e188018fff090b000000d10000011f
+02f158010fdf0932000000d10000011f
+020f50010f3f067f000000d20000011f
+fb0560013f3ff071000000d20000011f
+05d28001ff7f1234000000d30000011f
+001f88017e7f006b000000d30000011f
+fedc8801987ffc71000000d40000011f
+007b6001904f0184000000d40000011f
+fd5770018043f7b3000000d50000011f
+fdf698018001f9ab000000d50000011f
+015278010000042c000000d60000011f
+05dc90014000125e000000d60000011f
+013d780161c003e6000000d70000011f
+fe38a80173c0fa7e000000d70000011f
+0414780123c00cc5000000d80000011f
+fdb870010600f8eb000000d80000011f
+04f6000104000f86000000d90000011f
+0066a801ffff014a000000d90000011f
+ff9a68017ffffecd000000da0000011f
+fd7688011ff8f818000000da0000011f
+022e90011c0006df000000db0000011f
+016690011800046d000000db0000011f
+fe0f8001f901f9f6000000dc0000011f
+05d78801ff831249000000dc0000011f
+fe4d7803fffffabc000000dc0000011f
+01386823ff9d03d7000000dc0000011f
+fdac7803bfbff877000000f20000011f
+03318003bf1f0a6a000000f20000011f
+050a9001ff1f1063000000f30000011f
+fe14b801fffff9c8000000f30000011f
+ffc09001ffffff3e000000f40000011f
+00caa8011fff029b000000f40000011f
+fe149001007ef9c4000000f50000011f
+01998801001f053f000000f50000011f
+fe949801801ffb65000000f60000011f
+ffd49001c01fff75000000f60000011f
+05009801c21f104b000000f70000011f
+03ac8001c55f0bf5000000f70000011f
+fa9e0001fbffee8d000000f80000011f
+01f6700107fb0664000000f80000011f
+029860010fed0872000000f90000011f
+036c90010fc00b21000000f90000011f
+00f678011f900327000000fa0000011f
+005478013f980117000000fa0000011f
+ffd960017e3cff8b000000fb0000011f
+03a28801fe3e0bdc000000fb0000011f
+000a8801fc7f002e000000fc0000011f
+0240a00179ff0758000000fc0000011f
+059d800100ef124c000000fd0000011f
+010f80018061037c000000fd0000011f
+05d870018000130e000000fe0000011f
+ff2c98018000fd58000000fe0000011f
+0145a001c0400423000000ff0000011f
+00cfa801c1e002ac000000ff0000011f
+0159900100e0046b000001000000011f
+fd8a68010100f801000001000000011f
+00dd8801000002d5000001010000011f
+02a29001fff00899000001010000011f
+fbd98801fff8f28c000001020000011f
+fe4f88013ff8fa8e000001020000011f
+040a80013e0c0d28000001030000011f
+fb1980013e06f01d000001030000011f
+fb328001ff87f06f000001040000011f
+ff4a8801ffc3fdb2000001040000011f
+ffd4a803bfc1ff7e000001040000011f
+016ca8230f8004ae000001040000011f
+fdaa90033f88f82f0000011a0000011f
+021988033f00071e0000011a0000011f
+fe97a0017f83fb4f0000011b0000011f
+fad37801fffbee980000011b0000011f
+fd5ea801fff9f7240000011c0000011f
+01a2b8013ffc05810000011c0000011f
+0069b8013e3c016a0000011d0000011f
+01eeb0013c3e068f0000011d0000011f
+0378a001f83f0bb60000011e0000011f
+04b78801f1bf0fe40000011e0000011f
+ffda7001f30fff880000011f0000011f
+0039880185e700c80000011f0000011f
+fb408001fffff00f000001200000011f
+02ea780127f109de000001200000011f
+05d880010ff013b7000001210000011f
+fd12780107c0f625000001210000011f
+fb8c70010fc0f10b000001220000011f
+02ef78010e8009e7000001220000011f
+025790010c0007e1000001230000011f
+033198017c000ac5000001230000011f
+0093b001fe3c01f2000001240000011f
+00fc8001ffff0359000001240000011f
+00858001ffff01cf000001250000011f
+032c7001007f0ab9000001250000011f
+fdbda801003ff86d000001260000011f
+0423a001802f0df1000001260000011f
+fe638801c1fffa97000001270000011f
+fe929001c3fffb3c000001270000011f
+ff93780182f8fe91000001280000011f
+fd8d78010180f7c1000001280000011f
+00a6800100000235000001290000011f
+fea56001c483fb72000001290000011f
+fd1b6001c801f6450000012a0000011f
+04c590017000101c0000012a0000011f
+ff8090016000fe5d0000012b0000011f
+028b88017c0608950000012b0000011f
+04a48801fdc70fa40000012c0000011f
+04e188017be310760000012c0000011f
+fc29980303c0f3110000012c0000011f
+fe4b88230000fa490000012c0000011f
+0427a0033e000e89000001420000011f
+fedb90037c00fc09000001420000011f
+012a880178800415000001430000011f
+fc55a801fbc0f332000001430000011f
+fbec900173d0f1c9000001440000011f
+037da00127980c39000001440000011f
+fc9ab0010618f428000001450000011f
+006ea0017c1e018a000001450000011f
+ffdbb001fc1fff85000001460000011f
+04a79001f9ff1046000001460000011f
+ffce7801f38fff58000001470000011f
+fc5a980105c1f345000001470000011f
+00609001cfff0159000001480000011f
+0450800107f00f19000001480000011f
+fe9f900103c0fb3f000001490000011f
+0399880107e00c9b000001490000011f
+0233900106e007b20000014a0000011f
+00608801000001550000014a0000011f
+fef280010000fc590000014b0000011f
+fe9680016000fb160000014b0000011f
+04b50001ff1110700000014c0000011f
+00528001ffff012f0000014c0000011f
+051e9001ffff11e60000014d0000011f
+025da0013ffe08430000014d0000011f
+fed2a8011f3ffbee0000014e0000011f
+fba29001bf7ff0c10000014e0000011f
+00a08001ffff023e0000014f0000011f
+04cb70019fff10cb0000014f0000011f
+f97d000107ffe943000001500000011f
+03ab580104ce0cd8000001500000011f
+00775801084701a5000001510000011f
+036b800100020bfe000001510000011f
+ff0068018001fc85000001520000011f
+00c07801600002aa000001520000011f
+fb079001c000eea8000001530000011f
+00ea9801e0000334000001530000011f
+0009a001e0e10028000001540000011f
+fcaca001e1f1f46d000001540000011f
+fb3e980300e0ef6d000001540000011f
+fcda88230020f505000001540000011f
+fdc988032000f8010000016a0000011f
+029d88036000097e0000016a0000011f
+01b29001f000062e0000016b0000011f
+04479801e1c00f7b0000016b0000011f
+010e900143e003d50000016c0000011f
+fc5480010780f2cc0000016c0000011f
+fe8ca0010600fac90000016d0000011f
+048980017c0010660000016d0000011f
+ffa3a001ff0ffeb80000016e0000011f
+fc819001fffff36f0000016e0000011f
+fb237801ffefee7f0000016f0000011f
+0275700104e008ee0000016f0000011f
+056270011bfa1377000001700000011f
+0240980101f00829000001700000011f
+fd2e880103e0f5d1000001710000011f
+fc3a800103f0f267000001710000011f
+ffe188010070ff91000001720000011f
+fece80010000fbb9000001720000011f
+035c880100000c24000001730000011f
+01328001c003045f000001730000011f
+00e28001f703033f000001740000011f
+fd517001ffd1f651000001740000011f
+02909001fff8094e000001750000011f
+fd1c90013f9cf59f000001750000011f
+00ba88013f9e02a9000001760000011f
+006a70017fbf018e000001760000011f
+04588001ffff0fbb000001770000011f
+fb727001ffffef9f000001770000011f
+032b78010ffc0b7b000001780000011f
+042c68010e7c0f12000001780000011f
+fdbb68013c7ff7dc000001790000011f
+fe9078010002fad2000001790000011f
+04667001b03f0fec0000017a0000011f
+fbdda001c00ff1150000017a0000011f
+fdf99801c007f8b60000017b0000011f
+ff5c9801c003fdb70000017b0000011f
+fcd9a001c073f4a70000017c0000011f
+001b9801c1ff00630000017c0000011f
+fd7da003007cf6f20000017c0000011f
+01449823003c04970000017c0000011f
+fcdb80030000f445000001920000011f
+ff039003c000fc5f000001920000011f
+01b58801e027066c000001930000011f
+04449001e3ff0ff2000001930000011f
+fe3ea001c3fdf973000001940000011f
+ffe6a00107c8ffa1000001940000011f
+ffc890010400ff3b000001950000011f
+fe2598011c00f91e000001950000011f
+00ceb001ff03030d000001960000011f
+fc458001fffff216000001960000011f
+00099001feff0029000001970000011f
+0411600114700f39000001970000011f
+023e680108fa0869000001980000011f
+0383980101f80d2c000001980000011f
+fd17980103fcf52f000001990000011f
+fbc090010378f026000001990000011f
+fd7e98010038f6ae0000019a0000011f
+fd8f0001011cf6e50000019a0000011f
+03258801ff0f0bcf0000019b0000011f
+fbab9801ff87efdf0000019b0000011f
+fbda7801ffc3f0820000019c0000011f
+fd5b9801dfc1f62a0000019c0000011f
+ffb7a001bfc0fef20000019d0000011f
+fb9178013e00ef7c0000019d0000011f
+fd1f80013800f54f0000019e0000011f
+fe5c88013b80f9e90000019e0000011f
+ffaa98017ff0fec70000019f0000011f
+fef688015ff8fc2d0000019f0000011f
+049a600107d8113e000001a00000011f
+02fa780102300b23000001a00000011f
+fdad58012c1af75c000001a10000011f
+ff379001f83ffd13000001a10000011f
+03c49001f07f0e1c000001a20000011f
+00a38801c07f0262000001a20000011f
+02bea001803f0a4e000001a30000011f
+fb8da001813fef6a000001a30000011f
+02e18001c3ff0ac4000001a40000011f
+fc9f8001c7fff368000001a40000011f
+038c80038fff0d42000001a40000011f
+02bea02307be0a49000001a40000011f
+fe9f8003800ffab6000001ba0000011f
+fb8a8803c00feedb000001ba0000011f
+040a7801e1ff0f9c000001bb0000011f
+040a8801ffff0f9a000001bb0000011f
+0315900187ff0be5000001bc0000011f
+fe2b880107e8f8fc000001bc0000011f
+04939001000011a2000001bd0000011f
+0385800100000d98000001bd0000011f
+fd3ea801f803f56e000001be0000011f
+036c9001fdf10d3b000001be0000011f
+fd816001fb28f662000001bf0000011f
+01de880101300739000001bf0000011f
+fb5058017ffeedfb000001c00000011f
+02905801fffd09e7000001c00000011f
+010a70010ffe040e000001c10000011f
+03bf88010cfc0e7d000001c10000011f
+fe8a8801109cfa67000001c20000011f
+fdd86801109ef7ba000001c20000011f
+ffce7801f38fff4f000001c30000011f
+fbd97801ffcff002000001c30000011f
+002e7801efc300bf000001c40000011f
+fffc78012cc1fff3000001c40000011f
+fe8600012000fa56000001c50000011f
+fceb70013000f42f000001c50000011f
+fe2f78017980f909000001c60000011f
+00857801ffe00201000001c60000011f
+ff666801e7f0fdb7000001c70000011f
+fed5780107f0fb8d000001c70000011f
+ff0f700106c0fc6c000001c80000011f
+fc6e78010010f242000001c80000011f
+0412000118080fbc000001c90000011f
+02b17001f83f0a66000001c90000011f
+fbc88001f87fefce000001ca0000011f
+fcfc9001f17ff46f000001ca0000011f
+fedd900183fffbae000001cb0000011f
+00bb880187ff02d9000001cb0000011f
+0112980187ff042b000001cc0000011f
+fd0c88018ffff4a3000001cc0000011f
+fc3d98031ffff18b000001cc0000011f
+fff488231f9effde000001cc0000011f
+01bb8003801f06ec000001e20000011f
+000c7003c31f003d000001e20000011f
+03c68801ffff0f0a000001e30000011f
+ff539001fffffd54000001e30000011f
+02c890010ffd0b15000001e40000011f
+fc6f88010068f1da000001e40000011f
+ffdc80010000ff79000001e50000011f
+0365780100020d88000001e50000011f
+fc8f9801e003f25c000001e60000011f
+fc1e9001e061f098000001e60000011f
+fee27801c008fb9f000001e70000011f
+034d700101900d2c000001e70000011f
+fed60001fffffb63000001e80000011f
+fe150001effff860000001e80000011f
+fd4870012ffff536000001e90000011f
+fe4568010f7cf921000001e90000011f
+fd847001274cf62e000001ea0000011f
+fbea68010f46efcb000001ea0000011f
+fff080010741ffc7000001eb0000011f
+fcdb70010740f384000001eb0000011f
+fd7c80010e40f60c000001ec0000011f
+001c000100000075000001ec0000011f
+01760001000005d0000001ed0000011f
+ff3f68015000fd05000001ed0000011f
+00658001f9800191000001ee0000011f
+fcef7001ffe7f3d2000001ee0000011f
+ff57700107f0fd67000001ef0000011f
+febe880107f8fb0d000001ef0000011f
+04f36801067813b9000001f00000011f
+00287001040400a3000001f00000011f
+0112880100000441000001f10000011f
+02b89001fc1f0ada000001f10000011f
+02889001fd3f0a11000001f20000011f
+00bd7801fbff02f8000001f20000011f
+feca8001d7fffb36000001f30000011f
+0095880187ff0259000001f30000011f
+043e98010ff710eb000001f40000011f
+fec6a0011ff0fb21000001f40000011f
+040a80033ff81019000001f40000011f
+fc9390233f80f26f000001f40000011f
+04698003bf9f121d000001e20000011f
+030e9803ffcf0c81000001e20000011f
+fdd17803fff7f716000001e30000011f
+fc6da003bffbf16b000001e30000011f
+0437600307f8114f000001e40000011f
+029c700300380ab4000001e40000011f
+01dd7003000c07ab000001e50000011f
+fdd59803f006f72e000001e50000011f
+ff779803f027fdd3000001e60000011f
+01aaa003c03306d2000001e60000011f
+fe5a9803c1cff944000001e70000011f
+023f5003c1c40937000001e70000011f
+00c3700383d2032e000001e80000011f
+03a6600303f00efd000001e80000011f
+02698003000009ef000001e90000011f
+fd7770030388f5ae000001e90000011f
+ff8f50037facfe3f000001ea0000011f
+03cd8803ffef0f92000001ea0000011f
+059a0003fff716f4000001eb0000011f
+01dd7803bff107ae000001eb0000011f
+ff2d6803bfb0fca2000001ec0000011f
+fdaa6803be20f678000001ec0000011f
+ff2d6803fc0cfca5000001ed0000011f
+02cf5803fd870b8f000001ed0000011f
+02817803fff70a4f000001ee0000011f
+fcee6803f7f3f372000001ee0000011f
+feb0800307f0faad000001ef0000011f
+ffdd680303f8ff73000001ef0000011f
+025a7803022809a3000001f00000011f
+0014780304040053000001f00000011f
+02bc7003fc070b3a000001f10000011f
+01297803fc0704ca000001f10000011f
+02818003fdbf0a41000001f20000011f
+fba28003ffffee2d000001f20000011f
+fec08803f7fffae6000001f30000011f
+022f800307f808ff000001f30000011f
+fccf780307c0f2ff000001f40000011f
+0368900307c00dfd000001f40000011f
+01d588030fc00785000001f40000011f
+fc8d90233f80f1ef000001f40000011f
+ff15500301cffc2f000001e20000011f
+fbe288037bc7eea1000001e20000011f
+fdb8000303f1f66a000001e30000011f
+ffde600303f0ff7f000001e30000011f
+fe5488030238f8f2000001e40000011f
+ff467803001cfcf3000001e40000011f
+02848003781e0aaf000001e50000011f
+fe319003f83ff86b000001e50000011f
+feb68003fa3ffa99000001e60000011f
+001e8803f03f0088000001e60000011f
+ff428003fbeffce5000001e70000011f
+feba8003f3f7faa1000001e70000011f
+fd4a780303f3f496000001e80000011f
+0174700303f0062f000001e80000011f
+fd59680301d0f4de000001e90000011f
+fbea68030bd8eecb000001e90000011f
+ffb4880303d0fec7000001ea0000011f
+fb78700303d8ece5000001ea0000011f
+fc8d880303d0f175000001eb0000011f
+03bf600303d00fda000001eb0000011f
+002a7803001000b7000001ec0000011f
+fd875803080cf598000001ec0000011f
+03185803780f0d1b000001ed0000011f
+fc178803f807ef8c000001ed0000011f
+fbd37003fbf7ee61000001ee0000011f
+0081600373f1022a000001ee0000011f
+ffb8780303f0fed3000001ef0000011f
+01ed780303f8082d000001ef0000011f
+022d780302180933000001f00000011f
+008578030008023f000001f00000011f
+00f67003f806041a000001f10000011f
+00178803f8030069000001f10000011f
+fc9c9803f9c3f1b3000001f20000011f
+01518003fbfb059c000001f20000011f
+fd69a00303f0f51e000001f30000011f
+01a5780303e006f6000001f30000011f
+fd0a800303e0f382000001f40000011f
+fe6a780303c0f95b000001f40000011f
+01cb780303c00795000001f40000011f
+01a58823000006f4000001f40000011f
+0000000203f800000000025a0000023f
+00000002038000000000025a0000023f
+00000002078a00000000025b0000023f
+000000022e0000000000025b0000023f
+00000002fe0300000000025c0000023f
+00000002fc0300000000025c0000023f
+00000002fc0300000000025d0000023f
+00000002fd8300000000025d0000023f
+00000002fffb00000000025e0000023f
+00000002fef900000000025e0000023f
+0000000200f800000000025f0000023f
+0000000200f800000000025f0000023f
+0000000201f80000000002600000023f
+0000000200f80000000002600000023f
+0000000200780000000002610000023f
+0000000200080000000002610000023f
+0000000200000000000002620000023f
+0000000200020000000002620000023f
+00000002c0030000000002630000023f
+00000002c0030000000002630000023f
+00000002e8030000000002640000023f
+00000002f8030000000002640000023f
+00000002fff30000000002650000023f
+00000002fffb0000000002650000023f
+0000000207f80000000002660000023f
+0000000207f80000000002660000023f
+0000000200f00000000002670000023f
+0000000203fa0000000002670000023f
+0000000203f80000000002680000023f
+0000000200080000000002680000023f
+0000000200000000000002690000023f
+00000002f8030000000002690000023f
+00000002f80300000000026a0000023f
+00000002f8f300000000026a0000023f
+00000002f9fb00000000026b0000023f
+0000000200f800000000026b0000023f
+00000002007800000000026c0000023f
+00000002007800000000026c0000023f
+00000002000000000000026c0000023f
+00000022000200000000026c0000023f
+faa490039fffefec000002820000023f
+feb1780307c0fc1d000002820000023f
+03a388030f800af3000002830000023f
+ff3688030e00fda2000002830000023f
+fc2d70035e00f488000002840000023f
+fc788003fc03f56f000002840000023f
+00ca7803fc030269000002850000023f
+fb636803ffc3f229000002850000023f
+fc487803fe71f4db000002860000023f
+0472780310300d63000002860000023f
+face90030038f062000002870000023f
+01a44803407e04fe000002870000023f
+fa99700341feefc3000002880000023f
+fe07880301fcfa1b000002880000023f
+01a97803007c050f000002890000023f
+fa599003007eef08000002890000023f
+021e8803807f066f0000028a0000023f
+fe2c7803807ffa820000028a0000023f
+fd6788038007f8310000028b0000023f
+fbe878038003f3b90000028b0000023f
+043da003c0030ccd0000028c0000023f
+02c37803ff07085a0000028c0000023f
+fe3c7803fffffaba0000028d0000023f
+00059803ffff001c0000028d0000023f
+055288031ffc100e0000028e0000023f
+04d780031ffc0e9d0000028e0000023f
+fd9c88031efcf8da0000028f0000023f
+fe96a00311fafbcf0000028f0000023f
+fbc380030078f341000002900000023f
+fe2180030000fa6d000002900000023f
+fdf1b8030000f9d4000002910000023f
+fd7cb003e003f87e000002910000023f
+0085b003f803019f000002920000023f
+03d3a003f0330b8e000002920000023f
+05327803f9790fa1000002930000023f
+0318800341fc0957000002930000023f
+fbfe980301fcf3f6000002940000023f
+fcd8700303fef689000002940000023f
+fba3700387fff2e4000002940000023f
+00da70238fbf0296000002940000023f
+fae2a003bffff00c000002aa0000023f
+050090033ffc0fa6000002aa0000023f
+f9ec78011fc0ed06000002ab0000023f
+fa8088011e00eedc000002ab0000023f
+fc5780013e00f498000002ac0000023f
+fd618801fc01f7df000002ac0000023f
+fbe18001fe03f32f000002ad0000023f
+03947801fee30b3a000002ad0000023f
+fb767001fe73f1d9000002ae0000023f
+021468013838068d000002ae0000023f
+02058801b03c0651000002af0000023f
+fe339001f3fffa67000002af0000023f
+01b38801e7ff055c000002b00000023f
+02ae700187ff0866000002b00000023f
+ff5c780100fefe0e000002b10000023f
+fb4d8801007ff153000002b10000023f
+fc9f8801807ff576000002b20000023f
+fe0a800180fff9e2000002b20000023f
+fdfb7001803ff9b2000002b30000023f
+fd4388018007f771000002b30000023f
+fbec8001c107f349000002b40000023f
+04147801e7870cc4000002b40000023f
+034d8801fff30a58000002b50000023f
+fe439801fff9fa9a000002b50000023f
+0138a0013ff803dc000002b60000023f
+04ae98013ff80eae000002b60000023f
+fbf698013dfcf364000002b70000023f
+ff57880130fefdfb000002b70000023f
+01cd7801007c05a9000002b80000023f
+02248801000806b5000002b80000023f
+fd7198010006f80c000002b90000023f
+ffbdb001f007ff35000002b90000023f
+fb907001ff07f225000002ba0000023f
+ff1a8001ffb7fd37000002ba0000023f
+fbcd9001fffff2ec000002bb0000023f
+02f68801fffd094f000002bb0000023f
+fd4d80011ffef79c000002bc0000023f
+037ba0011ffe0aec000002bc0000023f
+0176a0030fff049f000002bc0000023f
+032e70231f9f09f4000002bc0000023f
+053688033ff810f5000002d20000023f
+ff3b90033ff0fd82000002d20000023f
+fb5e880107c0f0f8000002d30000023f
+056780010000119d000002d30000023f
+fca898013800f525000002d40000023f
+fd4a8801fc01f73f000002d40000023f
+03d88001fe030c83000002d50000023f
+feac8801fe01fbb6000002d50000023f
+034f9001ff190ac3000002d60000023f
+fcfba0017f0cf631000002d60000023f
+01408801ff1f0412000002d70000023f
+02b68001ffff08dd000002d70000023f
+04d88001ffff0fc8000002d80000023f
+028f70011fff0856000002d80000023f
+028f60010efe0851000002d90000023f
+ff278801007efd4e000002d90000023f
+fc4f7801007ff406000002da0000023f
+01858801807f04ff000002da0000023f
+01858801807f04ff000002db0000023f
+03d3780101cf0c73000002db0000023f
+0122800181c703b1000002dc0000023f
+ff59980183c3fdee000002dc0000023f
+0431900107c10da5000002dd0000023f
+fd31a0010fc0f6eb000002dd0000023f
+fff188013e00ffd4000002de0000023f
+0322b8013c000a32000002de0000023f
+022780017cb8070c000002df0000023f
+fc23880178fcf37c000002df0000023f
+040f9801503f0d31000002e00000023f
+017b9001001e04d9000002e00000023f
+fb45a801f00ff0aa000002e10000023f
+fe54a801f107fa9c000002e10000023f
+fc0fb001ff8ff33b000002e20000023f
+fd598801ff87f76e000002e20000023f
+fe548801fffffa99000002e30000023f
+04b690017ffd0f56000002e30000023f
+023198013ffe0723000002e40000023f
+050a98011ffc1061000002e40000023f
+044a98031fc00dfe000002e40000023f
+fd9ea0231f80f841000002e40000023f
+0461980320e00ec9000002fa0000023f
+fec2900360e0fbd8000002fa0000023f
+fac988010040ee7f000002fb0000023f
+02d780010000099b000002fb0000023f
+fde388010000f8ee000002fc0000023f
+04289001e0010e05000002fc0000023f
+fdc68001fc03f886000002fd0000023f
+055d8801ff011219000002fd0000023f
+03c98801ff810cc7000002fe0000023f
+ffd58001ff8dff7d000002fe0000023f
+0151a001ffdf0471000002ff0000023f
+019d9001ffff057e000002ff0000023f
+fb748801bff9f0b4000003000000023f
+ff6d80013ff8fe15000003000000023f
+003088011e3c00a9000003010000023f
+fb3270011c3eefd2000003010000023f
+04e6700138ff1081000003020000023f
+fd38800190fff6a3000003020000023f
+fd33800180fff693000003030000023f
+0529800180ff116d000003030000023f
+0336980181ef0ad3000003040000023f
+0118700101e303b1000003040000023f
+01f3900101c00695000003050000023f
+fd6c90010000f752000003050000023f
+03d3900100000ce1000003060000023f
+fadc98016c00eeb4000003060000023f
+02cda001fcf8097f000003070000023f
+006d7801f87c017d000003070000023f
+fba48801201cf154000003080000023f
+fd3c9001000ef6be000003080000023f
+0130b801f00f040e000003090000023f
+fd4ba001fbc7f6ed000003090000023f
+fc08a801f7c3f2af0000030a0000023f
+fc96a0018f81f4860000030a0000023f
+01cda8013fc0061c0000030b0000023f
+02ef98017fe009ea0000030b0000023f
+0005a0013ff0001b0000030c0000023f
+fd7aa0013fe0f7810000030c0000023f
+0487a8030cc00f4a0000030c0000023f
+ff5a98230000fdd60000030c0000023f
+01f89803007006e4000003220000023f
+fd51a003c078f6a8000003220000023f
+ff8090010028fe4a000003230000023f
+fd7188010004f71f000003230000023f
+ff047001c002fc9f000003240000023f
+034f8801c0030b9f000003240000023f
+03748801e0030c1b000003250000023f
+02a19001e7010935000003250000023f
+03798801ff810c27000003260000023f
+03228801ff810af9000003260000023f
+028680017fc008d5000003270000023f
+fe4488017fc0f9ff000003270000023f
+0105a0013ff0039b000003280000023f
+fb3e70013fb0ef64000003280000023f
+012e80013e18042a000003290000023f
+000e70017d3c0039000003290000023f
+02738001ffff08990000032a0000023f
+05637001ffff12da0000032a0000023f
+05876001077f135a0000032b0000023f
+ffc99001077fff4b0000032b0000023f
+fe44800101fff9fe0000032c0000023f
+01ca880103fe064b0000032c0000023f
+ff97880101e0fe9b0000032d0000023f
+01987801000005990000032d0000023f
+fd5690010000f6b20000032e0000023f
+03fd8001cc000df70000032e0000023f
+ffe99001f802ffbf0000032f0000023f
+03cb8801f83f0d4b0000032f0000023f
+fca39001500bf442000003300000023f
+fe887801c00ffaec000003300000023f
+00b7a001e14f028f000003310000023f
+0402a801e3e70e0f000003310000023f
+fb19980187c3eee4000003320000023f
+0201900100c0070f000003320000023f
+0334880101c00b3f000003330000023f
+036b800103c00bff000003330000023f
+fe0da00103e0f93b000003340000023f
+fb9e98010660f0bd000003340000023f
+fd2ca0030c20f627000003340000023f
+0450782338200f1a000003340000023f
+02c9b003803f0a1c0000034a0000023f
+02a29803dc3f09890000034a0000023f
+fc129001d83ff1d60000034b0000023f
+ff849001d03ffe410000034b0000023f
+fce78801c00ff4d20000034c0000023f
+fbd08801c007f0e90000034c0000023f
+fc3e9001c183f2790000034d0000023f
+fdfe8801c383f8cf0000034d0000023f
+ffb09001c781feef0000034e0000023f
+ff348801ff80fd2b0000034e0000023f
+fcf488017fc0f5030000034f0000023f
+fe0780017fc0f8ef0000034f0000023f
+fe5b80013f80fa17000003500000023f
+fb9a88013e00f021000003500000023f
+02ff80017e000adf000003510000023f
+fe0b68017f00f8f7000003510000023f
+02e99001ffff0a81000003520000023f
+02149001ffff0789000003520000023f
+03ee90013fff0e31000003530000023f
+fe5768013ffffa09000003530000023f
+02af8801bfff09bb000003540000023f
+04ad9001bfff10e4000003540000023f
+fdc9800107fef80f000003550000023f
+023cb00103fe0816000003550000023f
+0167780100060519000003560000023f
+fe2188018803f945000003560000023f
+ff7fa001f833fe3f000003570000023f
+049b9801f83f10af000003570000023f
+010e9001e00f03df000003580000023f
+fc8aa801e00ff38d000003580000023f
+0391b001e0e70ce9000003590000023f
+fba3a801c2fff04c000003590000023f
+01ae980100e106110000035a0000023f
+0237b001006008070000035a0000023f
+03b9900101e00d760000035b0000023f
+0078880101e001bf0000035b0000023f
+fc81980103f0f36c0000035c0000023f
+fd9490010700f7470000035c0000023f
+fe9098030f18fad20000035c0000023f
+fe457823ffbef9c50000035c0000023f
+ffeb8003be3fffba000003720000023f
+ff598003fe3ffd9a000003720000023f
+fe368801fc3ff95b000003730000023f
+018a9001f83f05cc000003730000023f
+02d48801f03f0a94000003740000023f
+ff378001f07ffd1d000003740000023f
+03ae7001c0ef0dca000003750000023f
+fcdba00181c3f443000003750000023f
+fdd778010381f7ff000003760000023f
+fea180010780fae8000003760000023f
+ffc898016fc0ff35000003770000023f
+fcbd80017fc0f3d3000003770000023f
+fa4300013e00ea9c000003780000023f
+fe1378013e00f8dc000003780000023f
+ff2a80017c00fce2000003790000023f
+02176801ff8007df000003790000023f
+fe3a8801ffd1f96f0000037a0000023f
+ff4c8001ffd0fd680000037a0000023f
+ff4c90013fd8fd680000037b0000023f
+fce880013fd8f4720000037b0000023f
+042680013ffc0f8d0000037c0000023f
+fd8f80013ffef6e10000037c0000023f
+fc3888011ffcf1e50000037d0000023f
+faf27801007eed210000037d0000023f
+fe6988010006fa1f0000037e0000023f
+fdad80010003f75d0000037e0000023f
+fe299001e003f9250000037f0000023f
+0040a001f01f00ff0000037f0000023f
+02828001f01f096b000003800000023f
+035d8001f81f0c9b000003800000023f
+ff2aa001d1fffcef000003810000023f
+02ad8801c27f0a0c000003810000023f
+0157980100380504000003820000023f
+00b09801007c029a000003820000023f
+fb10780101feed9f000003830000023f
+0141980183ff04bd000003830000023f
+045aa00103fc1049000003840000023f
+048d700103801107000003840000023f
+fd6c88030780f667000003840000023f
+fdf5c023ff9ff86f000003840000023f
+ffb598033e07feea0000039a0000023f
+037990033c030d6a0000039a0000023f
+001d8801fc1f007d0000039b0000023f
+00aa9001fc1f02970000039b0000023f
+fe938801f83ffa810000039c0000023f
+ff1c8001f07ffc9d0000039c0000023f
+fcb19001c1fff3420000039d0000023f
+02b1900101ef0a630000039d0000023f
+0169780100c0057f0000039e0000023f
+047678010000113d0000039e0000023f
+fe8e78010300fa780000039f0000023f
+ffa980016f80feb50000039f0000023f
+fc0b80016f00f0ce000003a00000023f
+fe3780013f00f927000003a00000023f
+00cb8801fe00031b000003a10000023f
+fd537801ff01f5b8000003a10000023f
+fe1a8801ffc1f8b7000003a20000023f
+fc7370017fc0f254000003a20000023f
+fc6270011fc0f214000003a30000023f
+fcd680011f80f3d5000003a30000023f
+fc7b78013ff0f271000003a40000023f
+02f480017ff80b6e000003a40000023f
+009e880138f8026e000003a50000023f
+faf57001007cec91000003a50000023f
+049b8801000411cd000003a60000023f
+fe5088010006f98f000003a60000023f
+02ada001e0170a5d000003a70000023f
+01279801e01f0479000003a70000023f
+fc5a8801e31ff1f1000003a80000023f
+00dc9001ffbf0355000003a80000023f
+03369001ffff0c69000003a90000023f
+012ba001ffff0486000003a90000023f
+02fc8801053d0b85000003aa0000023f
+fe6980019f3ff9ed000003aa0000023f
+fd218801fffff4f3000003ab0000023f
+ff28b001bffffcca000003ab0000023f
+00a6980107fe0282000003ac0000023f
+014c70010280050a000003ac0000023f
+01ff8803000007bd000003ac0000023f
+fb9260234880eef1000003ac0000023f
+fb8188033e00ee21000003c20000023f
+fda090033c00f69f000003c20000023f
+fb597801f801ed8a000003c30000023f
+04937801fc0f1239000003c30000023f
+fe7a8801f83ff9f1000003c40000023f
+031d8001f9ff0c6a000003c40000023f
+fb959001f3ffee7f000003c50000023f
+0260900103ff0976000003c50000023f
+fd28880103fff4b2000003c60000023f
+fef690010180fbe8000003c60000023f
+fd1490010380f466000003c70000023f
+ffb080018780fecb000003c70000023f
+fc128001cf80f06c000003c80000023f
+fdb500017f80f6ee000003c80000023f
+01d39001fe010748000003c90000023f
+fd547801ff81f568000003c90000023f
+03417801ffc10cf3000003ca0000023f
+00288001ffe000a5000003ca0000023f
+04ab70011fc0129d000003cb0000023f
+fcf790010f80f3f5000003cb0000023f
+007180011e0001c4000003cc0000023f
+fede78013c30fb86000003cc0000023f
+001c880178780074000003cd0000023f
+fd587001307cf578000003cd0000023f
+021f8001001e087f000003ce0000023f
+fe968801800ffa69000003ce0000023f
+0099a001c00f0267000003cf0000023f
+fbc6a001c10fef34000003cf0000023f
+00249001c3070097000003d00000023f
+01b77801cf9f06d8000003d00000023f
+035d7801ffff0d69000003d10000023f
+fdd578017ffff768000003d10000023f
+fdfda0011d1cf804000003d20000023f
+020f98013f9f083c000003d20000023f
+fdb59001fffff6eb000003d30000023f
+fd148801fffff463000003d30000023f
+02d8a80107fc0b5b000003d40000023f
+0315000100680c45000003d40000023f
+fd4880030000f53d000003d40000023f
+01c798230000071d000003d40000023f
+041788033c0010cc000003c20000023f
+ffa278037c00fe81000003c20000023f
+fd938803f803f611000003c30000023f
+036b8803f8030e08000003c30000023f
+fb508003fc1fecdb000003c40000023f
+02797803fdff0a2c000003c40000023f
+03488803ffff0d77000003c50000023f
+0246880307ff0956000003c50000023f
+fd25900303fef452000003c60000023f
+fd2d900303fef472000003c60000023f
+fd29780303f6f46c000003c70000023f
+0306800307c00c6e000003c70000023f
+02fe88030fc00c44000003c80000023f
+fc1880033e00f00e000003c80000023f
+fc2f70033c00f06b000003c90000023f
+fdc900037c00f6fa000003c90000023f
+fd197803ffe1f428000003ca0000023f
+001090037fe00045000003ca0000023f
+fbdd700307e0ef1d000003cb0000023f
+fd7b78030780f5b7000003cb0000023f
+004680030c000124000003cc0000023f
+fecb68037c10fb16000003cc0000023f
+03d56803fc3c0fb9000003cd0000023f
+fd6f7803f83ef588000003cd0000023f
+fdd56803f03ff72f000003ce0000023f
+fe757003c03ff9b9000003ce0000023f
+ffdd6803f9bfff7d000003cf0000023f
+02bc7803f3ef0b3f000003cf0000023f
+fc91a00387c7f1f8000003d00000023f
+0066a003878101ae000003d00000023f
+fc1f88030ff0f028000003d10000023f
+012980037f8804ce000003d10000023f
+fcfe88033d80f3bb000003d20000023f
+fcbc80037fc2f2a3000003d20000023f
+fe047803f7f0f7e9000003d30000023f
+fe9190030ff8fa2b000003d30000023f
+03f4880307f81034000003d40000023f
+ffa2a803003cfe8e000003d40000023f
+fea878030024fa85000003d40000023f
+00c09823f03f031e000003d40000023f
+ff8388030000fdf9000003c20000023f
+02268803f800091f000003c20000023f
+fff18003f807ffc3000003c30000023f
+032f8803f8030d78000003c30000023f
+fc418803f807f03d000003c40000023f
+025b7003f9ff09fc000003c40000023f
+03207803fbff0d37000003c50000023f
+fc0c800303fcef5b000003c50000023f
+ff96800303fcfe4d000003c60000023f
+013e780303fc054f000003c60000023f
+fd33800303fef43c000003c70000023f
+fd59780303c0f4d4000003c70000023f
+01da9003020007d9000003c80000023f
+ff0d90030000fc04000003c80000023f
+fd8e80037800f5b1000003c90000023f
+03649803f8000e51000003c90000023f
+03fc7003f9e010da000003ca0000023f
+fd157803fbf0f3b8000003ca0000023f
+feaf980303e0fa79000003cb0000023f
+fbcb68030200ee4d000003cb0000023f
+01e18003000007f3000003cc0000023f
+fca360037800f1df000003cc0000023f
+ff245803f81ffc65000003cd0000023f
+00b26803f81f02ff000003cd0000023f
+02f66003f81f0c81000003ce0000023f
+024c7003f81f09b9000003ce0000023f
+02cd8003f9ff0bdd000003cf0000023f
+fed87003f3fffb2f000003cf0000023f
+fc90780303e7f18f000003d00000023f
+fde6800303c0f727000003d00000023f
+fc5890030000f09c000003d10000023f
+fd8e90030800f5b2000003d10000023f
+02e3680379c00c37000003d20000023f
+fe1b80037be2f808000003d20000023f
+ff0d880303f0fc02000003d30000023f
+feef880303f8fb82000003d30000023f
+0294900302380ae5000003d40000023f
+fbd78803001cee7e000003d40000023f
+ff839003083efdfe000003d40000023f
+00579823f83f0179000003d40000023f

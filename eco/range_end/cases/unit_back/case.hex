@@ -1,0 +1,3 @@
+00000003
+0000063c
+0000000a

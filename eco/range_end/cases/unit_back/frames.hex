@@ -1,0 +1,10 @@
+01fffe07d100804020100804020100804020100804020000
+0194702001a1c5800495d963fe008b4ac03fe4cffd6a03fe
+0000002000c99c00500841c8059aff80400028000a01bc81
+000000a969000fe92052143bfe03007fa6d01015c9b7c04c
+0000022000017fbfcd4579a3d258010800101349629e0200
+01c8d4200109ffc060203ffa00372c9286e3fc11b00659ff
+00e56607d06aff8000200d4c065881dd8273800ff8050080
+01fffe07d10083a864bff004b396452523a032c963fcd3f4
+0020002001ff00a0397eb57000000100074005640c050001
+00714bfffe01d48200200403fe021d1ece615d20afa37ffe

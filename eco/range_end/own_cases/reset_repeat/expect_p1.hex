@@ -1,0 +1,320 @@
+ffee60132088ed8f0000007a000000bf
+ffee70032000ee4f0000007a000000bf
+fffc500320fafc560000007b000000bf
+ffec480320f0ec7f0000007b000000bf
+ffee60032088ed8f0000007c000000bf
+ffed58030000ed3f0000007c000000bf
+ffee70032082ee4f0000007d000000bf
+ffef8803e001ef5f0000007d000000bf
+ffee68032080edef0000007e000000bf
+ffed50030080ecdf0000007e000000bf
+ffee68032080edef0000007f000000bf
+ffed50030080ecdf0000007f000000bf
+ffee68032080edef00000080000000bf
+ffec480320f0ec7f00000080000000bf
+ffee60032088ed8f00000081000000bf
+ffee68032080edef00000081000000bf
+fffd6803e0fbfc8600000082000000bf
+ffef8003e081eeff00000082000000bf
+ffee68032080edef00000083000000bf
+ffee68032080edef00000083000000bf
+ffee6803e0f3edef00000084000000bf
+ffef7803e089ee9f00000084000000bf
+ffee68032080edef00000085000000bf
+fffc500320fafc5600000085000000bf
+fffc5803c0f9fc6600000086000000bf
+ffee70032000ee4f00000086000000bf
+ffee70032000ee4f00000087000000bf
+ffee6803e0f3edef00000087000000bf
+fffc6003e0f9fc7600000088000000bf
+ffed58030000ed3f00000088000000bf
+ffed50030080ecdf00000089000000bf
+ffed58030000ed3f00000089000000bf
+ffed50030080ecdf0000008a000000bf
+ffed58030000ed3f0000008a000000bf
+ffef8803e083ef5f0000008b000000bf
+ffee6003e0f1ed8f0000008b000000bf
+ffee68032008edef0000008c000000bf
+ffed50030080ecdf0000008c000000bf
+ffef8803e083ef5f0000008c000000bf
+ffef8023e081eeff0000008c000000bf
+00095803000008ea000000a2000000bf
+00095803000008ea000000a2000000bf
+000950030040090a000000a3000000bf
+000948034070093a000000a3000000bf
+00095803000008ea000000a4000000bf
+00095803000008ea000000a4000000bf
+00095803404008ea000000a5000000bf
+00087003c001086a000000a5000000bf
+00095803000008ea000000a6000000bf
+000950030040090a000000a6000000bf
+00095803404008ea000000a7000000bf
+000950030040090a000000a7000000bf
+00095803000008ea000000a8000000bf
+00095803000008ea000000a8000000bf
+00086003400008ba000000a9000000bf
+00095803404008ea000000a9000000bf
+00095803000008ea000000aa000000bf
+00095803000008ea000000aa000000bf
+000950030040090a000000ab000000bf
+00095803000008ea000000ab000000bf
+00095803000008ea000000ac000000bf
+00095803000008ea000000ac000000bf
+000950034044090a000000ad000000bf
+00095803000008ea000000ad000000bf
+00095803000008ea000000ae000000bf
+00095803000008ea000000ae000000bf
+00095803000008ea000000af000000bf
+00086003400008ba000000af000000bf
+00095003c079090a000000b0000000bf
+00095803000008ea000000b0000000bf
+000950030040090a000000b1000000bf
+00095803000008ea000000b1000000bf
+00095803000008ea000000b2000000bf
+00095803000008ea000000b2000000bf
+00095803000008ea000000b3000000bf
+00095803000008ea000000b3000000bf
+00086003400008ba000000b4000000bf
+000950030040090a000000b4000000bf
+00086003404208ba000000b4000000bf
+00095823000008ea000000b4000000bf
+00095003803f090a000000ca000000bf
+00095003803f090a000000ca000000bf
+00095001803f090a000000cb000000bf
+fffd6001c07ffc76000000cb000000bf
+00095801c03f08da000000cc000000bf
+00095001803f090a000000cc000000bf
+fffc5801807ffc66000000cd000000bf
+00095001803f090a000000cd000000bf
+00095001803f090a000000ce000000bf
+00095801c03f08da000000ce000000bf
+00095801c03f08da000000cf000000bf
+fffc5801807ffc66000000cf000000bf
+fffc5801807ffc66000000d0000000bf
+00095001803f090a000000d0000000bf
+00095001803f090a000000d1000000bf
+fffc5801807ffc66000000d1000000bf
+00095801c03f08da000000d2000000bf
+00095001803f090a000000d2000000bf
+fffc5801807ffc66000000d3000000bf
+00095001803f090a000000d3000000bf
+00095001803f090a000000d4000000bf
+00095801c03f08da000000d4000000bf
+fffd6001c07ffc76000000d5000000bf
+00095801c03f08da000000d5000000bf
+fffc5801807ffc66000000d6000000bf
+fffd6001c07ffc76000000d6000000bf
+00095001803f090a000000d7000000bf
+00095001803f090a000000d7000000bf
+00095001803f090a000000d8000000bf
+00095801c03f08da000000d8000000bf
+00095801c03f08da000000d9000000bf
+fffd6001c07ffc76000000d9000000bf
+00095001803f090a000000da000000bf
+00095001803f090a000000da000000bf
+00095801c03f08da000000db000000bf
+fffd6001c07ffc76000000db000000bf
+fffc5801807ffc66000000dc000000bf
+00095001803f090a000000dc000000bf
+00095003803f090a000000dc000000bf
+00095823c03f08da000000dc000000bf
+fff260039f3ff146000000f2000000bf
+fff260039f3ff146000000f2000000bf
+fff27001df7ff1d6000000f3000000bf
+fff37801ff7ff226000000f3000000bf
+fff260019f3ff146000000f4000000bf
+fff260019f3ff146000000f4000000bf
+fff26801df3ff196000000f5000000bf
+fff26801df3ff196000000f5000000bf
+fff268019f7ff196000000f6000000bf
+fff37801dffff226000000f6000000bf
+fff260019f3ff146000000f7000000bf
+fff260019f3ff146000000f7000000bf
+fff260019f3ff146000000f8000000bf
+fff268019f7ff196000000f8000000bf
+fff37801ff7ff226000000f9000000bf
+fff260019f3ff146000000f9000000bf
+fff268019f7ff196000000fa000000bf
+fff26801df3ff196000000fa000000bf
+fff260019f3ff146000000fb000000bf
+fff260019f3ff146000000fb000000bf
+fff37801dffff226000000fc000000bf
+fff260019f3ff146000000fc000000bf
+fff260019f3ff146000000fd000000bf
+fff260019f3ff146000000fd000000bf
+fff260019f3ff146000000fe000000bf
+fff260019f3ff146000000fe000000bf
+fff260019f3ff146000000ff000000bf
+fff268019f7ff196000000ff000000bf
+fff260019f3ff14600000100000000bf
+fff260019f3ff14600000100000000bf
+fff37801ff7ff22600000101000000bf
+fff26801df3ff19600000101000000bf
+fff268019f7ff19600000102000000bf
+fff268019f7ff19600000102000000bf
+fff260019f3ff14600000103000000bf
+fff260019f3ff14600000103000000bf
+fff260019f3ff14600000104000000bf
+fff27001df7ff1d600000104000000bf
+fff27003df7ff1d600000104000000bf
+fff260239f3ff14600000104000000bf
+000e7003bfdf0df50000011a000000bf
+000e60033f9f0e850000011a000000bf
+000e68013fbf0e450000011b000000bf
+000d7801ffbf0db50000011b000000bf
+000d78017fff0db50000011c000000bf
+000d8001ffff0d750000011c000000bf
+000e6801bf9f0e450000011d000000bf
+000e7001bfdf0df50000011d000000bf
+000d8001ffff0d750000011e000000bf
+000e60013f9f0e850000011e000000bf
+000e68013fbf0e450000011f000000bf
+000e60013f9f0e850000011f000000bf
+000e6801bf9f0e4500000120000000bf
+000e68013fbf0e4500000120000000bf
+000d8001ffff0d7500000121000000bf
+000e60013f9f0e8500000121000000bf
+000e68013fbf0e4500000122000000bf
+000d8001ffff0d7500000122000000bf
+000e6801bf9f0e4500000123000000bf
+000e60013f9f0e8500000123000000bf
+000d7801bfff0db500000124000000bf
+000d7801ffbf0db500000124000000bf
+000e60013f9f0e8500000125000000bf
+000d8001ffff0d7500000125000000bf
+000e60013f9f0e8500000126000000bf
+000d7801bfff0db500000126000000bf
+000d8001ffff0d7500000127000000bf
+000e68013fbf0e4500000127000000bf
+000e60013f9f0e8500000128000000bf
+000d7801ffbf0db500000128000000bf
+000d7801ffbf0db500000129000000bf
+000e7001bfbf0df500000129000000bf
+000e70013fff0df50000012a000000bf
+000e7001bfbf0df50000012a000000bf
+000e68013fbf0e450000012b000000bf
+000e7001bfbf0df50000012b000000bf
+000e6801bf9f0e450000012c000000bf
+000e7001bfbf0df50000012c000000bf
+000d7803ffbf0db50000012c000000bf
+000e7023bfbf0df50000012c000000bf
+000078033fc0003d00000142000000bf
+000080037fc0003d00000142000000bf
+000070013f80003d00000143000000bf
+000078013fc0003d00000143000000bf
+000078017f80003d00000144000000bf
+000070013f80003d00000144000000bf
+000070013f80003d00000145000000bf
+000070013f80003d00000145000000bf
+000070013f80003d00000146000000bf
+000080017fc0003d00000146000000bf
+000078013fc0003d00000147000000bf
+000070013f80003d00000147000000bf
+000070013f80003d00000148000000bf
+000078017f80003d00000148000000bf
+000070013f80003d00000149000000bf
+000080017fc0003d00000149000000bf
+000080017fc0003d0000014a000000bf
+000070013f80003d0000014a000000bf
+000070013f80003d0000014b000000bf
+000080017fc0003d0000014b000000bf
+000078017f80003d0000014c000000bf
+000070013f80003d0000014c000000bf
+000078013fc0003d0000014d000000bf
+000078017f80003d0000014d000000bf
+000070013f80003d0000014e000000bf
+000078013fc0003d0000014e000000bf
+000070013f80003d0000014f000000bf
+000070013f80003d0000014f000000bf
+000078017f80003d00000150000000bf
+000080017fc0003d00000150000000bf
+000070013f80003d00000151000000bf
+000070013f80003d00000151000000bf
+000070013f80003d00000152000000bf
+000078013fc0003d00000152000000bf
+000080017fc0003d00000153000000bf
+000070013f80003d00000153000000bf
+000070013f80003d00000154000000bf
+000070013f80003d00000154000000bf
+000078037f80003d00000154000000bf
+000078237f80003d00000154000000bf
+000070033f80003d00000142000000bf
+000070033f80003d00000142000000bf
+000080037fc0003d00000143000000bf
+000078037f80003d00000143000000bf
+000070033f80003d00000144000000bf
+000078033fc0003d00000144000000bf
+000080037fc0003d00000145000000bf
+000070033f80003d00000145000000bf
+000078033fc0003d00000146000000bf
+000078037f80003d00000146000000bf
+000070033f80003d00000147000000bf
+000078033fc0003d00000147000000bf
+000080037fc0003d00000148000000bf
+000070033f80003d00000148000000bf
+000070033f80003d00000149000000bf
+000070033f80003d00000149000000bf
+000078037f80003d0000014a000000bf
+000078037f80003d0000014a000000bf
+000080037fc0003d0000014b000000bf
+000070033f80003d0000014b000000bf
+000070033f80003d0000014c000000bf
+000070033f80003d0000014c000000bf
+000080037fc0003d0000014d000000bf
+000070033f80003d0000014d000000bf
+000078033fc0003d0000014e000000bf
+000070033f80003d0000014e000000bf
+000070033f80003d0000014f000000bf
+000070033f80003d0000014f000000bf
+000070033f80003d00000150000000bf
+000078033fc0003d00000150000000bf
+000080037fc0003d00000151000000bf
+000070033f80003d00000151000000bf
+000070033f80003d00000152000000bf
+000078037f80003d00000152000000bf
+000078037f80003d00000153000000bf
+000080037fc0003d00000153000000bf
+000070033f80003d00000154000000bf
+000078033fc0003d00000154000000bf
+000080037fc0003d00000154000000bf
+000070233f80003d00000154000000bf
+0000580303c0003d00000142000000bf
+001068030000100f00000142000000bf
+000060030bc0003d00000143000000bf
+001060030200105f00000143000000bf
+001068030000100f00000144000000bf
+000078037bc0003d00000144000000bf
+000f780372000f6f00000145000000bf
+001068030000100f00000145000000bf
+0011480309c0114f00000146000000bf
+000f780372000f6f00000146000000bf
+001068030000100f00000147000000bf
+000f700308000fbf00000147000000bf
+000f800370000f1f00000148000000bf
+0011400301c0119f00000148000000bf
+001060030200105f00000149000000bf
+001068030000100f00000149000000bf
+000f700308000fbf0000014a000000bf
+0010580371c010af0000014a000000bf
+0000580303c0003d0000014b000000bf
+001068030000100f0000014b000000bf
+001068030000100f0000014c000000bf
+001068030000100f0000014c000000bf
+000e880378000ecf0000014d000000bf
+000078037bc0003d0000014d000000bf
+001060030200105f0000014e000000bf
+001068030000100f0000014e000000bf
+000f700308000fbf0000014f000000bf
+000078037bc0003d0000014f000000bf
+001068030000100f00000150000000bf
+001068030000100f00000150000000bf
+000078037bc0003d00000151000000bf
+001068030000100f00000151000000bf
+0011400301c0119f00000152000000bf
+000078037bc0003d00000152000000bf
+001068030000100f00000153000000bf
+001068030000100f00000153000000bf
+000e880378000ecf00000154000000bf
+000f800370000f1f00000154000000bf
+001068030000100f00000154000000bf
+001068230000100f00000154000000bf

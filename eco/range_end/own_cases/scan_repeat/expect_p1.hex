@@ -1,0 +1,320 @@
+000c78133ff00c6f0000007a000000bf
+000c88033f880bdf0000007a000000bf
+000c90033f800b9f0000007b000000bf
+000d58033ffa0d6f0000007b000000bf
+fff17803ff89f0d70000007c000000bf
+000c90033f800b9f0000007c000000bf
+000d60033ff20d2f0000007d000000bf
+fff17803fffbf0d70000007d000000bf
+000c90033f800b9f0000007e000000bf
+000c78033f820c6f0000007e000000bf
+fff18003ff81f1270000007f000000bf
+000c90033f800b9f0000007f000000bf
+000c90033f800b9f00000080000000bf
+fff17803fffbf0d700000080000000bf
+000d70033ff80caf00000081000000bf
+000c90033f800b9f00000081000000bf
+000c90033f800b9f00000082000000bf
+fff17803fffbf0d700000082000000bf
+fff17803ff89f0d700000083000000bf
+000c90033f800b9f00000083000000bf
+000d70033f8a0caf00000084000000bf
+000c90033f800b9f00000084000000bf
+fff18003fff3f12700000085000000bf
+fff06003fff9efe700000085000000bf
+000c90033f800b9f00000086000000bf
+000d70033f8a0caf00000086000000bf
+000c90033f800b9f00000087000000bf
+000d70033f8a0caf00000087000000bf
+000c90033f800b9f00000088000000bf
+000c78033f820c6f00000088000000bf
+fff17803fffbf0d700000089000000bf
+000c78033ff00c6f00000089000000bf
+000c88033f880bdf0000008a000000bf
+000c90033f800b9f0000008a000000bf
+000d70033f8a0caf0000008b000000bf
+000c90033f800b9f0000008b000000bf
+000c78033f820c6f0000008c000000bf
+fff18003ff81f1270000008c000000bf
+000c90033f800b9f0000008c000000bf
+000c90233f800b9f0000008c000000bf
+000b90033f800b9f000000a2000000bf
+000b98037f800b5f000000a2000000bf
+000b90033f800b9f000000a3000000bf
+000b90033f800b9f000000a3000000bf
+000b90037fc00b9f000000a4000000bf
+000b88033fc00bdf000000a4000000bf
+000b90033f800b9f000000a5000000bf
+000b90033f800b9f000000a5000000bf
+000b90033f800b9f000000a6000000bf
+000b90033f800b9f000000a6000000bf
+000b90037fc00b9f000000a7000000bf
+000b90037fc00b9f000000a7000000bf
+000b90033f800b9f000000a8000000bf
+000b90033f800b9f000000a8000000bf
+000b98037f800b5f000000a9000000bf
+000b98037f800b5f000000a9000000bf
+000b90033f800b9f000000aa000000bf
+000b90033f800b9f000000aa000000bf
+000b90033f800b9f000000ab000000bf
+000b90033f800b9f000000ab000000bf
+000b90037fc00b9f000000ac000000bf
+000b88033fc00bdf000000ac000000bf
+000b90033f800b9f000000ad000000bf
+000b90033f800b9f000000ad000000bf
+000b90037fc00b9f000000ae000000bf
+000b90037fc00b9f000000ae000000bf
+000b90033f800b9f000000af000000bf
+000b88033fc00bdf000000af000000bf
+000b90037fc00b9f000000b0000000bf
+000b90033f800b9f000000b0000000bf
+000b90033f800b9f000000b1000000bf
+000b98037f800b5f000000b1000000bf
+000b90037fc00b9f000000b2000000bf
+000b90037fc00b9f000000b2000000bf
+000b90033f800b9f000000b3000000bf
+000b90033f800b9f000000b3000000bf
+000b90037fc00b9f000000b4000000bf
+000b90037fc00b9f000000b4000000bf
+000b90033f800b9f000000b4000000bf
+000b90233f800b9f000000b4000000bf
+fff958030000f947000000ca000000bf
+fff958030000f947000000ca000000bf
+fff958010000f947000000cb000000bf
+fff958010000f947000000cb000000bf
+fff958010000f947000000cc000000bf
+fff958010000f947000000cc000000bf
+fff958010000f947000000cd000000bf
+fff958010000f947000000cd000000bf
+fff958010000f947000000ce000000bf
+fff958010000f947000000ce000000bf
+fffb70010040fb45000000cf000000bf
+fffb70010040fb45000000cf000000bf
+fff958010000f947000000d0000000bf
+fffb70010040fb45000000d0000000bf
+fffa60014000f967000000d1000000bf
+fff958010000f947000000d1000000bf
+fff958010000f947000000d2000000bf
+fffc78014040fb65000000d2000000bf
+fff958010000f947000000d3000000bf
+fff958010000f947000000d3000000bf
+fffc80016040fb75000000d4000000bf
+fffa60014000f967000000d4000000bf
+fffb70010040fb45000000d5000000bf
+fff958010000f947000000d5000000bf
+fff958010000f947000000d6000000bf
+fff958010000f947000000d6000000bf
+fffa60014000f967000000d7000000bf
+fff958010000f947000000d7000000bf
+fff958010000f947000000d8000000bf
+fffb70010040fb45000000d8000000bf
+fffb70010040fb45000000d9000000bf
+fff958010000f947000000d9000000bf
+fff958010000f947000000da000000bf
+fffc78014040fb65000000da000000bf
+fffc78014040fb65000000db000000bf
+fff958010000f947000000db000000bf
+fff958010000f947000000dc000000bf
+fffb70010040fb45000000dc000000bf
+fffb70030040fb45000000dc000000bf
+fff958230000f947000000dc000000bf
+fffb70038060fb45000000f2000000bf
+fffb70038060fb45000000f2000000bf
+fffb58010000fb05000000f3000000bf
+fffb58010000fb05000000f3000000bf
+fffc7801c060fb65000000f4000000bf
+fffc7801c060fb65000000f4000000bf
+fffb58010000fb05000000f5000000bf
+fffb58018020fb05000000f5000000bf
+fffc7801c060fb65000000f6000000bf
+fffb70018060fb45000000f6000000bf
+fffb50010020fae5000000f7000000bf
+fffb50010020fae5000000f7000000bf
+fffb6001c020fb15000000f8000000bf
+fffb6001c020fb15000000f8000000bf
+fffb58018020fb05000000f9000000bf
+fffb58018020fb05000000f9000000bf
+fffb70018060fb45000000fa000000bf
+fffc7801c060fb65000000fa000000bf
+fffb58010000fb05000000fb000000bf
+fffb58018020fb05000000fb000000bf
+fffb58010000fb05000000fc000000bf
+fffb58018020fb05000000fc000000bf
+fffb58014020fb05000000fd000000bf
+fffb58018020fb05000000fd000000bf
+fffb58018020fb05000000fe000000bf
+fffb58018020fb05000000fe000000bf
+fffc7801c060fb65000000ff000000bf
+fffb58018020fb05000000ff000000bf
+fffb70018060fb4500000100000000bf
+fffb58018020fb0500000100000000bf
+fffb50010020fae500000101000000bf
+fffb60018000fb1500000101000000bf
+fffb6001c020fb1500000102000000bf
+fffb58018020fb0500000102000000bf
+fffb70018060fb4500000103000000bf
+fffb68010060fb3500000103000000bf
+fffb50010020fae500000104000000bf
+fffb50010020fae500000104000000bf
+fffb70038060fb4500000104000000bf
+fffb50230020fae500000104000000bf
+00016803807f00a30000011a000000bf
+00016803807f00a30000011a000000bf
+00016801807f00a30000011b000000bf
+00016001803f00b30000011b000000bf
+00016001803f00b30000011c000000bf
+00016801c03f00a30000011c000000bf
+00017001c07f00a30000011d000000bf
+00016801807f00a30000011d000000bf
+00016001803f00b30000011e000000bf
+00016801807f00a30000011e000000bf
+00016801c03f00a30000011f000000bf
+00016001803f00b30000011f000000bf
+00017001c07f00a300000120000000bf
+00016801c03f00a300000120000000bf
+00016801807f00a300000121000000bf
+00016001803f00b300000121000000bf
+00016001803f00b300000122000000bf
+00017001c07f00a300000122000000bf
+00016001803f00b300000123000000bf
+00016001803f00b300000123000000bf
+00016001803f00b300000124000000bf
+00017001c07f00a300000124000000bf
+00017001c07f00a300000125000000bf
+00016001803f00b300000125000000bf
+00016001803f00b300000126000000bf
+00016801807f00a300000126000000bf
+00016801c03f00a300000127000000bf
+00016001803f00b300000127000000bf
+00016801807f00a300000128000000bf
+00016801c03f00a300000128000000bf
+00016001803f00b300000129000000bf
+00016001803f00b300000129000000bf
+00016801c03f00a30000012a000000bf
+00016801807f00a30000012a000000bf
+00016801807f00a30000012b000000bf
+00016001803f00b30000012b000000bf
+00016001803f00b30000012c000000bf
+00016801c03f00a30000012c000000bf
+00017003c07f00a30000012c000000bf
+00016023803f00b30000012c000000bf
+00016003803f00b300000142000000bf
+000d7803dd7f0d8a00000142000000bf
+00017001c07f00a300000143000000bf
+000e6801817f0e1a00000143000000bf
+00016001803f00b300000144000000bf
+00016001803f00b300000144000000bf
+00016001803f00b300000145000000bf
+00017801d07f00a300000145000000bf
+00067001df3f061900000146000000bf
+00016001827f00b300000146000000bf
+000670019f7f061900000147000000bf
+00016001803f00b300000147000000bf
+00016801903f00a300000148000000bf
+00067801df7f05f900000148000000bf
+00067801df7f05f900000149000000bf
+000e6801913f0e1a00000149000000bf
+000e5801833f0eaa0000014a000000bf
+00015001867f00b30000014a000000bf
+000160018c3f00b30000014b000000bf
+00016001803f00b30000014b000000bf
+00016801903f00a30000014c000000bf
+00067001df3f06190000014c000000bf
+00067801df7f05f90000014d000000bf
+000670019f7f06190000014d000000bf
+00016001803f00b30000014e000000bf
+00016001803f00b30000014e000000bf
+00067001df3f06190000014f000000bf
+00067801df7f05f90000014f000000bf
+000670019f7f061900000150000000bf
+00016001803f00b300000150000000bf
+00016001803f00b300000151000000bf
+00016001803f00b300000151000000bf
+00016801c03f00a300000152000000bf
+00067801df7f05f900000152000000bf
+00016801807f00a300000153000000bf
+000e6801817f0e1a00000153000000bf
+00016001803f00b300000154000000bf
+00016001803f00b300000154000000bf
+00067803df7f05f900000154000000bf
+00017823d83f00a300000154000000bf
+00059003bfff059900000142000000bf
+00059803ffff057900000142000000bf
+00068803bfbf05b900000143000000bf
+00068803bfbf05b900000143000000bf
+00068803bfbf05b900000144000000bf
+00059803ffff057900000144000000bf
+00059803ffff057900000145000000bf
+00068803bfbf05b900000145000000bf
+00068803bfbf05b900000146000000bf
+00059803ffff057900000146000000bf
+00068803bfbf05b900000147000000bf
+00068803bfbf05b900000147000000bf
+00059803ffff057900000148000000bf
+00059003ffbf059900000148000000bf
+00068803bfbf05b900000149000000bf
+00068803bfbf05b900000149000000bf
+00059003ffbf05990000014a000000bf
+00059803ffff05790000014a000000bf
+00059803ffff05790000014b000000bf
+00059003bfff05990000014b000000bf
+00068803bfbf05b90000014c000000bf
+00068803bfbf05b90000014c000000bf
+00059803ffff05790000014d000000bf
+00068803bfbf05b90000014d000000bf
+00068803bfbf05b90000014e000000bf
+00059003ffbf05990000014e000000bf
+00059003ffbf05990000014f000000bf
+00059003bfff05990000014f000000bf
+00059803ffff057900000150000000bf
+00068803bfbf05b900000150000000bf
+00068803bfbf05b900000151000000bf
+00059003bfff059900000151000000bf
+00068803bfbf05b900000152000000bf
+00068803bfbf05b900000152000000bf
+00059803ffff057900000153000000bf
+00059003ffbf059900000153000000bf
+00068803bfbf05b900000154000000bf
+00068803bfbf05b900000154000000bf
+00068803bfbf05b900000154000000bf
+00059023ffbf059900000154000000bf
+00010003000700d100000142000000bf
+00034003000302ec00000142000000bf
+000100037a1d00d100000143000000bf
+0003500301d802dc00000143000000bf
+000658030bdf067900000144000000bf
+000330030000030a00000144000000bf
+00010003080700d100000145000000bf
+00036003701302bc00000145000000bf
+0003500301c902dc00000146000000bf
+00010003021400d100000146000000bf
+000330030000030a00000147000000bf
+000648030bcd06b900000147000000bf
+00035003700202dc00000148000000bf
+00033803000102fa00000148000000bf
+00035803780102cc00000149000000bf
+0002780371c0029c00000149000000bf
+0003500303c002dc0000014a000000bf
+000330030000030a0000014a000000bf
+000330030000030a0000014b000000bf
+00010003780400d10000014b000000bf
+00035003700202dc0000014c000000bf
+00033803000102fa0000014c000000bf
+00033803001002fa0000014d000000bf
+00010003001800d10000014d000000bf
+0003300301cc030a0000014e000000bf
+00010003020600d10000014e000000bf
+00033803000102fa0000014f000000bf
+0002780309d1029c0000014f000000bf
+00010003721800d100000150000000bf
+000330030000030a00000150000000bf
+00010003080e00d100000151000000bf
+00010003700700d100000151000000bf
+00034003000302ec00000152000000bf
+00033803000102fa00000152000000bf
+00033803001002fa00000153000000bf
+0003500301d802dc00000153000000bf
+0007380303cc06e700000154000000bf
+000330030000030a00000154000000bf
+000330030000030a00000154000000bf
+00035823780102cc00000154000000bf

@@ -1,0 +1,3 @@
+0000053f
+00000824
+000000c8

@@ -1,0 +1,6 @@
+00000002
+00000001
+00000f3f
+00000900
+00000f00
+ffffffff
