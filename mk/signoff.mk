@@ -114,8 +114,30 @@ HANDOFF_DOCS := $(H2_SRC)/doc
 HANDOFF_NOTES := doc/integration_h2.rst
 HANDOFF_BANKS := 6
 VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+else ifeq ($(HANDOFF_RELEASE),1.5)
+# The spare-cell base's views are made in its own make, in release 1.1's slot
+HANDOFF := $(BUILD)/handoff-1.5
+HANDOFF_FROM := $(BACK)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_GDS := $(FINAL_GDS)
+HANDOFF_DOCS := $(SPARE_SRC)/doc
+HANDOFF_NOTES := doc/integration_spare.rst
+VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef
+HANDOFF_SAME_AS := --same-as $(HANDOFF_REFERENCE_LEF)
+else ifeq ($(HANDOFF_RELEASE),1.6)
+# The metal fix's views are made from its own folder, in release 1.5's slot
+HANDOFF := $(BUILD)/handoff-1.6
+HANDOFF_FROM := $(METAL_ROOT)
+HANDOFF_DEF := $(METAL_FINAL_DEF)
+HANDOFF_GDS := $(METAL_FINAL_GDS)
+HANDOFF_DOCS := $(METAL_SRC)/doc
+HANDOFF_NOTES := doc/integration_metal.rst
+VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
+HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef
+HANDOFF_SAME_AS := --same-as $(HANDOFF_REFERENCE_LEF)
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 HANDOFF_NOTES ?= $(HANDOFF_DOCS)/integration.rst
 HANDOFF_BANKS ?= 8
@@ -144,11 +166,14 @@ handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
 else ifeq ($(HANDOFF_RELEASE)$(H2_BUILD),1.4)
 handoff:
 	@$(MAKE) --no-print-directory h2-handoff-views
+else ifeq ($(HANDOFF_RELEASE)$(SPARE_BUILD),1.5)
+handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
+	@$(MAKE) --no-print-directory spare-handoff-views
 else
 handoff: handoff-views
 endif
 
-handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) check-views
+handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) check-views $(if $(filter 1.6,$(HANDOFF_RELEASE)),masks)
 	@echo "== hand-off views of release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
@@ -160,9 +185,13 @@ handoff-views: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) ch
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp $(HANDOFF_DOCS)/spec.rst $(HANDOFF_DOCS)/interface.rst $(HANDOFF)/
 	cp $(HANDOFF_NOTES) $(HANDOFF)/integration.rst
-	$(if $(filter 1.2 1.3 1.4,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
-	$(if $(filter 1.4,$(HANDOFF_RELEASE)),cp doc/integration_lp.rst $(HANDOFF)/integration_1_3.rst)
+	$(if $(filter 1.2 1.3 1.4 1.5 1.6,$(HANDOFF_RELEASE)),cp $(HANDOFF_DOCS)/integration.rst $(HANDOFF)/integration_1_1.rst)
+	$(if $(filter 1.4 1.5 1.6,$(HANDOFF_RELEASE)),cp doc/integration_lp.rst $(HANDOFF)/integration_1_3.rst)
 	$(if $(filter 1.4,$(HANDOFF_RELEASE)),cp doc/pins_h2.rst $(HANDOFF)/pins_h2.rst)
+	$(if $(filter 1.5 1.6,$(HANDOFF_RELEASE)),cp doc/spares_1_5.rst $(HANDOFF)/spares_1_5.rst)
+	$(if $(filter 1.6,$(HANDOFF_RELEASE)),cp doc/integration_spare.rst $(HANDOFF)/integration_1_5.rst)
+	$(if $(filter 1.6,$(HANDOFF_RELEASE)),cp $(MASKS_TABLE) $(HANDOFF)/masks.rst)
+	$(if $(filter 1.6,$(HANDOFF_RELEASE)),cp $(METAL_REPORTS)/patch.rpt $(HANDOFF)/spares_used.txt)
 	@echo "== list of the views with their checksums"
 	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --top $(TOP) --release $(HANDOFF_RELEASE) \
 	  --banks $(HANDOFF_BANKS) > $(HANDOFF_FROM)/logs/handoff_manifest.log \
