@@ -230,7 +230,8 @@ picture: $(FLOW)/3_5_detail.odb
 CI_STEPS := tool-versions model-tests unit-tests sizes bench-faults fourstate-rtl fourstate-broken signoff-quick \
   eco-signoff-quick eco-model-tests eco-sizes eco-bench-faults eco-fourstate-rtl eco-marker-mutants \
   grade-signoff-quick place equiv-rtl early check-floorplan check-floorplan-broken grade-place grade-early \
-  lp-signoff-quick lp-model-tests lp-own-bench h2-signoff-quick h2-model-tests h2-own-bench
+  lp-signoff-quick lp-model-tests lp-own-bench h2-signoff-quick h2-model-tests h2-own-bench \
+  spare-place spare-plan-placed spare-plan-broken metal-model-tests metal-range-end-gates metal-directed
 ci:
 	@passed=0; failed=0; placed=1; \
 	for step in $(CI_STEPS); do \

@@ -1,6 +1,7 @@
 # Whole sign-off, from the checkout to GDS, of release 1.0, of the markers ECO
 # (release 1.1), of the 1.25 GHz grade (release 1.2) and of the low-power
-# version (release 1.3) and of the six-bank derivative (release 1.4)
+# version (release 1.3), of the six-bank derivative (release 1.4), of the
+# spare-cell base (release 1.5) and of its fix in metal only (release 1.6)
 
 # The sign-off command judges the final layout; the project's own checks cover
 # what it does not measure: scan shift through every chain and the four-state
@@ -19,7 +20,13 @@ SIGNOFF_STEPS := signoff-command equiv-final final-scan-shift final-scan-shift-b
   h2-signoff-command h2-outline h2-equiv-final h2-final-scan-shift h2-final-fourstate \
   h2-check-floorplan h2-final-slvt h2-reuse-mutants h2-random-x h2-random-x-broken h2-latency-figures \
   h2-pin-table h2-pin-table-broken \
-  lp-premises lp-premises-survivors h2-premises premises-broken h4-bank-select
+  lp-premises lp-premises-survivors h2-premises premises-broken h4-bank-select \
+  spare-signoff-command spare-equiv-final spare-final-scan-shift spare-final-fourstate spare-check-floorplan \
+  spare-final-slvt spare-plan spare-plan-broken spare-access spare-access-broken spare-island-table \
+  spare-island-table-broken spare-fix-paths \
+  metal-cases metal-model-tests metal-range-end-gates metal-directed metal-fourstate-rtl \
+  metal-signoff-command metal-equiv-final metal-chains metal-chains-broken metal-scan-shift metal-fourstate-netlist \
+  metal-check-floorplan metal-slvt metal-layers metal-layers-broken metal-fix-paths masks masks-broken
 
 .PHONY: signoff signoff-command signoff-checks equiv-final final-scan-shift final-scan-shift-broken \
   final-fourstate final-slvt handoff handoff-views compare-liberty
@@ -58,7 +65,7 @@ final-slvt: $(FINAL_DEF)
 
 # The project's checks of release 1.0 alone
 signoff-checks:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-% grade-% lp-% h2-%,$(SIGNOFF_STEPS))"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out signoff-command eco-% grade-% lp-% h2-% h4-% premises-% spare-% metal-% masks%,$(SIGNOFF_STEPS))"
 
 # Hand-off views in one folder for the top-level owner: release 1.3, the
 # low-power version, by default, and releases 1.2, 1.1 and 1.0 with HANDOFF_RELEASE
@@ -120,7 +127,7 @@ HANDOFF := $(BUILD)/handoff-1.5
 HANDOFF_FROM := $(BACK)
 HANDOFF_DEF := $(FINAL_DEF)
 HANDOFF_GDS := $(FINAL_GDS)
-HANDOFF_DOCS := $(SPARE_SRC)/doc
+HANDOFF_DOCS := $(BUILD)/spare/src/doc
 HANDOFF_NOTES := doc/integration_spare.rst
 VIEW_CHECK_OUTPUTS += 'res_data[36]' 'res_data[37]'
 HANDOFF_REFERENCE_LEF := $(ECO_ROOT)/views/$(TOP).lef

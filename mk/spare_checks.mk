@@ -20,6 +20,13 @@ spare-plan:
 	    --lef $(KIT_LEFS) || exit 1; \
 	done
 
+# The placed base alone, which continuous integration builds
+.PHONY: spare-plan-placed
+spare-plan-placed:
+	@echo "== spare plan of $(SPARE_PLACED).def"
+	@python3 scripts/check_spares.py --def $(SPARE_PLACED).def --netlist $(SPARE_PLACED).v --settings $(SPARE_SETTINGS) \
+	  --lef $(KIT_LEFS)
+
 # The same check must fail on a copy of the placed base without a corner
 # island, whose sites no other island reaches within the plan's distance
 spare-plan-broken:
@@ -66,7 +73,7 @@ spare-access-broken:
 	@echo "The access check failed the copy with $(SPARE_COVERED_OUTPUT) covered, as it should"
 
 # Layers whose shapes differ between release 1.5's GDS and release 1.6's
-masks:
+masks: $(METAL_GDS)
 	@echo "== masks that change from $(SPARE_GDS) to $(METAL_GDS)"
 	@mkdir -p $(dir $(MASKS_TABLE))
 	@$(KLAYOUT_PYTHON) scripts/mask_layers.py $(SPARE_GDS) $(METAL_GDS) --output $(MASKS_TABLE)
