@@ -40,6 +40,13 @@ Runs 32 to 36 of release 1.4 were read once more before its release, for
 weak guards and for what the runs left unmeasured. F1 and F2 are the
 findings of that reading.
 
+The plan of releases 1.5 and 1.6, a spare-cell base of release 1.3 and a fix
+of the confidence rule in metal only on it, was reviewed once from the
+requirements, the whole plan and the project's RTL, flow and run records,
+with cases worked through that section. The fix's rule was narrowed from an
+unbracketed minimum to a minimum at the end of the search range because of
+M4. M1 to M5 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 27 20 12
@@ -457,3 +464,84 @@ findings of that reading.
        ``make signoff`` and ``make handoff`` for all five releases in one
        pass of 8,250 s (``make signoff`` 6,914 s), the clone peaking at
        18.8 GB (run 40)
+   * - M1
+     - A spare's output connects to nothing in the base, so the router may
+       run M2 over its access points, and a metal-only fix, which holds
+       every other net, then cannot reach the pin.
+     - medium
+     - While the base is routed, an M2 blockage of a VIA12 landing's size
+       covers one access point of every spare gate's output; it is lifted
+       before the final layout is written. A spare input is reached by
+       cutting its tie wire. A project check on the routed base requires a
+       free access point on every output.
+     - ``make spare-access`` on release 1.5's final DEF, seen failing on a
+       copy with one output covered (``make spare-access-broken``), and
+       release 1.6's route with no held net released.
+     - closed: blockages over the whole output pin left 481 router markers,
+       and blockages wider than the landing left 15 outputs shut in by the
+       corner rule; landing-sized blockages route clean and leave 2 to 6
+       free points on each of the 480 outputs (run 41). The base routed
+       without blockages also left every output a free point, so the check
+       could not be seen failing on it. Release 1.6 routed its 11 nets with
+       no held net released (run 42).
+   * - M2
+     - A rule tested on cost bits fires on values that the cost never takes,
+       and the equivalence check, which compares next states from any
+       matching register values, then fails or ends undecided.
+     - medium
+     - The rule is on ``s3_best_offset``, whose three bits hold 3 and -3
+       exactly when bit 0 is set and bits 2 and 1 differ, so the compare and
+       its two-gate form agree on all eight values. The ECO builds that form
+       from spares.
+     - ``make metal-range-end-gates``, the sign-off command's equivalence of
+       release 1.6 with the patched RTL's synthesis, and ``make
+       metal-equiv-final``.
+     - closed: the gate form agrees on 8 of 8 offsets (and fails 2 of 8 on
+       release 1.5's RTL); both equivalence checks end equivalent, the
+       project's with a full proof and no undecided point (run 42).
+   * - M3
+     - Zero confidence keeps the state of the best candidate's entry, so the
+       point's ``h`` is that entry's filtered height, not the previous
+       frame's height at the point.
+     - medium
+     - The specification (section *Search*) and the level's notes state what
+       changes (no step toward ``m``, the weight rule at ``conf`` 0,
+       ``conf`` 0 in the result) and that the entry's state is kept. The
+       model counts the points that change and how far ``r1`` and ``h``
+       move.
+     - The model's figures in the level's notes, and the patched cases in
+       both testbenches.
+     - closed: 221 of the workload's 5,120 results change (``h`` by up to
+       846 mm, 282 mm on average); the directed cases with the best
+       candidate at each range end pass on release 1.6 and fail on release
+       1.5's RTL (run 42).
+   * - M4
+     - Under a rule on any neighbour cost of 17, a point on grid row 0 or
+       row ``R - 1`` with ``kb = 0`` has ``conf`` 0 in every frame, so its
+       weight falls to 0 with ``conf_min`` above 0 and its height never
+       moves.
+     - medium
+     - The rule covers only the ends of the search range; a minimum beside
+       an invalid neighbour keeps its confidence, and the specification
+       says so.
+     - Directed cases with ``kb = 0`` on the frame's first and last grid
+       rows, with ``conf_min`` 0 and 96, in both testbenches.
+     - closed: those points keep their base confidence on release 1.6, and
+       the cases fail on a copy that zeroes every minimum beside a cost of
+       17 (``make metal-directed``, run 42).
+   * - M5
+     - A fix on a later register of the confidence reaches only the result
+       word while the filter still learns at full confidence, and a detour
+       through an island 25 um away could cost 60 to 100 ps on its path.
+     - low
+     - The fix enters at the select that zeroes ``s4_score`` for a point
+       with no match, an early signal. Release 1.5's record gives the routed
+       slack of those paths and the distance to the nearest islands before
+       release.
+     - ``make spare-fix-paths`` and ``make metal-fix-paths``; release 1.6's
+       timing at SS and FF in sign-off.
+     - closed: on release 1.5 the ``s4_score`` inputs keep at least 179.9
+       ps of setup at SS and 44.1 ps of hold at FF, the registers and gates
+       lie 8.5 to 12.7 um from islands ``spare_0_5`` and ``spare_1_5``;
+       after the fix through ``spare_1_5`` they keep 177.9 ps and 52.2 ps
+       (runs 41 and 42).

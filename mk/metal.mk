@@ -214,3 +214,18 @@ metal-layers-broken: $(METAL_ROOT)/7_1_place.odb
 	fi
 	@tail -1 $(METAL_ROOT)/layers_broken.log
 	@echo "The layer check failed a fix held to M2 to M4, as it should"
+
+# Picture of the fix for the README: the cells around it in grey, the spares
+# it uses in red and its rerouted nets' wiring by layer (M2 blue, M3 green,
+# M4 orange, M5 purple)
+METAL_PICTURE := doc/layout_metal.png
+METAL_PICTURE_AREA := 128 10 152 34
+
+.PHONY: metal-picture
+metal-picture: $(METAL_FINAL_DEF)
+	@echo "== picture of the fix"
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(METAL_FINAL_DEF) --lef $(wordlist 2,99,$(KIT_LEFS)) \
+	  --added $(METAL_ROOT)/eco_used_spares.txt --nets $(METAL_ROOT)/eco_routed_nets.txt \
+	  --area $(METAL_PICTURE_AREA) --width 900 --out $(METAL_ROOT)/layout_metal.png
+	pngquant --quality 40-80 --speed 1 --force --output $(METAL_PICTURE) $(METAL_ROOT)/layout_metal.png
+	@ls -l $(METAL_PICTURE)

@@ -10,10 +10,11 @@ Runs 14 to 18 are release 1.1, the markers ECO on run 11's routed layout,
 with their own sign-off configuration. Runs 19 to 24 are release 1.2, the
 1.25 GHz grade laid out anew from release 1.1's RTL, timed at 800 ps. Runs 25
 to 31 are release 1.3, the low-power version laid out anew from release
-1.1's RTL with band read reuse, at 941 ps. Runs 32 and later are release 1.4,
+1.1's RTL with band read reuse, at 941 ps. Runs 32 to 40 are release 1.4,
 the six-bank derivative at search half-range 2 on an outline of its own (its
 area without the six banks' 1,685 um2); runs 36 and 40 rebuild all releases
-from a clean clone.
+from a clean clone. Run 41 is release 1.5, the spare-cell base of release 1.3,
+and run 42 release 1.6, its fix in metal only.
 
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  DRC    Area um2
@@ -58,6 +59,8 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 38     65f8a10   release run of 1.4, first    +35.9   0       +6.6   0         0      6,785
 39     ce08514   release run of 1.4 (PASS)    +35.9   0       +6.6   0         0      6,785
 40     ce08514   make signoff, clean clone    +35.9   0       +6.6   0         0      6,785
+41     0c2fce0   spare-cell base sign-off     +42.4   0       +4.5   0         0      7,152
+42     0c2fce0   metal fix sign-off (OPEN)    +42.4   0       +4.5   0         0      7,152
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -74,8 +77,11 @@ failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean
 ``r32-h2-layout.rst``, ``r33-h2-tests.rst``, ``r34-h2-signoff-fail.rst`` (coverage failed), ``r35-h2-signoff.rst``,
 ``r36-clean-signoff.rst`` (first pass stopped by a full disk), ``r37-bank-select.rst``, ``r38-h2-release-first.rst`` (superseded by run 39),
 ``r39-h2-release.rst``, ``r40-release-clean.rst`` (one pass, 137.5 min, with
-``r40-manifest-1.4.rst``).
+``r40-manifest-1.4.rst``), ``r41-spare-layout.rst`` (trials T1 and T4 failed
+to route, T2 missed the power goal, T3 shut 15 spare outputs in),
+``r42-metal-fix.rst`` (sign-off open on one ``tool:`` row).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,
-``burrow_rhe_lp`` from run 28, ``burrow_rhe_h2`` from run 35.
+``burrow_rhe_lp`` from run 28, ``burrow_rhe_h2`` from run 35,
+``burrow_rhe_spare`` from run 41, ``burrow_rhe_metal`` from run 42.

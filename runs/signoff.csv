@@ -330,3 +330,135 @@ burrow_rhe_lp,setup_slack_ns,0.039237
 burrow_rhe_lp,synth_cells,36785
 burrow_rhe_lp,timed_endpoints,43812
 burrow_rhe_lp,wire_length_um,243907
+burrow_rhe_metal,bench_band_fill_cycles,401
+burrow_rhe_metal,bench_cycles,5533
+burrow_rhe_metal,bench_latency_first_along_row_bound_max,37
+burrow_rhe_metal,bench_latency_first_along_row_bound_min,17
+burrow_rhe_metal,bench_latency_first_along_row_max,300
+burrow_rhe_metal,bench_latency_first_along_row_min,114
+burrow_rhe_metal,bench_latency_first_along_row_points,1014
+burrow_rhe_metal,bench_latency_first_band_max,279
+burrow_rhe_metal,bench_latency_first_band_min,279
+burrow_rhe_metal,bench_latency_first_band_points,1
+burrow_rhe_metal,bench_latency_first_max,300
+burrow_rhe_metal,bench_latency_first_min,113
+burrow_rhe_metal,bench_latency_first_pipeline_points,0
+burrow_rhe_metal,bench_latency_first_points,1280
+burrow_rhe_metal,bench_latency_first_port_max,300
+burrow_rhe_metal,bench_latency_first_port_min,113
+burrow_rhe_metal,bench_latency_first_port_points,1279
+burrow_rhe_metal,bench_latency_first_row_start_bound_max,16
+burrow_rhe_metal,bench_latency_first_row_start_bound_min,16
+burrow_rhe_metal,bench_latency_first_row_start_max,279
+burrow_rhe_metal,bench_latency_first_row_start_min,113
+burrow_rhe_metal,bench_latency_first_row_start_points,26
+burrow_rhe_metal,bench_latency_first_strip_bottom_bound_max,117
+burrow_rhe_metal,bench_latency_first_strip_bottom_bound_min,16
+burrow_rhe_metal,bench_latency_first_strip_bottom_max,214
+burrow_rhe_metal,bench_latency_first_strip_bottom_min,113
+burrow_rhe_metal,bench_latency_first_strip_bottom_points,240
+burrow_rhe_metal,bench_latency_later_along_row_bound_max,37
+burrow_rhe_metal,bench_latency_later_along_row_bound_min,17
+burrow_rhe_metal,bench_latency_later_along_row_max,113
+burrow_rhe_metal,bench_latency_later_along_row_min,51
+burrow_rhe_metal,bench_latency_later_along_row_points,3042
+burrow_rhe_metal,bench_latency_later_band_points,0
+burrow_rhe_metal,bench_latency_later_max,193
+burrow_rhe_metal,bench_latency_later_min,50
+burrow_rhe_metal,bench_latency_later_pipeline_points,0
+burrow_rhe_metal,bench_latency_later_points,3840
+burrow_rhe_metal,bench_latency_later_port_max,193
+burrow_rhe_metal,bench_latency_later_port_min,50
+burrow_rhe_metal,bench_latency_later_port_points,3840
+burrow_rhe_metal,bench_latency_later_row_start_bound_max,16
+burrow_rhe_metal,bench_latency_later_row_start_bound_min,16
+burrow_rhe_metal,bench_latency_later_row_start_max,92
+burrow_rhe_metal,bench_latency_later_row_start_min,50
+burrow_rhe_metal,bench_latency_later_row_start_points,78
+burrow_rhe_metal,bench_latency_later_strip_bottom_bound_max,117
+burrow_rhe_metal,bench_latency_later_strip_bottom_bound_min,16
+burrow_rhe_metal,bench_latency_later_strip_bottom_max,193
+burrow_rhe_metal,bench_latency_later_strip_bottom_min,50
+burrow_rhe_metal,bench_latency_later_strip_bottom_points,720
+burrow_rhe_metal,bench_latency_max,300
+burrow_rhe_metal,bench_latency_min,50
+burrow_rhe_metal,bench_points_per_kcycle,1001
+burrow_rhe_metal,cell_area_um2,7152.03
+burrow_rhe_metal,core_area_um2,17522.1
+burrow_rhe_metal,die_area_um2,18978.7
+burrow_rhe_metal,excepted_endpoints,4
+burrow_rhe_metal,exceptions,4
+burrow_rhe_metal,hold_slack_ns,0.004459
+burrow_rhe_metal,max_delays_ns,0.941
+burrow_rhe_metal,period_ns,0.941
+burrow_rhe_metal,power_mw,40.0545
+burrow_rhe_metal,setup_slack_ns,0.042426
+burrow_rhe_metal,synth_cells,36698
+burrow_rhe_metal,timed_endpoints,43972
+burrow_rhe_metal,wire_length_um,246557
+burrow_rhe_spare,bench_band_fill_cycles,401
+burrow_rhe_spare,bench_cycles,5533
+burrow_rhe_spare,bench_latency_first_along_row_bound_max,37
+burrow_rhe_spare,bench_latency_first_along_row_bound_min,17
+burrow_rhe_spare,bench_latency_first_along_row_max,300
+burrow_rhe_spare,bench_latency_first_along_row_min,114
+burrow_rhe_spare,bench_latency_first_along_row_points,1014
+burrow_rhe_spare,bench_latency_first_band_max,279
+burrow_rhe_spare,bench_latency_first_band_min,279
+burrow_rhe_spare,bench_latency_first_band_points,1
+burrow_rhe_spare,bench_latency_first_max,300
+burrow_rhe_spare,bench_latency_first_min,113
+burrow_rhe_spare,bench_latency_first_pipeline_points,0
+burrow_rhe_spare,bench_latency_first_points,1280
+burrow_rhe_spare,bench_latency_first_port_max,300
+burrow_rhe_spare,bench_latency_first_port_min,113
+burrow_rhe_spare,bench_latency_first_port_points,1279
+burrow_rhe_spare,bench_latency_first_row_start_bound_max,16
+burrow_rhe_spare,bench_latency_first_row_start_bound_min,16
+burrow_rhe_spare,bench_latency_first_row_start_max,279
+burrow_rhe_spare,bench_latency_first_row_start_min,113
+burrow_rhe_spare,bench_latency_first_row_start_points,26
+burrow_rhe_spare,bench_latency_first_strip_bottom_bound_max,117
+burrow_rhe_spare,bench_latency_first_strip_bottom_bound_min,16
+burrow_rhe_spare,bench_latency_first_strip_bottom_max,214
+burrow_rhe_spare,bench_latency_first_strip_bottom_min,113
+burrow_rhe_spare,bench_latency_first_strip_bottom_points,240
+burrow_rhe_spare,bench_latency_later_along_row_bound_max,37
+burrow_rhe_spare,bench_latency_later_along_row_bound_min,17
+burrow_rhe_spare,bench_latency_later_along_row_max,113
+burrow_rhe_spare,bench_latency_later_along_row_min,51
+burrow_rhe_spare,bench_latency_later_along_row_points,3042
+burrow_rhe_spare,bench_latency_later_band_points,0
+burrow_rhe_spare,bench_latency_later_max,193
+burrow_rhe_spare,bench_latency_later_min,50
+burrow_rhe_spare,bench_latency_later_pipeline_points,0
+burrow_rhe_spare,bench_latency_later_points,3840
+burrow_rhe_spare,bench_latency_later_port_max,193
+burrow_rhe_spare,bench_latency_later_port_min,50
+burrow_rhe_spare,bench_latency_later_port_points,3840
+burrow_rhe_spare,bench_latency_later_row_start_bound_max,16
+burrow_rhe_spare,bench_latency_later_row_start_bound_min,16
+burrow_rhe_spare,bench_latency_later_row_start_max,92
+burrow_rhe_spare,bench_latency_later_row_start_min,50
+burrow_rhe_spare,bench_latency_later_row_start_points,78
+burrow_rhe_spare,bench_latency_later_strip_bottom_bound_max,117
+burrow_rhe_spare,bench_latency_later_strip_bottom_bound_min,16
+burrow_rhe_spare,bench_latency_later_strip_bottom_max,193
+burrow_rhe_spare,bench_latency_later_strip_bottom_min,50
+burrow_rhe_spare,bench_latency_later_strip_bottom_points,720
+burrow_rhe_spare,bench_latency_max,300
+burrow_rhe_spare,bench_latency_min,50
+burrow_rhe_spare,bench_points_per_kcycle,1001
+burrow_rhe_spare,cell_area_um2,7152.03
+burrow_rhe_spare,core_area_um2,17522.1
+burrow_rhe_spare,die_area_um2,18978.7
+burrow_rhe_spare,excepted_endpoints,4
+burrow_rhe_spare,exceptions,4
+burrow_rhe_spare,hold_slack_ns,0.004459
+burrow_rhe_spare,max_delays_ns,0.941
+burrow_rhe_spare,period_ns,0.941
+burrow_rhe_spare,power_mw,40.0548
+burrow_rhe_spare,setup_slack_ns,0.042426
+burrow_rhe_spare,synth_cells,36785
+burrow_rhe_spare,timed_endpoints,43972
+burrow_rhe_spare,wire_length_um,246493

@@ -6,60 +6,68 @@ with a road-plane homography, searches the residual parallax along the epipolar
 line over the candidate rows, converts the parallax to a height in millimetres
 and filters it over frames. It takes one grid point per cycle, sustained. It is
 one flat ASAP7 macro clocked at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, in
-five releases: 1.0 (about 45,000 placed cells and eight 128x64 two-port SRAM
+seven releases: 1.0 (about 45,000 placed cells and eight 128x64 two-port SRAM
 banks), 1.1 (frame and line markers, by ECO), 1.2 (the 1.25 GHz grade, 800
-ps), 1.3 (low power, with band read reuse) and 1.4 (a six-bank derivative at
-search half-range 2, on a smaller outline of its own).
+ps), 1.3 (low power, with band read reuse), 1.4 (a six-bank derivative at
+search half-range 2, on a smaller outline of its own), 1.5 (release 1.3 laid
+out anew with 40 islands of spare cells) and 1.6 (a fix of the confidence
+rule made in metal only on release 1.5).
 
-![Placed cells and banks of release 1.4](doc/layout_h2_small.png)
+![The metal-only fix of release 1.6](doc/layout_metal.png)
 
-Release 1.4 on its 194.8 x 88.6 um die: the placed cells and the six banks in
-two rows of three (`make h2-small-picture`; larger pictures of every release
-in their sections below).
+Release 1.6's fix in a 24 x 24 um window of the die: the four spare cells that
+it uses in island `spare_1_5` (red, top), the base's cells in grey, and the
+11 rerouted nets by layer, M2 blue, M3 green, M4 orange and M5 purple, down to
+the search unit's score registers (`make metal-picture`; pictures of the
+other releases in their sections below).
 
-## Targets of release 1.4
+## Targets of release 1.6
 
-Release 1.4 is commit ce08514. Figures from the level's recorded sign-off run
-(run 35, sources of commit 7cf6ee0), which the release run on ce08514
-reproduced in all 69 recorded figures (run 39), and the project's checks on
-the same layout, unless a row names another run. Each release's own table is
-in its section below.
+Figures from the level's recorded sign-off run (run 42) and the project's
+checks on the same layout, and for the base's own targets from release 1.5's
+(run 41), unless a row names another run. Each release's own table is in its
+section below.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +35.9 ps at SS (func), +872.2 ps in shift | met |
-| Hold, every corner | hold uncertainty 8 ps | +6.6 ps at FF, +25.8 ps at SS | met |
-| Port budgets | release 1.3's: luma 376, prev 470, ready 423, result 470 ps | every path met in both modes; worst setup +141.5 ps (`res_ready`) at SS, worst hold +7.0 ps (luma inputs) at FF, per group in the integration notes | met |
-| Port register skew | at most 47 ps from the mean | 10.5 ps at SS | met |
-| Outline | die 2.2:1 by the specification's rule, aspect 2.195 to 2.205 | 194.832 x 88.560 um, 2.200:1, 53.32% at the start (run 32, `make h2-outline`) | met |
-| Die area | 17,254 to 17,255 um2, locked at the level's RTL freeze | 17,254.3 um2 | met |
-| Pins | release 1.1's sides and order, spread by release 1.0's rules | pin sides and order against release 1.1's table pass (`make h2-check-floorplan`) | met |
-| Function | release 1.3's at half-range 2 | release 1.1's bench 12 of 12 and release 1.3's 12 of 12 in sign-off; routed netlist proved equal to the level's RTL | met |
-| Band offset limits | search whole within 12 rows, cut at 13 and 14, no match beyond | `band_window` on both benches (run 33) | met |
-| Bank select | the selected bank below the bank count at every point | 0 failures over 84,750 points in 14 runs; 136 failures without the band count fix; at half-range 4, 40 failures without it and none with it (run 37) | met |
-| Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued, their premises asserted (run 33) | **open** |
-| Throughput | 1000 points per 1000 cycles | 1001 | met |
-| Latency | at most 17 cycles, constant | 113 to 252 cycles in the first frame, 16 to 117 in steady state (run 33) | **missed** |
-| Placed utilization | 53% at the start | 52.67% | met |
-| SLVT share | at most 28% | 7.0% of the routed netlist | met |
-| Hold cells | counted by class against release 1.3 | 243 (register data 220, scan 22, bank enable 1), release 1.3 317 | reported |
-| Power | reported by group against release 1.3 | 33.86 mW: banks 16.81, clock 4.99, registers 8.96, logic 3.10 (release 1.3 39.77) | reported |
-| Scan | 10 chains within 10% | 1,022 to 1,023 flops; every bit shifted through (`make h2-final-scan-shift`) | met |
-| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.55% on VDD, 0.58% on VSS | met |
-| Register fanout | at most 40 sinks | no net over 40 sinks | met |
-| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught with both benches (run 35); 29 of 30 and 16 of 20 at the release, which counts the design's bench alone (run 39); lines 99.8%, branches 99.7% | met |
-| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
+| Function | conf = 0 where the best candidate is `kb = -H` or `+H`; the rest of release 1.5's | both benches with the patched cases in sign-off; directed cases at both range ends and at `kb = 0` on the first and last grid rows, with `conf_min` 0 and 96, fail on release 1.5's RTL; 221 of the workload's 5,120 results change | met |
+| Equivalence | the ECO netlist equal to the patched RTL's synthesis, no undecided point | sign-off's equivalence check and `make metal-equiv-final`: equivalent, full proof | met |
+| Metal only | no cell added, removed, resized or moved (locked goals) | 0, 0, 0, 0; placement, base layers and clock tree unchanged against release 1.5's DEF | met |
+| Layers kept | every layer but the fix's, at least M1, M8, M9 | M6 to M9 and V5 to V8: 0 changes; M1: the mask unchanged (`make masks`), but the sign-off command counts the 10 VIA12s on cell pins as M1 changes | **open** (tool row) |
+| Masks that change | listed | M2, M3, M4, M5, V1, V2, V3, V4 (`make masks`) | met |
+| Spares | used and left counted | 4 used (two inverters, the XOR2 and the AOI22 of `spare_1_5`), 476 gates and 80 flops left; 11 nets rerouted, no held net released | met |
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +42.4 ps at SS; the fix's paths +177.9 ps (release 1.5: +179.9) | met |
+| Hold, every corner | hold uncertainty 8 ps | +4.5 ps at FF; the fix's paths +52.2 ps (release 1.5: +44.1) | met |
+| Port budgets and skew | release 1.3's; at most 47 ps from the mean | every path met in both modes; 31.6 ps at SS | met |
+| Outline, pins, pin order | release 1.5's | 0 changes | met |
+| Power at TT on the workload | at most 40.5 mW | 40.06 mW | met |
+| Scan | release 1.5's chains | every scan flop keeps its scan input, enable and clock (`make metal-chains`); every bit shifted through | met |
+| SLVT share, IR drop, fanout, throughput | as release 1.5 | 6.7%; 0.69% and 1.00%; no net over 40 sinks; 1001 | met |
+| Latency | at most 17 cycles, constant | release 1.3's figures | **missed** |
+| Mutants and coverage | the sign-off draw | 30 of 30 and 18 of 20 caught; lines and branches 100% | met |
+| DRC and LVS | no error class beyond a stock block's | pass | met |
 
 ## Status
 
-No release is **signed off**. The sign-off command passes every check on all
-five releases' layouts, but the requirements' latency of at most 17 cycles,
+No release is **signed off**. The sign-off command passes every check on the
+layouts of releases 1.0 to 1.5, and on release 1.6's but for one item that it
+cannot judge for a fix in metal (below). The requirements' latency of at most 17 cycles,
 constant, from the beat that completes a point's census window is missed, and
 no design can meet it at one point per cycle (specification, section
 Throughput and schedule). The best figure is the steady state, 16 to 117
 cycles, the bound that the input order forces, in every release. It stands in
 `signoff/pending`, and `make signoff` fails on it.
 
+- Release 1.6 gives a point whose best candidate lies at an end of the
+  search range zero confidence, as a fix in metal only on release 1.5's
+  routed database: four spare cells, 11 rerouted nets, masks M2 to M5 and V1
+  to V4, and no cell added, removed, resized or moved. Its sign-off ends
+  `SIGNOFF OPEN` on one item, which stands in `signoff/pending` as a limit of
+  the command: the `[frozen]` check counts every VIA12 that the fix lands on
+  an M1 cell pin as a change of M1, although the M1 mask is unchanged (run 42).
+- Release 1.5 is release 1.3 laid out anew with 40 islands of spare cells,
+  their outputs kept reachable for a fix in metal, at 40.06 mW against the
+  goal of 40.5 mW (`SIGNOFF PASS burrow_rhe_spare`, run 41).
 - Release 1.4, the six-bank derivative of release 1.3 at search half-range 2,
   keeps every port and timing target of release 1.3 on an outline that the
   specification's rule derives from its own netlist. Release 1.4 is commit
@@ -77,6 +85,126 @@ cycles, the bound that the input order forces, in every release. It stands in
   word (flag bits 4 and 5, result bits 36 and 37), as an ECO on release 1.0's
   routed database.
 - Release 1.0 is the first layout of the block.
+
+## Release 1.6
+
+Release 1.6 is release 1.5 with one change of function, made in metal and
+vias alone on release 1.5's routed database: a point whose best candidate
+lies at an end of the search range (`kb = -H` or `+H`) reports `conf` 0, so
+its filter takes no step toward a parallax that is only a bound
+(specification, section *Search*; integration notes,
+`doc/integration_metal.rst`). The match flag, the census, the no-match rules
+and the best candidate's entry stay; a minimum beside an invalid neighbour
+keeps its confidence, so the frame's first and last grid rows still gain
+weight. **Release 1.6's sign-off run is run 42**, which ended `SIGNOFF OPEN
+burrow_rhe_metal: 28 passed; open: frozen`, the open item being the `tool:`
+row below. Its release run on the release commit is run 44.
+
+**The change.** The patches in `eco/range_end/` change the RTL (the
+condition on `s3_best_offset` at the select that already zeroes `s4_score`
+for a point without a match), the model, which counts the results that
+change (221 of the workload's 5,120, `h` by 282 mm on average), the cases of
+both testbenches, and the specification (`eco/range_end/README.rst`).
+Directed cases put the best candidate at each end of the range and `kb = 0`
+on the frame's first and last grid rows, with `conf_min` 0 and 96; they fail
+on release 1.5's RTL and on a copy that also zeroes minima beside an invalid
+neighbour (`make metal-directed`). The rule's compare and its two-gate form
+agree on all eight offset values (`make metal-range-end-gates`).
+
+**The fix in metal.** `scripts/metal_patch.py` maps the change onto the
+island nearest the changed gates (`spare_1_5`, 10.2 um away): an inverter,
+the XOR2 and the AOI22 build `match & ~(b0 & (b1 ^ b2))` from the
+registers' inverted outputs, a second inverter its complement, and six gate
+inputs of the score registers' cones move onto them. `flow/metal_eco.tcl`
+cuts 7 spare inputs from their ties and removes the wiring of the 11 nets
+whose pins changed; the scratch session of release 1.1 holds every other net
+as special wiring and routes the 11 on M2 to M5, the layers on which they
+already ran (`make metal-layers`), and `scripts/eco_splice.py` puts them
+back. No held net was released and no repair was needed: the fix's paths keep
+177.9 ps of setup at SS and 52.2 ps of hold at FF. The final netlist is
+equivalent to the patched RTL's synthesis, with no undecided point, and every
+chain and clock is release 1.5's (`make metal-chains`). The masks that change
+are M2 to M5 and V1 to V4 (`make masks`, `scripts/mask_layers.py`). `make
+metal-patch`, `metal-connect`, `metal-route`, `metal-final`, `metal-gds` and
+`metal-signoff-command` run the steps in `build/metal`.
+
+**What stays open.** The `[frozen]` check counts every VIA12 on a cell pin as
+a change of M1. Each used spare output needs one, since every pin of the
+kit's cells is on M1, and the rerouted nets' vias move, so release 1.6 has 10
+such changes while the M1 mask keeps its shapes. M1 stays in the table's
+layers, so an M1 wire would still be reported; the item stands in
+`signoff/pending` as a `tool:` row, and the project's mask list stands in for
+it.
+
+## Release 1.5
+
+Release 1.5 is release 1.3, the low-power version, laid out anew with spare
+cells, so that a fix found after the masks are made can change only metal and
+via masks: release 1.3's RTL, function, ports, outline, pins and targets.
+The level passed the sign-off command in run 41 (`SIGNOFF PASS
+burrow_rhe_spare: 29 passed`, recorded in `runs/signoff.csv`), and its release
+run on the release commit is run 43 (`signoff run
+signoff/burrow_rhe_spare.toml --release`). The figures
+below and in its targets table come from run 41 and the project's checks on
+the same layout.
+
+**The spare plan.** 40 islands of 16 cells (two scan flops, two inverters,
+two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a hold buffer
+and a tie-high and tie-low of their own) stand on an 8 x 5 grid over the
+core, one at the centre of each grid cell, pitch 24.732 x 17.712 um: every
+placement site lies within 19.6 um of an island against the plan's 25, the
+middle columns land in the banks' pin channels and the middle row in the
+channel between the bank rows. They take 77.6 um2, 1.1% of the standard-cell
+area (specification, section *Spare cells*; `doc/spares_1_5.rst` gives every
+island's box). The islands are placed after the first global placement
+(`flow/spares.tcl`), their gates' inputs tied to their own tie cells, their
+outputs open and kept from repair by `dont_touch`. The spare flops are in the
+scan chains and on the tree's ungated leaves. While the base is routed, an M2
+blockage of a VIA12 landing's size covers one access point of every spare
+output (finding M1), and `make spare-access` finds 2 to 6 free points on
+each of the 480 outputs of the final layout. `make spare-plan` holds the
+placed and routed base to the plan.
+
+How it was closed (run 41):
+
+- Blockages over whole output pins left 481 router markers with the islands'
+  tie wires. One access point an output, blocked a little wider than a via
+  landing, routed clean but left 15 outputs shut in by the corner rule, and a
+  taller one shut tie wires out (160 markers); a blockage of exactly a via
+  landing's size routes clean and leaves every output free.
+- With the spare flops on the clock root, the tree builder made 144 more
+  clock buffers than release 1.3 and the power rose to 40.76 mW, over the
+  goal of 40.5 mW. The flops now sit out the tree's build and are hung on the
+  nearest ungated leaf afterwards, as the banks are hung: 501 clock buffers
+  and 40.06 mW. The tree builder therefore does not lay the islands' clock
+  branches itself, which the plan had left to it.
+- The routed slack of the fix's paths (finding M5): the score registers'
+  inputs keep at least 179.9 ps of setup at SS and 44.1 ps of hold at FF, and
+  the match and offset registers over 600 ps; the registers and gates lie
+  8.5 to 12.7 um from two islands. The plan needed no change.
+
+`make spare-place`, `spare-route`, `spare-signoff-command` and the other
+`spare-` targets run the release's stages in `build/spare`; the integration
+notes are `doc/integration_spare.rst`.
+
+### Targets of release 1.5
+
+| Target | Requirement | Measured (run 41) | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +42.4 ps at SS | met |
+| Hold, every corner | hold uncertainty 8 ps | +4.5 ps at FF | met |
+| Port budgets and skew | release 1.3's; at most 47 ps from the mean | every path met in both modes; 31.6 ps at SS | met |
+| Outline, pins, pin order | release 1.1's | `[frozen]` ports, pins, pin order, outline: 0 changes | met |
+| Function | release 1.3's | both benches in sign-off; routed netlist proved equal to release 1.3's RTL | met |
+| Power at TT on the workload | at most 40.5 mW | 40.06 mW (spares 0.13 mW) | met |
+| Spare plan | islands on a grid, every site within 25 um, the stated mix, 1% to 2% | 40 islands of 16, 19.6 um at most, 1.1% (`make spare-plan`) | met |
+| Spare outputs reachable | a free M2 access point on each | 2 to 6 on each of 480 (`make spare-access`) | met |
+| Scan | 10 chains within 10%, spares in them | 1,056 to 1,057 flops; every bit shifted through | met |
+| SLVT share | at most 28% | 6.7% | met |
+| Static IR drop | 3% per rail | 0.69% on VDD, 1.00% on VSS | met |
+| Throughput | 1000 points per 1000 cycles | 1001 | met |
+| Latency | at most 17 cycles, constant | release 1.3's figures | **missed** |
+| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20; lines and branches 100% | met |
 
 ## Release 1.4
 
@@ -184,6 +312,38 @@ What is closed and what is open:
   workload case of the level's own.
 
 Its targets table stands at the head of this README.
+
+### Targets of release 1.4
+
+Figures from the level's recorded sign-off run (run 35, sources of commit
+7cf6ee0), which the release run on ce08514 reproduced in all 69 recorded
+figures (run 39), and the project's checks on the same layout, unless a row
+names another run.
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +35.9 ps at SS (func), +872.2 ps in shift | met |
+| Hold, every corner | hold uncertainty 8 ps | +6.6 ps at FF, +25.8 ps at SS | met |
+| Port budgets | release 1.3's: luma 376, prev 470, ready 423, result 470 ps | every path met in both modes; worst setup +141.5 ps (`res_ready`) at SS, worst hold +7.0 ps (luma inputs) at FF, per group in the integration notes | met |
+| Port register skew | at most 47 ps from the mean | 10.5 ps at SS | met |
+| Outline | die 2.2:1 by the specification's rule, aspect 2.195 to 2.205 | 194.832 x 88.560 um, 2.200:1, 53.32% at the start (run 32, `make h2-outline`) | met |
+| Die area | 17,254 to 17,255 um2, locked at the level's RTL freeze | 17,254.3 um2 | met |
+| Pins | release 1.1's sides and order, spread by release 1.0's rules | pin sides and order against release 1.1's table pass (`make h2-check-floorplan`) | met |
+| Function | release 1.3's at half-range 2 | release 1.1's bench 12 of 12 and release 1.3's 12 of 12 in sign-off; routed netlist proved equal to the level's RTL | met |
+| Band offset limits | search whole within 12 rows, cut at 13 and 14, no match beyond | `band_window` on both benches (run 33) | met |
+| Bank select | the selected bank below the bank count at every point | 0 failures over 84,750 points in 14 runs; 136 failures without the band count fix; at half-range 4, 40 failures without it and none with it (run 37) | met |
+| Reuse mutants | the level's bench fails on each | 7 of 9 caught; 02 and 04 argued, their premises asserted (run 33) | **open** |
+| Throughput | 1000 points per 1000 cycles | 1001 | met |
+| Latency | at most 17 cycles, constant | 113 to 252 cycles in the first frame, 16 to 117 in steady state (run 33) | **missed** |
+| Placed utilization | 53% at the start | 52.67% | met |
+| SLVT share | at most 28% | 7.0% of the routed netlist | met |
+| Hold cells | counted by class against release 1.3 | 243 (register data 220, scan 22, bank enable 1), release 1.3 317 | reported |
+| Power | reported by group against release 1.3 | 33.86 mW: banks 16.81, clock 4.99, registers 8.96, logic 3.10 (release 1.3 39.77) | reported |
+| Scan | 10 chains within 10% | 1,022 to 1,023 flops; every bit shifted through (`make h2-final-scan-shift`) | met |
+| Static IR drop | 3% per rail, each bank at 1.5 mW | 0.55% on VDD, 0.58% on VSS | met |
+| Register fanout | at most 40 sinks | no net over 40 sinks | met |
+| Mutants and coverage | the sign-off draw | 29 of 30 and 18 of 20 caught with both benches (run 35); 29 of 30 and 16 of 20 at the release, which counts the design's bench alone (run 39); lines 99.8%, branches 99.7% | met |
+| DRC and LVS | no error class beyond a stock block's | DRC and LVS pass | met |
 
 ## Release 1.3
 
@@ -575,20 +735,31 @@ model tests and the level's own testbench; the reuse mutants
 (`make lp-reuse-mutants`, about 7 minutes) run in `make signoff` only. For
 release 1.4 it runs the sign-off command's lock, design and bench checks on
 the level's configuration, the level's model and case tests and release
-1.3's testbench on the level. It ends with a line `ci: N passed, N failed`;
-from a clean clone of commit 03ce32e (the records of release 1.4's runs on
-the release commit ce08514) it passed its 28 steps in 24 minutes with nothing
-else running.
+1.3's testbench on the level. For release 1.5 it runs the level's flow
+through detailed placement and the spare plan check on the placed base (also
+on a copy without an island, which must fail); the level's RTL, cases and
+benches are release 1.3's, which CI already runs, and its routed checks
+(access, islands, equivalence, scan, power) need the routed base, so they run
+in `make signoff`. For release 1.6 it runs the fix's model tests, the
+exhaustive check of the rule's gate form and the directed cases on both
+testbenches, with their runs on release 1.5's RTL, which must fail; the
+sign-off command's bench check and the layout checks need the routed base and
+run in `make signoff`. Each step prints its time, and the run ends with a
+line `ci: N passed, N failed`. From a clean clone of commit 0c2fce0 it passed
+its 34 steps in 886 s (15 minutes), with sign-off runs going beside it.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
-version and the six-bank derivative, and runs all five sign-off
-configurations and the project's own checks on the five final netlists
+version, the six-bank derivative, the spare-cell base and the metal fix on
+the base's routed database, and runs all seven sign-off configurations and
+the project's own checks on the seven final netlists
 (equivalence, scan shift, four-state reset, floorplan, SLVT share, latency
 figures, other sizes, the pin tables of releases 1.2 and 1.3 against release
 1.1's DEF, the derivative's outline and its pin table against its DEF, the
 reuse mutants, the premises and bank select assertions, the bank select at
-half-range 4, and the derivative's runs with random X).
+half-range 4, the derivative's runs with random X, the spare plan, the spare
+outputs' access, the island table and the fix's paths of release 1.5, and the
+fix's tests, layers, chains, equivalence and masks of release 1.6).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
 ends in an error while the latency target is open. For five levels, in a
 clean clone of the release commit ce08514 (run 40), it took 6,914 s (115
@@ -598,7 +769,10 @@ the clone grew to 18.8 GB; `make handoff` for the five releases took 22
 minutes more. `make
 signoff-checks` runs release 1.0's project checks alone.
 
-`make handoff HANDOFF_RELEASE=1.4` gathers release 1.4's views in
+`make handoff HANDOFF_RELEASE=1.6` gathers release 1.6's views in
+`build/handoff-1.6` with the list of masks that change and the spares used,
+and `make handoff HANDOFF_RELEASE=1.5` release 1.5's in `build/handoff-1.5`
+with the table of spare islands. `make handoff HANDOFF_RELEASE=1.4` gathers release 1.4's views in
 `build/handoff-1.4`, with the level's outline and release 1.1's pin names.
 `make handoff` gathers release 1.3's views for the SoC in `build/handoff-1.3`,
 `make handoff HANDOFF_RELEASE=1.2` release 1.2's in `build/handoff-1.2`,
@@ -613,7 +787,7 @@ and on a netlist without the release's bank count. It reads the
 GDS and LEF back against the layout, times the netlist, SPEF and SDC in fresh
 sessions of the open timer against the routed database (within 1 ps), and
 compares each Liberty view with the block's own timing (within 2 ps). For
-releases 1.2 and 1.3 it also compares the LEF with release 1.1's in outline,
+releases 1.2, 1.3, 1.5 and 1.6 it also compares the LEF with release 1.1's in outline,
 pins and layers. The integration notes describe each view.
 
 `make mutant-equiv` checks the four mutants that survive the sign-off draw
@@ -649,8 +823,10 @@ alone. The ASAP7 platform is read where it is installed
 | `eco/` | the patches of release 1.1 on release 1.0's sources, with fault and mutant patches |
 | `lowpower/` | the patches of release 1.3 on release 1.1's copy, the level's own testbench, cases and reuse mutants |
 | `derivative/` | the patches of release 1.4 on release 1.3's copy, the level's cases at half-range 2 and their generator |
+| `spare/` | the specification patch of release 1.5 on release 1.3's copy |
+| `eco/range_end/` | the patches of release 1.6 on release 1.5's copy, the level's cases, their generator and the gate-form check |
 | `checkers/` | the assertions of the reuse premises, bound to every bank, and of the bank select, bound to the warp unit, with their faults |
 | `tools/` | everything that names the tools of this team |
-| `signoff/` | the locked limits, the five releases' sign-off configurations and the open items |
+| `signoff/` | the locked limits, the seven releases' sign-off configurations and the open items |
 | `doc/` | specification, interface, integration notes, constraints and design review |
 | `runs/` | the run table, run records and `signoff.csv` |
