@@ -35,8 +35,13 @@ H2_VARS = FLOW=$(H2_ROOT)/flow BACK=$(H2_ROOT)/route CHECKS=$(H2_ROOT)/checks \
 h2-src: $(H2_STAMPS)/copy
 h2-design: $(H2_DESIGN)
 
+# Release 1.3's description names paths alone, so the stamp takes the content
+# of its copy as well
 $(H2_STAMPS)/src: $(BUILD)/lp/design.json $(H2_PATCHES) FORCE
-	$(write_stamp)
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); \
+	  (cd $(BUILD)/lp/src && find . -type f -not -path './build/*' -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(H2_STAMPS)/cases: $(H2_STAMPS)/copy $(shell find $(H2_CASES) -type f 2>/dev/null | sort) \
   scripts/eco_design.py scripts/lp_design.py scripts/h2_cases.py FORCE

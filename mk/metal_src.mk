@@ -31,7 +31,7 @@ metal-design: $(METAL_DESIGN)
 $(METAL_STAMPS)/src: $(METAL_BASE_DESIGN) $(METAL_PATCHES) FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); \
-	  (cd $(METAL_BASE_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum); } > $$new; \
+	  (cd $(METAL_BASE_SRC) && find . -type f -not -path './build/*' -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum); } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(METAL_STAMPS)/cases: $(METAL_STAMPS)/copy \

@@ -37,7 +37,7 @@ spare-design: $(SPARE_DESIGN)
 $(SPARE_STAMPS)/src: $(LP_DESIGN) $(SPARE_PATCHES) scripts/eco_design.py scripts/lp_design.py FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); \
-	  (cd $(LP_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum); } > $$new; \
+	  (cd $(LP_SRC) && find . -type f -not -path './build/*' -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum); } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Release 1.3's copy with the level's patches applied in name order, no fuzz,
