@@ -13,8 +13,9 @@ to 31 are release 1.3, the low-power version laid out anew from release
 1.1's RTL with band read reuse, at 941 ps. Runs 32 to 40 are release 1.4,
 the six-bank derivative at search half-range 2 on an outline of its own (its
 area without the six banks' 1,685 um2); runs 36 and 40 rebuild all releases
-from a clean clone. Run 41 is release 1.5, the spare-cell base of release 1.3,
-and run 42 release 1.6, its fix in metal only.
+from a clean clone. Runs 41 to 45 are release 1.5, the spare-cell base of release 1.3, and
+release 1.6, its fix in metal only: run 41 the base, run 42 the fix, runs 43
+and 44 their release runs and run 45 the seven-level clean clone.
 
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  DRC    Area um2
@@ -61,6 +62,9 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 40     ce08514   make signoff, clean clone    +35.9   0       +6.6   0         0      6,785
 41     0c2fce0   spare-cell base sign-off     +42.4   0       +4.5   0         0      7,152
 42     0c2fce0   metal fix sign-off (OPEN)    +42.4   0       +4.5   0         0      7,152
+43     427e348   release run of 1.5 (PASS)    +42.4   0       +4.5   0         0      7,152
+44     427e348   release run of 1.6 (FAIL)    +42.4   0       +4.5   0         0      7,152
+45     ada86fa   make signoff, clean clone    +42.4   0       +4.5   0         0      7,152
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -79,7 +83,10 @@ failed), ``r21-grade-signoff.rst``, ``r22-grade-release.rst``, ``r23-grade-clean
 ``r39-h2-release.rst``, ``r40-release-clean.rst`` (one pass, 137.5 min, with
 ``r40-manifest-1.4.rst``), ``r41-spare-layout.rst`` (trials T1 and T4 failed
 to route, T2 missed the power goal, T3 shut 15 spare outputs in),
-``r42-metal-fix.rst`` (sign-off open on one ``tool:`` row).
+``r42-metal-fix.rst`` (sign-off open on one ``tool:`` row),
+``r43-spare-release.rst``, ``r44-metal-release.rst`` (fails at the release
+bars on the ``tool:`` row), ``r45-release-clean.rst`` (release 1.6's hand-off
+failed in the clean clone for a missing prerequisite, mended in ``427e348``).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,

@@ -127,6 +127,22 @@ Check                              Result
 1.5``                              102 of 102 edges within 2 ps
 =================================  ==============================================================
 
+Spares through the flow
+-----------------------
+
+No step removed a spare: 640 components named ``spare_<column>_<row>_*``,
+16 in each of the 40 islands, stand in every stage's DEF from the first
+global placement to the final one (``3_1_global`` to ``3_5_detail``,
+``4_1_cts``, ``5_1_global`` to ``5_3_eco`` and ``6_final``, counted in the
+COMPONENTS section of run 45's clean-clone build, which is the same layout).
+``make spare-plan`` checks the placed and the final DEF island by island,
+cell by cell (count, master, ties, chain and clock).
+The sign-off command's equivalence check and the project's ``make
+spare-equiv-final`` see the spare gates as logic that drives no register or
+port, and the spare flops as registers that the RTL lacks and that nothing
+reads with ``scan_en`` at 0, so neither check tells a spare from a dead cell;
+the spare plan check is what holds them.
+
 The fix's paths
 ---------------
 

@@ -65,9 +65,19 @@ cycles, the bound that the input order forces, in every release. It stands in
   `SIGNOFF OPEN` on one item, which stands in `signoff/pending` as a limit of
   the command: the `[frozen]` check counts every VIA12 that the fix lands on
   an M1 cell pin as a change of M1, although the M1 mask is unchanged (run 42).
+  Its release commit is 427e348; there the release run ends `SIGNOFF FAIL
+  burrow_rhe_metal: 29 passed; failed: frozen`, since at the release bars an
+  open item fails, with every other check passed and every recorded figure of
+  run 42 (run 44). Release 1.6 cannot pass them while the command counts
+  those vias; version 1.6d was tried again and still does.
 - Release 1.5 is release 1.3 laid out anew with 40 islands of spare cells,
   their outputs kept reachable for a fix in metal, at 40.06 mW against the
-  goal of 40.5 mW (`SIGNOFF PASS burrow_rhe_spare`, run 41).
+  goal of 40.5 mW. Its release commit is 427e348: the release run ended
+  `SIGNOFF PASS burrow_rhe_spare: 30 passed` with every recorded figure of
+  run 41 (run 43). A clean clone rebuilt all seven releases in one pass of
+  188.7 minutes, releases 1.0 to 1.4 byte for byte, and passed every step but
+  the five latency checks and release 1.6's hand-off, whose missing
+  prerequisite 427e348 mends (run 45).
 - Release 1.4, the six-bank derivative of release 1.3 at search half-range 2,
   keeps every port and timing target of release 1.3 on an outline that the
   specification's rule derives from its own netlist. Release 1.4 is commit
@@ -98,7 +108,10 @@ and the best candidate's entry stay; a minimum beside an invalid neighbour
 keeps its confidence, so the frame's first and last grid rows still gain
 weight. **Release 1.6's sign-off run is run 42**, which ended `SIGNOFF OPEN
 burrow_rhe_metal: 28 passed; open: frozen`, the open item being the `tool:`
-row below. Its release run on the release commit is run 44.
+row below. **Its release commit is 427e348**, on which the release run
+(`signoff run signoff/burrow_rhe_metal.toml --release`, run 44) ended
+`SIGNOFF FAIL burrow_rhe_metal: 29 passed; failed: frozen` on that row alone,
+with the lock, the four zero goals and all 68 recorded figures of run 42.
 
 **The change.** The patches in `eco/range_end/` change the RTL (the
 condition on `s3_best_offset` at the select that already zeroes `s4_score`
@@ -142,11 +155,13 @@ Release 1.5 is release 1.3, the low-power version, laid out anew with spare
 cells, so that a fix found after the masks are made can change only metal and
 via masks: release 1.3's RTL, function, ports, outline, pins and targets.
 The level passed the sign-off command in run 41 (`SIGNOFF PASS
-burrow_rhe_spare: 29 passed`, recorded in `runs/signoff.csv`), and its release
-run on the release commit is run 43 (`signoff run
-signoff/burrow_rhe_spare.toml --release`). The figures
-below and in its targets table come from run 41 and the project's checks on
-the same layout.
+burrow_rhe_spare: 29 passed`, recorded in `runs/signoff.csv`). **Its release
+commit is 427e348**, on which `signoff run signoff/burrow_rhe_spare.toml
+--release` ended `SIGNOFF PASS burrow_rhe_spare: 30 passed` with the lock
+and all 68 recorded figures of run 41 (run 43; mutants 28 of 30 and 16 of 20
+by the design's own bench, as a release counts them). The figures below and
+in its targets table come from run 41 and the project's checks on the same
+layout, which run 45 rebuilt from a clean clone.
 
 **The spare plan.** 40 islands of 16 cells (two scan flops, two inverters,
 two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a hold buffer
@@ -746,7 +761,9 @@ testbenches, with their runs on release 1.5's RTL, which must fail; the
 sign-off command's bench check and the layout checks need the routed base and
 run in `make signoff`. Each step prints its time, and the run ends with a
 line `ci: N passed, N failed`. From a clean clone of commit 0c2fce0 it passed
-its 34 steps in 886 s (15 minutes), with sign-off runs going beside it.
+its 34 steps in 886 s (15 minutes), with sign-off runs going beside it, and
+from one of ada86fa on a new machine in 1,427 s (24 minutes), beside the
+first half hour of run 45's `make signoff`.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
@@ -761,12 +778,16 @@ half-range 4, the derivative's runs with random X, the spare plan, the spare
 outputs' access, the island table and the fix's paths of release 1.5, and the
 fix's tests, layers, chains, equivalence and masks of release 1.6).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
-ends in an error while the latency target is open. For five levels, in a
-clean clone of the release commit ce08514 (run 40), it took 6,914 s (115
-minutes) on 15 cores in one pass: 48 steps passed, the five latency checks
-failed, all five DEFs came out byte for byte the development build's, and
-the clone grew to 18.8 GB; `make handoff` for the five releases took 22
-minutes more. `make
+ends in an error while the latency target is open. For all seven levels, in
+a clean clone of commit ada86fa (run 45), it took 9,882 s (165 minutes) on 15
+cores in one pass: 79 steps passed, the five latency checks failed,
+release 1.6's sign-off ended `SIGNOFF OPEN` on its `tool:` row, every DEF of
+releases 1.0 to 1.4 came out byte for byte as in run 40, and every recorded
+figure of the seven configurations came out again. `make handoff` for the
+seven releases took 24 minutes more; release 1.6's, run first, stopped for
+want of release 1.1's views, which 427e348 makes it build first (checked on
+that build, not in a second clean clone). The clone grew to 26.5 GB. For five
+levels, run 40 took 115 minutes and 18.8 GB. `make
 signoff-checks` runs release 1.0's project checks alone.
 
 `make handoff HANDOFF_RELEASE=1.6` gathers release 1.6's views in
