@@ -85,6 +85,10 @@ $(BACK)/6_final.odb: $(BACK_STAMPS)/6_final
 $(FINAL_DEF): $(BACK)/6_final.odb
 	cp $(BACK)/6_final.def $@
 
+# The final stage writes the netlist beside the database, so a rule that
+# reads the netlist first makes the database
+$(BACK)/6_final.v: $(BACK)/6_final.odb ;
+
 # Abstract and timing views, one session a corner
 VIEW_CORNERS := SS TT FF
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BACK)/views/$(TOP)_$(corner).lib)

@@ -72,6 +72,17 @@ $(addprefix spare-,$(SPARE_STEPS)): spare-%: $(SPARE_DESIGN)
 # The frozen items are judged against release 1.1's final layout
 spare-signoff-command: $(ECO_FINAL_DEF)
 
+# Release 1.6 starts from the base's final database and is compared with its
+# GDS: where nothing has built them yet, as in a fresh clone whose first
+# command is release 1.6's hand-off, the level's own make builds them
+ifndef SPARE_BUILD
+$(SPARE_ROOT)/route/6_final.odb: $(SPARE_DESIGN)
+	@$(MAKE) --no-print-directory $(SPARE_VARS) final
+
+$(SPARE_ROOT)/flow/6_final.gds: $(SPARE_DESIGN)
+	@$(MAKE) --no-print-directory $(SPARE_VARS) gds
+endif
+
 spare-signoff-quick: $(SPARE_DESIGN)
 	@echo "== sign-off of the level's lock, design and benches"
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design,bench --out $(SPARE_ROOT)/signoff_quick
