@@ -73,7 +73,7 @@ spare-access-broken:
 	@echo "The access check failed the copy with $(SPARE_COVERED_OUTPUT) covered, as it should"
 
 # Layers whose shapes differ between release 1.5's GDS and release 1.6's
-masks: $(METAL_GDS)
+masks: $(METAL_GDS) $(SPARE_GDS)
 	@echo "== masks that change from $(SPARE_GDS) to $(METAL_GDS)"
 	@mkdir -p $(dir $(MASKS_TABLE))
 	@$(KLAYOUT_PYTHON) scripts/mask_layers.py $(SPARE_GDS) $(METAL_GDS) --output $(MASKS_TABLE)
