@@ -178,8 +178,9 @@ handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
 	@$(MAKE) --no-print-directory spare-handoff-views
 else ifeq ($(HANDOFF_RELEASE),1.6)
 # The view check compares the fix's LEF with release 1.1's, so those views come
-# first, also where release 1.1's hand-off has not run yet
-handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib
+# first, also where release 1.1's hand-off has not run yet; the documents come
+# from the fix's copy of the sources, which the layout does not need
+handoff: $(ECO_ROOT)/views/$(TOP)_SS.lib $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory handoff-views
 else
 handoff: handoff-views
