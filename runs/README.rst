@@ -86,7 +86,9 @@ to route, T2 missed the power goal, T3 shut 15 spare outputs in),
 ``r42-metal-fix.rst`` (sign-off open on one ``tool:`` row),
 ``r43-spare-release.rst``, ``r44-metal-release.rst`` (fails at the release
 bars on the ``tool:`` row), ``r45-release-clean.rst`` (release 1.6's hand-off
-failed in the clean clone for a missing prerequisite, mended in ``427e348``).
+failed in the clean clone for a missing prerequisite, mended in ``427e348``;
+three more, found by running that hand-off first in a fresh clone, mended
+in ``6fc16a8``, ``de48bf9`` and ``f523c62``).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,

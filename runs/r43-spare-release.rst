@@ -23,7 +23,8 @@ second    427e348   16:10:23 to 16:24:04    821 s     the check of release 1.6's
 
 ``427e348`` is the release commit: it differs from ``ada86fa`` only in the
 hand-off rule of release 1.6 in ``mk/signoff.mk`` (run 45), which no check of
-the command reads. Both ended ``SIGNOFF PASS burrow_rhe_spare: 30 passed; not
+the command reads; the commits after it (``6fc16a8``, ``de48bf9``,
+``f523c62``) change make rules of the hand-off and the mask list alone. Both ended ``SIGNOFF PASS burrow_rhe_spare: 30 passed; not
 applicable: antenna, rebuilt, levels, faults``, and their reports hold the same
 figures. Excerpt of the second's log, then of items in its ``report.json``:
 

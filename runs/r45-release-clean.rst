@@ -59,7 +59,7 @@ Release 1.6's hand-off, run first, stopped in its view check: the check
 compares the fix's LEF with release 1.1's (``build/eco/markers/views``), and
 nothing had made release 1.1's views yet. The hand-offs of releases 1.2, 1.3
 and 1.5 make them first; release 1.6's rule did not. In the development build
-of session 9 those views stood already, so the missing prerequisite was not
+those views stood already, so the missing prerequisite was not
 seen. Commit ``427e348`` gives release 1.6's hand-off the same prerequisite.
 It was checked on this clone's build, with release 1.1's views moved aside:
 ``make handoff HANDOFF_RELEASE=1.6`` at ``427e348`` made release 1.1's SS view
@@ -69,6 +69,43 @@ aside were put back. On the way, make redid release 1.1's splice and final
 steps, whose rules go by file dates and the newer checkout; the final DEF
 came out byte for byte the same. A whole clean-clone run of ``427e348`` was
 not made: it takes over three hours, more than this session had left.
+
+Release 1.6's hand-off as a fresh clone's first command
+--------------------------------------------------------
+
+The same defect, a hand-off that counted on an earlier command's folders,
+was then probed from the other end: a fresh clone, an empty home, and ``make
+handoff HANDOFF_RELEASE=1.6`` as its first and only command. Each attempt
+stopped at the next missing prerequisite, which the next commit gives:
+
+========  ========================================  ==========================================
+Commit    Where it stopped                          Mended by
+========  ========================================  ==========================================
+e3e1a70   at once: no rule for release 1.0's final  ``6fc16a8``: the netlist is made with the
+          netlist, which release 1.1's cone step    final database; release 1.5's final
+          reads                                     database and GDS get rules that run the
+                                                    level's own make
+6fc16a8   after building releases 1.0, 1.1, 1.5     ``de48bf9``: the mask list depends on
+          and 1.6 (1,016 s): the mask list found    release 1.5's GDS, and failed, as it must,
+          no release 1.5 GDS                        on the file it could not read
+de48bf9   after the view check and the mask list    ``f523c62``: the hand-off depends on the
+          (911 s): no copy of the fix's sources,    fix's copy of the sources
+          whose specification it hands off
+f523c62   passed in 1,060 s: releases 1.0, 1.1,    -
+          1.5 and 1.6 built, hand-off timing
+          +35.75 / +4.80 ps, Liberty 102 of 102
+========  ========================================  ==========================================
+
+In that last clone the final DEFs of releases 1.0, 1.1, 1.5 and 1.6 are byte
+for byte this run's (9d1e68ea533cccd6, 2848f2ca9a2370dc, fff7d9fc3d02d35a,
+1ea4dc7370a400bd), and release 1.6's hand-off folder equals this run's file
+for file by the checksums of ``MANIFEST.rst``, but for the GDS, which
+``scripts/gds_compare.py`` finds equal record for record but for the write
+dates of its 251 dated headers.
+
+``make signoff`` builds every one of these files before the hand-offs run,
+so none of the three stopped run 45's ``make signoff``; they stop only a
+hand-off run on its own.
 
 Sign-off command
 ----------------
@@ -170,6 +207,7 @@ views failing on a wrong bank count as it must.
 Not done in this run
 --------------------
 
-The clean-clone run of the commit with the hand-off fix; the views of this
-clone were not compared byte for byte with an earlier build, which the new
-machine no longer had.
+The uninterrupted clean-clone run of a commit with the hand-off fixes
+(``make signoff`` and the seven hand-offs, over three hours) did not fit in
+the session; the views of this clone were not compared byte for byte with an
+earlier build, which the new machine no longer had.

@@ -77,7 +77,9 @@ cycles, the bound that the input order forces, in every release. It stands in
   run 41 (run 43). A clean clone rebuilt all seven releases in one pass of
   188.7 minutes, releases 1.0 to 1.4 byte for byte, and passed every step but
   the five latency checks and release 1.6's hand-off, whose missing
-  prerequisite 427e348 mends (run 45).
+  prerequisite 427e348 mends (run 45). Commits 6fc16a8, de48bf9 and f523c62
+  mend three more make rules that only a hand-off run on its own needs; no
+  file that the sign-off command reads changed after 427e348.
 - Release 1.4, the six-bank derivative of release 1.3 at search half-range 2,
   keeps every port and timing target of release 1.3 on an outline that the
   specification's rule derives from its own netlist. Release 1.4 is commit
@@ -762,8 +764,8 @@ sign-off command's bench check and the layout checks need the routed base and
 run in `make signoff`. Each step prints its time, and the run ends with a
 line `ci: N passed, N failed`. From a clean clone of commit 0c2fce0 it passed
 its 34 steps in 886 s (15 minutes), with sign-off runs going beside it, and
-from one of ada86fa on a new machine in 1,427 s (24 minutes), beside the
-first half hour of run 45's `make signoff`.
+from ones of ada86fa, e3e1a70, 6fc16a8 and de48bf9 on a new machine in
+1,423 to 1,524 s (24 to 25 minutes), each beside a layout or sign-off run.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
@@ -785,8 +787,10 @@ release 1.6's sign-off ended `SIGNOFF OPEN` on its `tool:` row, every DEF of
 releases 1.0 to 1.4 came out byte for byte as in run 40, and every recorded
 figure of the seven configurations came out again. `make handoff` for the
 seven releases took 24 minutes more; release 1.6's, run first, stopped for
-want of release 1.1's views, which 427e348 makes it build first (checked on
-that build, not in a second clean clone). The clone grew to 26.5 GB. For five
+want of release 1.1's views, which 427e348 makes it build first. With the
+rules of f523c62, `make handoff HANDOFF_RELEASE=1.6` also runs as a fresh
+clone's first command: it built releases 1.0, 1.1, 1.5 and 1.6 byte for byte
+and passed in 1,060 s (run 45's record). The clone grew to 26.5 GB. For five
 levels, run 40 took 115 minutes and 18.8 GB. `make
 signoff-checks` runs release 1.0's project checks alone.
 
