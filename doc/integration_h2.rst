@@ -59,8 +59,9 @@ format are release 1.3's. ``prev_ready`` follows the retirement rule over 30
 band rows instead of 40, so it falls earlier in a strip: the DMA can run
 ahead of the next point to be issued up to row ``y + s + 15``. The schedule
 ``T(i) = max(C(i) + 16, B(i) + 18, T(i - 1) + 1)`` keeps its form, with
-``V`` = 14 in ``B(i)``. The first frame after reset waits for 15 band rows
-instead of 20, so its latency ends at 252 cycles instead of 300. The later
+``V`` = 14 in ``B(i)``. On the testbench's workload (``R = 16``, ``s = -1``)
+the first frame after reset waits for 14 band rows instead of 16, so its
+latency ends at 252 cycles instead of 300. The later
 frames have release 1.3's figures, since there the luma order decides (make
 ``h2-latency-figures``, run 33). The requirements' latency target of at most
 17 cycles, constant, is missed, as in every release.

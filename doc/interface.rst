@@ -503,17 +503,26 @@ Two rules decide when the band moves.
   where ``floor`` is ``base(j) + max(0, y + s - V)`` for the next point to be
   issued. When that point belongs to a frame whose packet has not been taken
   yet, ``floor`` is the count of that frame's first band row (0 after reset).
+  That count stays the floor for 8 edges after the packet's last beat is
+  taken, so a row that only the new frame's floor admits is taken 9 edges
+  after that beat at the earliest.
 
 Flow control
 ------------
 
 * ``luma_ready`` is low when the next pixel beat would start a grid row whose
   row buffer still holds a grid row that an unissued point reads, after the
-  last pixel beat of a frame while that frame's first point has not yet left
-  the pipeline, and during reset.
+  last pixel beat of a frame until that frame's first result has been taken on
+  the result port, and during reset. Between frames it can also hold any beat
+  of the next frame's packet while that frame's first pixel beat would be
+  held.
 * ``prev_ready`` is low when the next band beat would start a row that the
   retirement rule does not yet accept, and during reset.
 * ``res_valid`` is high while the output buffer holds a result.
+
+A beat that one of these rules holds until a point issues is taken at the edge
+after that issue, or one edge later when the source offered nothing in the
+cycle before.
 
 With both inputs always valid and ``res_ready`` high, the luma stream is never
 stopped inside a frame and results leave at one per cycle, so the 40 beats of
@@ -565,7 +574,9 @@ are computed from the schedule for a band that is always ahead. The first
 frame after reset waits for the band to fill while windows complete, and
 results then leave at one per cycle, as fast as the luma stream brings
 points, so that backlog drains only in the gaps between frames. The workload
-runs of the testbench (``make latency-figures``, commit ``4116648``) measure:
+runs of the testbench (``make latency-figures``, commit ``4116648``) measure,
+on four frames of ``S = 2`` and ``R = 16`` with ``s = -1``, both sources
+offering a beat in every cycle and ``res_ready`` held high:
 
 ===================================  ==========  ============  =============  ===============
 Frames                               Row start   Along a row   Strip bottom   All points
@@ -598,8 +609,8 @@ Where requests meet
    * - A packet while the previous frame's tail is in flight
      - The packet changes only the shadow set, and the previous frame
        finishes with its own set. The first header after a frame's last
-       pixel beat is held (``luma_ready`` low) until that frame's first point
-       has left the pipeline.
+       pixel beat is held (``luma_ready`` low) until that frame's first
+       result has been taken on the result port.
    * - A bad packet
      - The frame behind it is processed with the last good set and flagged,
        so both streams stay in step unless the packet was meant to change the

@@ -389,8 +389,10 @@ the band:
   ``n <= floor + 5 B - 1``, where ``floor`` is ``base(j) + max(0, y + s - V)``
   for the next point to be issued. When that point belongs to a frame whose
   packet has not been taken yet, ``floor`` is the count of that frame's first
-  band row (0 after reset). Row ``n`` then replaces row ``n - 5B``, which no
-  point still to be issued can read.
+  band row (0 after reset). That count stays the floor for 8 edges after the
+  packet's last beat is taken, so a row that only the new frame's floor admits
+  is taken 9 edges after that beat at the earliest. Row ``n`` then replaces row
+  ``n - 5B``, which no point still to be issued can read.
 
 Within one issue cycle the ``2H + 1`` candidate rows are consecutive, so they
 fall in ``2H + 1`` different banks. A band write always goes to the free slot,
@@ -446,11 +448,13 @@ has drained the wait that the first frame's band fill leaves (below), every
 result of the later frames leaves at the latency that the input order forces:
 16 cycles at the start of a grid row, 17 to 37 along it, and 16 to 117 in the
 last three grid rows of a strip. In the workload runs of the testbench at
-commit 4116648, a gap of 300 cycles gives exactly these figures in the three
-frames after the first, 16 to 117 cycles. The gap is longer than the first
-point's wait of 279 cycles, and while the band source keeps ahead no later
-result can wait longer than that over its bound, so the gap drains whatever is
-left of the wait. The workload case needs at least 76 cycles.
+commit 4116648 (four frames of ``S = 2`` and ``R = 16`` with ``s = -1``, both
+sources offering a beat in every cycle and ``res_ready`` held high), a gap of
+300 cycles gives exactly these figures in the three frames after the first, 16
+to 117 cycles. The gap is longer than the first point's wait of 279 cycles,
+and while the band source keeps ahead no later result can wait longer than that
+over its bound, so the gap drains whatever is left of the wait. The workload
+case needs at least 76 cycles.
 
 The first frame after reset waits for the band to fill. Its first point leaves
 279 cycles after its completing beat. Meanwhile the luma stream runs on until
@@ -482,11 +486,16 @@ Flow control
 
 * ``luma_ready`` is low when the next pixel beat would start a grid row whose
   row buffer still holds a grid row that an unissued point reads, after the last
-  pixel beat of a frame while that frame's first point has not yet left the
-  pipeline, and during reset.
+  pixel beat of a frame until that frame's first result has been taken on the
+  result port, and during reset. Between frames it can also hold any beat of the
+  next frame's packet while that frame's first pixel beat would be held.
 * ``prev_ready`` is low when the next band beat would start a row that the
   retirement rule does not yet accept, and during reset.
 * ``res_valid`` is high while the output buffer holds a result.
+
+A beat that one of these rules holds until a point issues is taken at the edge
+after that issue, or one edge later when the source offered nothing in the
+cycle before.
 
 ``res_ready`` is a standard ready: a result is taken at an edge where
 ``res_valid`` and ``res_ready`` are both high. Because ``res_valid`` and
@@ -504,8 +513,8 @@ Census buffering
 
 The census is computed when a point issues, from a circular buffer of eight grid
 rows (320 bits each) and a buffer of one pixel row's pair sums (40 x 9 bits).
-Grid row ``g`` (counted on from reset across strips) goes to row buffer
-``g mod 8``. A point of row ``y`` reads grid rows ``max(0, y - 2)`` to
+Grid row ``g`` (counted on from reset across strips and frames) goes to row
+buffer ``g mod 8``. A point of row ``y`` reads grid rows ``max(0, y - 2)`` to
 ``min(R - 1, y + 2)`` of its strip.
 
 Eight row buffers are enough for full rate. Along a strip, while row ``y``
