@@ -73,14 +73,19 @@ spare-access-broken:
 	@echo "The access check failed the copy with $(SPARE_COVERED_OUTPUT) covered, as it should"
 
 # Layers whose shapes differ between release 1.5's GDS and release 1.6's
+# The layers that change must be exactly the fix's (METAL_LAYERS): M1 and every
+# layer above M5 must keep their shapes.
 masks: $(METAL_GDS) $(SPARE_GDS)
 	@echo "== masks that change from $(SPARE_GDS) to $(METAL_GDS)"
 	@mkdir -p $(dir $(MASKS_TABLE))
-	@$(KLAYOUT_PYTHON) scripts/mask_layers.py $(SPARE_GDS) $(METAL_GDS) --output $(MASKS_TABLE)
+	@$(KLAYOUT_PYTHON) scripts/mask_layers.py $(SPARE_GDS) $(METAL_GDS) --output $(MASKS_TABLE) \
+	  --changes $(METAL_LAYERS)
 
 # The comparison must fail on a file that is not GDS, find nothing between two
-# copies of one GDS, and find exactly M2 where one box is added on M2
-masks-broken:
+# copies of one GDS, and find exactly M2 where one box is added on M2; the
+# check of the fix's layers must fail on release 1.6's GDS with one box added
+# on M1, and on the copy that changes M2 alone
+masks-broken: $(METAL_GDS) $(SPARE_GDS)
 	@echo "== masks between broken and equal copies of $(SPARE_GDS)"
 	@mkdir -p $(SPARE_CHECK_DIR)
 	@echo "not a layout" > $(SPARE_CHECK_DIR)/not_gds.gds
@@ -99,4 +104,17 @@ masks-broken:
 	  --output $(SPARE_CHECK_DIR)/one_box.rst > $(SPARE_CHECK_DIR)/one_box.log 2>&1 \
 	  && grep -E "^MASKS: 1 of [0-9]+ layers change: 20/0 \(M2 drawing\)$$" $(SPARE_CHECK_DIR)/one_box.log \
 	  || { tail -5 $(SPARE_CHECK_DIR)/one_box.log; echo "one box on M2 did not show as M2 alone"; exit 1; }
-	@echo "The mask comparison failed the file that is not GDS and found the one changed layer, as it should"
+	@$(KLAYOUT_PYTHON) scripts/spare_breaks.py $(METAL_GDS) $(SPARE_CHECK_DIR)/fix_m1_box.gds --add-shape 19/0
+	@if $(KLAYOUT_PYTHON) scripts/mask_layers.py $(SPARE_GDS) $(SPARE_CHECK_DIR)/fix_m1_box.gds \
+	    --output $(SPARE_CHECK_DIR)/fix_m1_box.rst --changes $(METAL_LAYERS) > $(SPARE_CHECK_DIR)/fix_m1_box.log 2>&1; then \
+	  tail -3 $(SPARE_CHECK_DIR)/fix_m1_box.log; echo "the check of the fix's layers passed an M1 change"; exit 1; \
+	fi
+	@grep -E "^MASKS FAIL: layers that change outside the fix's layers: 19/0 \(M1 drawing\)$$" $(SPARE_CHECK_DIR)/fix_m1_box.log \
+	  || { tail -5 $(SPARE_CHECK_DIR)/fix_m1_box.log; echo "the M1 box did not fail as M1"; exit 1; }
+	@if $(KLAYOUT_PYTHON) scripts/mask_layers.py $(SPARE_GDS) $(SPARE_CHECK_DIR)/one_box.gds \
+	    --output $(SPARE_CHECK_DIR)/one_box_fix.rst --changes $(METAL_LAYERS) > $(SPARE_CHECK_DIR)/one_box_fix.log 2>&1; then \
+	  tail -3 $(SPARE_CHECK_DIR)/one_box_fix.log; echo "the check of the fix's layers passed a change of M2 alone"; exit 1; \
+	fi
+	@grep -E "^MASKS FAIL: layers of the fix that do not change: V1 \(21/0\)" $(SPARE_CHECK_DIR)/one_box_fix.log \
+	  || { tail -5 $(SPARE_CHECK_DIR)/one_box_fix.log; echo "the M2 box alone did not fail for the fix's other layers"; exit 1; }
+	@echo "The mask comparison failed the file that is not GDS and found the one changed layer, and the check of the fix's layers failed the M1 box and the M2 box alone, as they should"

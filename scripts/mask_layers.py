@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""GDS layers that differ between two layouts"""
+"""GDS layers that differ between two layouts, and with --changes whether they are exactly a fix's layers"""
 
 import argparse
 import os
@@ -40,6 +40,17 @@ def read_layer_map(paths):
     if not names:
         raise MaskError(f"{', '.join(paths)} name no layers")
     return names
+
+
+def drawing_layers(names, layers):
+    """The kit's drawing layers of the named layers, such as M2 for 20/0 (M2 drawing), by (layer, datatype)."""
+    found = {}
+    for layer in layers:
+        keys = [key for key, name in names.items() if name.split() == [layer, "drawing"]]
+        if len(keys) != 1:
+            raise MaskError(f"the kit's layer map has {len(keys)} drawing layers named {layer}, want one")
+        found[keys[0]] = layer
+    return found
 
 
 def read_layout(path):
@@ -208,6 +219,9 @@ def main():
     parser.add_argument("--output", required=True, help="reStructuredText table to write")
     parser.add_argument("--layer-map", nargs="+",
                         help="the kit's KLayout layer properties and technology, by default the platform's")
+    parser.add_argument("--changes", nargs="+", metavar="LAYER",
+                        help="the fix's layers, such as M2 V1: fail unless the layers that change are exactly "
+                             "their drawing layers")
     arguments = parser.parse_args()
 
     layer_map = arguments.layer_map
@@ -219,6 +233,7 @@ def main():
     print(f"Comparing the layers of {arguments.before} and {arguments.after}")
     try:
         names = read_layer_map(layer_map)
+        allowed = drawing_layers(names, arguments.changes) if arguments.changes else None
         results = compare(arguments.before, arguments.after, names)
     except MaskError as error:
         print(f"MASKS FAIL: {error}")
@@ -230,6 +245,18 @@ def main():
         print(f"layers not in the kit's layer map: {', '.join(unnamed)}")
     print(f"MASKS: {len(changed)} of {len(results)} layers change" + (f": {', '.join(changed)}" if changed else ""))
     print(f"wrote {arguments.output}")
+    if allowed is None:
+        return 0
+    changed_keys = {key for key, _, flag, _ in results if flag}
+    outside = [f"{key[0]}/{key[1]} ({names.get(key, 'unnamed')})" for key in sorted(changed_keys - set(allowed))]
+    unchanged = [f"{allowed[key]} ({key[0]}/{key[1]})" for key in sorted(set(allowed) - changed_keys)]
+    if outside:
+        print(f"MASKS FAIL: layers that change outside the fix's layers: {', '.join(outside)}")
+    if unchanged:
+        print(f"MASKS FAIL: layers of the fix that do not change: {', '.join(unchanged)}")
+    if outside or unchanged:
+        return 1
+    print(f"MASKS PASS: the layers that change are exactly the fix's {len(allowed)}: {' '.join(arguments.changes)}")
     return 0
 
 
