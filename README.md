@@ -33,8 +33,8 @@ section below.
 | Function | conf = 0 where the best candidate is `kb = -H` or `+H`; the rest of release 1.5's | both benches with the patched cases in sign-off; directed cases at both range ends and at `kb = 0` on the first and last grid rows, with `conf_min` 0 and 96, fail on release 1.5's RTL; 221 of the workload's 5,120 results change | met |
 | Equivalence | the ECO netlist equal to the patched RTL's synthesis, no undecided point | sign-off's equivalence check and `make metal-equiv-final`: equivalent, full proof | met |
 | Metal only | no cell added, removed, resized or moved (locked goals) | 0, 0, 0, 0; placement, base layers and clock tree unchanged against release 1.5's DEF | met |
-| Layers kept | every layer but the fix's, at least M1, M8, M9 | M6 to M9 and V5 to V8: 0 changes; M1: the mask unchanged (`make masks`), but the sign-off command counts the 10 VIA12s on cell pins as M1 changes | **open** (tool row) |
-| Masks that change | listed | M2, M3, M4, M5, V1, V2, V3, V4 (`make masks`) | met |
+| Layers kept | every layer but the fix's, at least M1, M8, M9 | M6 to M9 and V5 to V8: 0 changes; M1: the mask unchanged (`make masks`, which fails on any M1 change), but the sign-off command counts the 10 VIA12s on cell pins as M1 changes | **open** (tool row) |
+| Masks that change | listed | M2, M3, M4, M5, V1, V2, V3, V4 (`make masks`, which fails unless exactly these change; seen failing on one M1 box in `make masks-broken`) | met |
 | Spares | used and left counted | 4 used (two inverters, the XOR2 and the AOI22 of `spare_1_5`), 476 gates and 80 flops left; 11 nets rerouted, no held net released | met |
 | Clock, SS 0.63 V 100 C | 941 ps, setup uncertainty 28 ps | +42.4 ps at SS; the fix's paths +177.9 ps (release 1.5: +179.9) | met |
 | Hold, every corner | hold uncertainty 8 ps | +4.5 ps at FF; the fix's paths +52.2 ps (release 1.5: +44.1) | met |
@@ -139,17 +139,20 @@ back. No held net was released and no repair was needed: the fix's paths keep
 177.9 ps of setup at SS and 52.2 ps of hold at FF. The final netlist is
 equivalent to the patched RTL's synthesis, with no undecided point, and every
 chain and clock is release 1.5's (`make metal-chains`). The masks that change
-are M2 to M5 and V1 to V4 (`make masks`, `scripts/mask_layers.py`). `make
+are M2 to M5 and V1 to V4 (`make masks`, `scripts/mask_layers.py`), and the
+check fails unless the layers that change are exactly these. `make
 metal-patch`, `metal-connect`, `metal-route`, `metal-final`, `metal-gds` and
 `metal-signoff-command` run the steps in `build/metal`.
 
 **What stays open.** The `[frozen]` check counts every VIA12 on a cell pin as
 a change of M1. Each used spare output needs one, since every pin of the
 kit's cells is on M1, and the rerouted nets' vias move, so release 1.6 has 10
-such changes while the M1 mask keeps its shapes. M1 stays in the table's
-layers, so an M1 wire would still be reported; the item stands in
-`signoff/pending` as a `tool:` row, and the project's mask list stands in for
-it.
+such changes while the M1 mask keeps its shapes. The item stands in
+`signoff/pending` as a `tool:` row, so a real M1 wire would add to it unseen.
+The project's mask check stands in for it: `make masks` fails on any change of
+M1 between release 1.5's GDS and release 1.6's, and on any layer that changes
+outside M2 to M5 and V1 to V4, and `make masks-broken` shows it failing on
+release 1.6's GDS with one M1 box added (run 46).
 
 ## Release 1.5
 
