@@ -13,10 +13,10 @@ to 31 are release 1.3, the low-power version laid out anew from release
 1.1's RTL with band read reuse, at 941 ps. Runs 32 to 40 are release 1.4,
 the six-bank derivative at search half-range 2 on an outline of its own (its
 area without the six banks' 1,685 um2); runs 36 and 40 rebuild all releases
-from a clean clone. Runs 41 to 46 are release 1.5, the spare-cell base of release 1.3, and
+from a clean clone. Runs 41 to 47 are release 1.5, the spare-cell base of release 1.3, and
 release 1.6, its fix in metal only: run 41 the base, run 42 the fix, runs 43
-and 44 their release runs, run 45 the seven-level clean clone and run 46 the
-mask check that stands in for release 1.6's ``tool:`` row.
+and 44 their release runs, runs 45 and 47 the seven-level clean clones and
+run 46 the mask check that stands in for release 1.6's ``tool:`` row.
 
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  DRC    Area um2
@@ -67,6 +67,7 @@ Run    Commit    Stage reached                WNS     TNS     Hold   Overflow  D
 44     427e348   release run of 1.6 (FAIL)    +42.4   0       +4.5   0         0      7,152
 45     ada86fa   make signoff, clean clone    +42.4   0       +4.5   0         0      7,152
 46     4b177db   mask check, 1.6 sign-off     +42.4   0       +4.5   0         0      7,152
+47     4b177db   make signoff, clean clone    +42.4   0       +4.5   0         0      7,152
 =====  ========  ===========================  ======  ======  =====  ========  =====  ========
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-placement.rst``,
@@ -91,7 +92,8 @@ bars on the ``tool:`` row), ``r45-release-clean.rst`` (release 1.6's hand-off
 failed in the clean clone for a missing prerequisite, mended in ``427e348``;
 three more, found by running that hand-off first in a fresh clone, mended
 in ``6fc16a8``, ``de48bf9`` and ``f523c62``), ``r46-masks-check.rst``
-(sign-off open on the ``tool:`` row).
+(sign-off open on the ``tool:`` row), ``r47-release-clean.rst`` (one pass,
+153.9 min, every step but the five latency checks passed).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run made with ``--record`` of each configuration: ``burrow_rhe``
 from run 11, ``burrow_rhe_eco`` from run 14, ``burrow_rhe_1250`` from run 21,

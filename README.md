@@ -58,6 +58,12 @@ Throughput and schedule). The best figure is the steady state, 16 to 117
 cycles, the bound that the input order forces, in every release. It stands in
 `signoff/pending`, and `make signoff` fails on it.
 
+The specification and interface of every release changed after the release
+commits named below, in commit 0939100 and in the documents alone (the
+retirement floor after a packet, flow control between frames, and the
+workload behind the latency figures); no RTL, constraint or layout changed,
+and the hand-offs of run 47 carry the new text.
+
 - Release 1.6 gives a point whose best candidate lies at an end of the
   search range zero confidence, as a fix in metal only on release 1.5's
   routed database: four spare cells, 11 rerouted nets, masks M2 to M5 and V1
@@ -74,12 +80,13 @@ cycles, the bound that the input order forces, in every release. It stands in
   their outputs kept reachable for a fix in metal, at 40.06 mW against the
   goal of 40.5 mW. Its release commit is 427e348: the release run ended
   `SIGNOFF PASS burrow_rhe_spare: 30 passed` with every recorded figure of
-  run 41 (run 43). A clean clone rebuilt all seven releases in one pass of
-  188.7 minutes, releases 1.0 to 1.4 byte for byte, and passed every step but
-  the five latency checks and release 1.6's hand-off, whose missing
-  prerequisite 427e348 mends (run 45). Commits 6fc16a8, de48bf9 and f523c62
-  mend three more make rules that only a hand-off run on its own needs; no
-  file that the sign-off command reads changed after 427e348.
+  run 41 (run 43). A clean clone of 4b177db rebuilt all seven releases and
+  their hand-offs in one pass of 153.9 minutes, every DEF byte for byte as
+  in run 45, and passed every step but the five latency checks (run 47).
+  After 427e348, commits 6fc16a8, de48bf9 and f523c62 mend three make rules
+  that only a hand-off run on its own needs, a7de959 makes the mask check
+  fail on any layer but the fix's, and 0939100 changes the documents alone;
+  no layout changed.
 - Release 1.4, the six-bank derivative of release 1.3 at search half-range 2,
   keeps every port and timing target of release 1.3 on an outline that the
   specification's rule derives from its own netlist. Release 1.4 is commit
@@ -166,7 +173,7 @@ commit is 427e348**, on which `signoff run signoff/burrow_rhe_spare.toml
 and all 68 recorded figures of run 41 (run 43; mutants 28 of 30 and 16 of 20
 by the design's own bench, as a release counts them). The figures below and
 in its targets table come from run 41 and the project's checks on the same
-layout, which run 45 rebuilt from a clean clone.
+layout, which runs 45 and 47 rebuilt from clean clones.
 
 **The spare plan.** 40 islands of 16 cells (two scan flops, two inverters,
 two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a hold buffer
@@ -768,7 +775,8 @@ run in `make signoff`. Each step prints its time, and the run ends with a
 line `ci: N passed, N failed`. From a clean clone of commit 0c2fce0 it passed
 its 34 steps in 886 s (15 minutes), with sign-off runs going beside it, and
 from ones of ada86fa, e3e1a70, 6fc16a8 and de48bf9 on a new machine in
-1,423 to 1,524 s (24 to 25 minutes), each beside a layout or sign-off run.
+1,423 to 1,524 s (24 to 25 minutes), each beside a layout or sign-off run,
+and from one of 4b177db in 1,162 s (19 minutes), beside run 47.
 
 `make signoff` builds release 1.0 from the checkout to GDS and the views,
 then the ECO of release 1.1 on it, then the 1.25 GHz grade, the low-power
@@ -784,17 +792,16 @@ outputs' access, the island table and the fix's paths of release 1.5, and the
 fix's tests, layers, chains, equivalence and masks of release 1.6).
 Every step runs, and a line `signoff: N steps passed, N failed` ends it; it
 ends in an error while the latency target is open. For all seven levels, in
-a clean clone of commit ada86fa (run 45), it took 9,882 s (165 minutes) on 15
+a clean clone of commit 4b177db (run 47), it took 7,837 s (131 minutes) on 15
 cores in one pass: 79 steps passed, the five latency checks failed,
 release 1.6's sign-off ended `SIGNOFF OPEN` on its `tool:` row, every DEF of
-releases 1.0 to 1.4 came out byte for byte as in run 40, and every recorded
+the seven releases came out byte for byte as in run 45, and every recorded
 figure of the seven configurations came out again. `make handoff` for the
-seven releases took 24 minutes more; release 1.6's, run first, stopped for
-want of release 1.1's views, which 427e348 makes it build first. With the
-rules of f523c62, `make handoff HANDOFF_RELEASE=1.6` also runs as a fresh
-clone's first command: it built releases 1.0, 1.1, 1.5 and 1.6 byte for byte
-and passed in 1,060 s (run 45's record). The clone grew to 26.5 GB. For five
-levels, run 40 took 115 minutes and 18.8 GB. `make
+seven releases, release 1.6's first, took 23 minutes more, and each passed.
+With the rules of f523c62, `make handoff HANDOFF_RELEASE=1.6` also runs as a
+fresh clone's first command: it built releases 1.0, 1.1, 1.5 and 1.6 byte for
+byte and passed in 1,060 s (run 45's record). Run 47's clone grew to
+25.3 GB. For five levels, run 40 took 115 minutes and 18.8 GB. `make
 signoff-checks` runs release 1.0's project checks alone.
 
 `make handoff HANDOFF_RELEASE=1.6` gathers release 1.6's views in
